@@ -1,0 +1,519 @@
+Anomaly detector specification
+==============================
+
+The anomaly detector keeps a traffic baseline for each tracked destination of one 400GbE port and marks every
+descriptor with the alarm state of its destination. It runs on ASAP7 at 1.0 GHz on ``core_clk``, and its host side
+runs on a 400 MHz ``fabric_clk`` that is asynchronous to it. The top level ``anomaly_detector`` holds the key table,
+the event log, the host interface and four instances of one hardened partition, ``anomaly_slice`` (``u_slice0`` to
+``u_slice3``), which is hardened once and placed four times in the same orientation. The ports, registers and
+behaviour seen from outside are those of *Anomaly detector interface*.
+
+Data flow
+---------
+
+The parser sends at most one descriptor per cycle on the west edge. The top hashes its prefix, looks it up in a
+4-way key table of 128 sets and decodes its class. A hit gives a key slot ``{way, set}``, and the descriptor is
+dispatched to slice ``way`` as prefix index ``p = set`` with its class and length. Each slice tracks 128 prefixes of 4
+classes, 512 entries in all, and keeps for each entry a window counter, a mean, a variance and an alarm bit. The slice
+returns the entry's alarm bit, and the descriptor leaves the east edge with ``out_alarm`` and ``out_tracked`` after a
+fixed latency. A descriptor that misses is not dispatched and leaves with both bits low at the same latency.
+
+At every tick of ``window_tick`` (1 ms from the chip's time base) each slice sweeps its entries. It samples and
+clears each counter, folds the count into the mean and variance, sets the alarm bit when the count is far above the
+mean, and sends a record to the event log whenever an alarm bit changes. The host writes keys, reads and writes the
+baselines of entries and pops log records over AHB-Lite.
+
+Through path
+------------
+
+The latency is 10 cycles, within the specification's limit of 12. A descriptor on the input pins in cycle *t* is
+taken by the input register at edge 0, and the output register takes it at edge 9, so it is on the output pins in
+cycle *t* + 10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 50
+
+   * - Edge
+     - Place
+     - Work
+   * - 0
+     - top, west
+     - input register at the port
+   * - 1
+     - top, west
+     - group hash, displacement read, set hash into the key macro read address, class decode
+   * - 2
+     - top, west
+     - 4-way compare with valid bits and write bypass, slot register
+   * - 3, 4
+     - spine
+     - dispatch registers, one copy per slice, placed along the spine
+   * - 5
+     - slice
+     - port register of ``desc_*``
+   * - 6
+     - slice
+     - alarm bit read (512 to 1), ``mark_alarm`` register
+   * - 7, 8
+     - spine
+     - mark registers, moving east beside the descriptor delay line
+   * - 9
+     - top, east
+     - output register
+
+Every slice port is registered inside the slice and no path passes through a slice. Each leg between registers is at
+most about 150 um of wire. The legs to and from slices at different distances differ in length but never in register
+count, so the latency does not depend on the slice. The 64 descriptor bits travel east in a delay line of the same
+depth, and the way of the hit travels with them to select the mark of its slice at the egress.
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 56
+
+   * - Unit
+     - Function
+   * - ingress and lookup
+     - input register, hash and displacement, two key macros (fakeregfile_128x64), 512 valid flops, compare and
+       bypass, class decode
+   * - dispatch and egress
+     - dispatch registers per slice, mark collection, descriptor delay line, output register
+   * - event log
+     - round-robin arbiter over the four ``record_*`` ports, two log macros (fakeram_256x64), pointers, drop count
+   * - host interface
+     - AHB-Lite slave on ``fabric_clk``, four-phase handshake to the core domain, core-side register file and command
+       sequencer
+   * - window and reset
+     - tick register, window number, reset synchronizers of both domains
+
+Ingress and lookup
+~~~~~~~~~~~~~~~~~~
+
+The group hash ``g`` selects one of 256 displacements, which are 7-bit host-written flops, and the set is the second
+hash of the prefix XORed with that displacement. The hash functions, the key layout and the placement rule are given
+in *Anomaly detector interface*, section Key table. With one fixed hash onto 128 sets of 4 ways, the occupancy of a set
+is Binomial(512, 1/128) and only about 412 of 512 random keys fit. With hash and displace the host chooses one
+displacement per group so that no set holds more than four keys.
+
+The set addresses both key macros in the same cycle, and each returns two ways. The four keys are compared with the
+prefix and qualified with their valid bits. The valid bits are flops, so a core reset leaves every key invalid while
+the macros keep their contents. The lower way wins when two ways hit. The class decode runs beside the hash.
+
+A host key write goes to its macro at once with a write mask for its half of the word. When a lookup reads the same set
+in that cycle, the macro's read data is not used. The lookup then takes the written half from the write data and the
+other half from a holding register that keeps the previous read of that set. Every key write marks the holding
+register invalid, and the next macro read makes it valid again. A key write that meets a lookup of its set while the
+holding register is invalid or holds another set waits one cycle, after which the holding register has that set, so no
+write waits twice in a row.
+
+Dispatch and egress
+~~~~~~~~~~~~~~~~~~~
+
+The slot register drives one copy of the dispatch registers per slice, and only the copy of the hit way carries
+``desc_valid``. The mark registers bring the four ``mark_alarm`` outputs east, and the egress takes the mark of the
+way that travelled with the descriptor. ``out_alarm`` is that mark AND the hit, and ``out_tracked`` is the hit.
+
+Event log
+~~~~~~~~~
+
+The arbiter grants the four ``record_*`` ports round robin and writes one record per cycle. A slice sees
+``record_ready`` one cycle late, so the arbiter never grants a slice in the cycle after granting it. A slice offers at
+most one record every second cycle, so this costs no throughput. The record, with the slice number and bits 15:0 of
+``WINDOW`` added, is 128 bits wide. Bits 63:0 go to log macro 0 and bits 127:64 to log macro 1, both at the write
+pointer. The log keeps records in grant order, holds 256 records and counts from 0 to 256. A record that finds the
+log full is taken and dropped, and the drop count saturates.
+
+The log macros have one port each. A host read of the log takes the port first, and a record write of the same cycle
+waits in the staging register for one cycle. A read of ``LOG_DATA3`` advances the read pointer after the read.
+
+Host interface
+~~~~~~~~~~~~~~
+
+The fabric side decodes every AHB transfer. It answers ERROR for a wrong size, a misaligned address or an unmapped
+address, and answers ``HOST_STATUS`` itself, all without the handshake. For a core-side register it takes the write
+data in the data phase, sets up a bundle of register address, write flag and write data, and raises the request. The
+core side returns read data and an error flag in a bundle of its own and raises the acknowledge. The fabric side then
+completes the transfer and drops the request, and the core side drops the acknowledge. Each bundle is held stable
+while its control signal is high, so only the request and the acknowledge are synchronized.
+
+Request, acknowledge and the reset state of each domain cross through ``sync_bit``, two flops without reset. Without
+reset, a synchronizer shows the true state of its source at the end of any reset of its own domain. The fabric side
+raises a new request only when it sees the acknowledge low. It ends a transfer with ERROR when it sees the core domain
+in reset while waiting, and it answers ERROR at once to core-side transfers while it sees the core in reset. The core
+side acts on a request only when it has seen the request low since its own reset and does not see the fabric domain in
+reset. It completes every access within 3 core cycles of seeing the request, because register accesses take one cycle,
+a log read takes the macro port first and a key command is taken without waiting for its initialization.
+
+The core-side register file holds ``CONTROL``, ``FLOOR``, ``LEARN``, ``KEY_PREFIX``, ``ENTRY_DATA_*``, the
+displacements, the interrupt status and the counts. The command sequencer runs one key or entry command at a time and
+keeps ``STATUS.busy`` high meanwhile. For a key write it writes the key macro, clears the slot's valid bit in the cycle
+of the macro write, waits a fixed number of cycles so that every descriptor past the compare stage has reached its
+slice port, and then sends the initialization on ``host_*``. On ``host_done`` it sets the valid bit and clears busy.
+An invalidation clears the valid bit, waits the same time and sends untrack. An entry command goes to its slice at
+once, and a read loads ``host_rdata`` into ``ENTRY_DATA_*`` on ``host_done``.
+
+Window and reset
+~~~~~~~~~~~~~~~~
+
+The tick register takes ``window_tick`` at the port and keeps its value of the cycle before, which resets to 1. A tick
+gives one ``window_tick`` pulse to all four slices from one register and increments the 32-bit ``WINDOW`` counter. The
+reset synchronizers are described with the resets.
+
+Slice
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 56
+
+   * - Unit
+     - Function
+   * - lookup
+     - port registers, 512 alarm flops, mark register
+   * - counter store
+     - coalescing buffer, op arbiter, read-modify-write pipeline with forwarding, four counter macros
+   * - sweeper
+     - window sequencer, fold datapath, four baseline macros, alarm writes, record output
+   * - slice control
+     - configuration registers, 128 tracked bits, host operations and entry initialization
+
+Counter macro *c* (fakeregfile_128x64, one read and one write port) holds class *c* at address *p*, with packets in bits
+63:40 and bytes in bits 39:0, both saturating. Baseline macro *c* (fakeram_256x64, one port) holds the mean word of
+class *c* at address 2\ *p* and the variance word at 2\ *p* + 1, in the formats of *Anomaly detector interface*,
+section Entry commands and entry words.
+
+Lookup
+~~~~~~
+
+The port registers take ``desc_*`` at edge 5. In the next cycle the 512 alarm flops are read at ``{p, c}`` and the
+``mark_alarm`` register takes the bit AND the registered ``desc_valid``. An alarm write by the sweeper takes effect at
+the end of its cycle, so a read of the same cycle sees the old bit.
+
+Counter store
+~~~~~~~~~~~~~
+
+The counter store issues one op per cycle, and the read port of the counter macros is its only contended resource.
+The ops are an update from a descriptor, a sample by the sweeper, a drain from the coalescing buffer and an entry
+initialization from slice control. The arbiter applies these rules:
+
+- An update whose entry is held in the buffer is added there and needs no slot.
+- A sample has priority over an update, and the displaced update goes into the buffer.
+- When the buffer is full and an update cannot join an entry, the oldest entry drains in that slot and the update
+  takes its place in the buffer. A flood on one prefix therefore costs one slot and then joins its entry, so samples
+  go on.
+- A drain takes a slot that nothing else wants.
+- An update that joins an entry which is drained or sampled in the same cycle is added to that op's amount.
+
+Each op reads the counter word, adds its amount and writes the result. Forwarding covers every op in flight between the
+read and the write, so back-to-back ops on one entry see each other. An op whose entry is in flight keeps ``ren_in``
+low, because forwarding supplies the value, so no counter macro is read and written at one address in one cycle. A
+sample reads the counter, adds the buffered and in-flight amounts of its entry, removes them and writes zero. The
+window of an entry therefore closes in the cycle in which its sample issues. An initialization removes the buffered
+amounts of its entry and writes zero.
+
+Sweeper
+~~~~~~~
+
+A tick starts a sweep in every slice in the same cycle. The sequencer visits prefixes 0 to 127 in ascending order,
+skips every prefix whose tracked bit is clear, and for each tracked prefix samples classes 0 to 3. It offers one sample
+every second cycle, so each baseline macro sees one entry every eighth cycle, which leaves time for the two reads and
+two writes of the entry on its single port. Each sample's counts enter the fold datapath with the entry's mean and
+variance words.
+
+For each entry, ``n`` is the packet count (24 bits) and ``b`` the byte count (40 bits) of the sample. The mean word
+holds ``M`` (48 bits, 24.24 unsigned) and ``L`` (12 bits), and the variance word holds ``V`` (64 bits, 48.16
+unsigned). The fold is exact, and the reference model and the RTL agree on every bit::
+
+   N         = n << 24
+   D         = N - M                                     signed
+   d8        = min((|D| + 2^15) >> 16, 2^32 - 1)         24.8 unsigned
+   q         = d8 * d8                                   64 bits, 48.16
+   Fv        = floor << 16
+   threshold = k2 * max(V, Fv)                           72 bits
+   flag      = (N > M) and (q > threshold) and (L == 0)
+   M'        = M + (D >>> shift)
+   V'        = V + ((q - V) >>> shift)                   signed difference
+   L'        = L - 1 if L > 0 else 0
+   alarm'    = flag
+
+The shifts ``>>>`` are arithmetic and round toward minus infinity. ``M'`` lies between ``M`` and ``N`` and ``V'``
+between ``V`` and ``q``, so neither leaves its field. An entry initialized with a learning count of ``LEARN`` folds but
+cannot flag in its first ``LEARN`` sweeps, because its baseline starts at zero. The mean keeps 24 fraction bits so
+that a shift of 10 still moves it with a few packets a window, while the squarer takes the deviation rounded to 8
+fraction bits. The two products (``d8 * d8`` and ``k2 * max(V, Fv)``) are pipelined over three stages.
+
+When ``alarm'`` differs from the alarm bit, the sweeper writes the new bit and forms the record
+``{alarm', class, p, n, b, M'[47:24]}``. The slice holds one record until the log takes it, and the sweep stalls while
+the record waits. A tick during a sweep is held one deep, and each tick during a sweep gives a ``status_overrun``
+pulse. The sweeper's datapath is clock-gated, because it runs for about 0.1% of a window.
+
+Slice control
+~~~~~~~~~~~~~
+
+The configuration inputs are registered at the port and held in clock-gated registers. The 128 tracked bits are
+flops. A host operation waits while a sweep runs, and a tick that arrives while an operation runs starts its sweep
+when the operation ends. When a tick, or a held tick, and an operation could start in the same cycle, the sweep goes
+first. An initialization issues one counter store op for each of the four classes, writes the eight baseline words
+unless it keeps them, and writes the four alarm bits and the tracked bit. A read or write of a baseline word uses the
+port of its macro while no sweep runs. ``host_done`` follows the last of these writes.
+
+Floorplan
+---------
+
+The die is a wide rectangle near 362 by 226 um, 1.60 to 1. The four slices stand in a row along the north side with
+channels of at most 12 um between them, and the channels hold no standard cells because rows that narrow get no taps.
+A spine along the south side holds the top's logic. The key macros and the lookup sit at the west end of the spine
+beside the descriptor inputs, the event log and the host interface sit in the middle beside the AHB pins, and the
+output registers sit at the east end beside the drop stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 40
+
+   * - Level
+     - Pin side
+     - Ports
+   * - top
+     - west
+     - ``in_valid``, ``in_desc``
+   * - top
+     - east
+     - ``out_valid``, ``out_desc``, ``out_alarm``, ``out_tracked``
+   * - top
+     - south
+     - ``ahb_*``, ``window_tick``, clocks, resets, ``scan_*``
+   * - slice
+     - south
+     - every port, facing the spine
+
+Inside a slice, a logic column runs north from the port edge. The counter macros stand on both sides of its south
+half and the baseline macros on both sides of its north half. Macros west of the column are mirrored (MY), so that all
+eight pin edges face the column. The update pipeline and the coalescing buffer sit between the counter pins and the
+sweeper between the baseline pins. Only the port registers and the alarm flops sit along the south edge, because the
+band below the macro stacks is about 15 um high. Each side stacks two counter macros (33.6 um each) and two baseline
+macros (42.0 um each), 151.2 um in all, which sets the slice height of about 176 um with the south band and the halos.
+
+The slice width follows from the utilization of 54%, counted over the slice core with standard cells, taps and
+macros. The figures are estimates until the first trial synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14
+
+   * - Content of one slice
+     - um\ :sup:`2`
+   * - 4 counter macros, 8.36 x 33.6 um
+     - 1,123.6
+   * - 4 baseline macros, 16.72 x 42.0 um
+     - 2,809.0
+   * - 25,000 cells of about 0.12 um\ :sup:`2`
+     - 3,000
+   * - about 3,100 hold buffers at 0.058 um\ :sup:`2`
+     - 180
+   * - taps
+     - 80
+   * - total
+     - 7,193
+
+At 54%, a core of 78 by 176 um (13,728 um\ :sup:`2`) holds 7,413 um\ :sup:`2`, which leaves about 220 um\ :sup:`2`
+for scan shift hold buffers and growth. The row of four slices with three channels is 348 um wide, and
+the die adds about 7 um at each end. The spine is at least 44 um high because it holds the log macros (42.0 um), so the
+slices and the spine take 220 um of the die height of 226 um.
+
+Slices route signals on M1 to M6 and the top on M1 to M7, and M8 and M9 carry power only.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 24
+
+   * - Clock
+     - ``func``
+     - ``scan_shift``
+     - Uncertainty, setup and hold
+   * - ``core_clk``
+     - 1.0 ns (1.0 GHz)
+     - 10 ns (100 MHz)
+     - 30 ps, 10 ps
+   * - ``fabric_clk``
+     - 2.5 ns (400 MHz)
+     - 10 ns (100 MHz)
+     - 75 ps, 10 ps
+
+The two clocks are asynchronous. Every crossing is a ``sync_bit`` or a bundle held stable under a synchronized
+control signal. Crossings are bounded with ``set_max_delay -ignore_clock_latency`` of 1.0 ns, one period of the faster
+clock, and ``set_false_path -hold``, and never with clock groups.
+
+Clock gates (``clock_gate``) cover the sweeper's datapath, the coalescing buffer entries, the key valid bits, the
+configuration registers and the log staging registers. ``scan_en`` drives the test enable of every gate. A gate whose
+flops have a reset value has the synchronized reset ORed into its enable, so the reset reaches those flops with no
+other traffic.
+
+Each level has one ``core_clk`` tree, the top also has a ``fabric_clk`` tree, and the SRAM clock pins hang on the
+register tree. The slice has an insertion
+delay target, which its abstract carries, and the top's tree is balanced to it, so that the core skew across the
+hierarchy stays within 100 ps. The slice's timing views are written one corner a session, from an SDC with no driving
+cell on the clock.
+
+Reset
+-----
+
+``core_rst_n`` and ``fabric_rst_n`` are asynchronous and active low. Each is synchronized in its own domain by a
+``sync_bit``, so a domain enters and leaves reset two to three of its cycles after its pin. Every flop has a
+synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset, and both clocks must therefore run
+during a reset. The top drives the synchronized core reset into the slices' ``core_rst_n``, and each slice registers it
+at its port like every other input. Memories are not reset.
+
+The reset state of each domain is synchronized into the other. A reset of one domain alone returns its side of the
+handshake to idle. The other side sees it, so the fabric side ends a waiting transfer with ERROR and the core side
+stops acting on requests. After the reset, the core side acts only on a request that it has seen low since its own
+reset, so no transfer is done twice. What each reset does at the ports is given in *Anomaly detector interface*,
+section Window and reset.
+
+Each reset must stay low for at least 20 ns, long enough for every clock, pipeline and handshake that it clears to
+settle before it ends. The longest is the handshake after a fabric reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12
+
+   * - What the reset must clear
+     - Time
+   * - fabric reset: request low seen by the core (3 core cycles)
+     - 3.0 ns
+   * - fabric reset: a started access completes (3 core cycles) and the acknowledge falls (1 core cycle)
+     - 4.0 ns
+   * - fabric reset: acknowledge low seen by the fabric side (3 fabric cycles)
+     - 7.5 ns
+   * - fabric reset: synchronized reset shorter than the pin by up to one fabric cycle
+     - 2.5 ns
+   * - fabric reset, total
+     - 17.0 ns
+   * - core reset: reset state seen by the fabric side (3 fabric cycles), request then seen low by the core
+       (3 core cycles), synchronized reset shorter than the pin by up to one core cycle
+     - 11.5 ns
+   * - pipelines of either domain: every stage clears at the first edge, flops behind clock gates included
+     - 1 cycle
+
+A three-cycle synchronizer time is one cycle to sample and two flops. The 20 ns minimum (20 core cycles, 8 fabric
+cycles) holds for both resets, alone and together, and leaves 3 ns over the fabric case. The reset reaches the slices
+through registers, which delays it but does not shorten it. In ``scan_shift`` the functional resets are held high.
+
+Power
+-----
+
+The slice's grid uses M1 and M2 rails and M5 and M6 straps, which also cross the macros to reach their M4 supply
+pins, and the slice's supply pins are on M6. The top adds M7 straps over the whole die and a mesh on M8 and M9 that
+carries power only. The mesh is fed from bumps at most 50 um apart, and each bump is given as several source points on
+the M9 straps under its pad. The run-time copy of the kit gives M8 and M9 their resistance, which the platform leaves
+out.
+
+The limit of 3% static IR drop per rail is shared between the levels, because their drops add. A slice has 0.5%
+(3.2 mV at 0.63 V) and the top 2.5% (15.8 mV). No SRAM macro has characterized power, so each is taken as 3 mW. The 36
+macros draw 108 mW, and the eight of one slice draw 24 mW, about 1.75 W/mm\ :sup:`2` over its outline, so every IR
+figure is an estimate.
+
+Modes
+-----
+
+The modes are ``func`` and ``scan_shift``. Scan is full scan, and chains never mix the two clocks. Each slice has four
+``core_clk`` chains, and the top has four ``core_clk`` chains and one ``fabric_clk`` chain, 21 in all, numbered at the
+ports as *Anomaly detector interface*, section Top-level ports, gives. In ``scan_shift`` both clocks run at 100 MHz, ``scan_en`` is high and every clock
+gate is open through its test enable. In ``func`` ``scan_en`` is low. Chains are stitched by the flow after synthesis,
+and hold between neighbouring scan flops is fixed at the fast corner in ``scan_shift``.
+
+Sizes and margins
+-----------------
+
+Cells
+~~~~~
+
+The estimates are 25,000 cells a slice and 13,000 of the top's own, about 113,000 placed cells in all with the 36
+macros. The SLVT share is at most 35% of the cells of each level. A slice holds 3,932.5 um\ :sup:`2` of macros and the
+top 1,966.3 um\ :sup:`2` (two key macros and two log macros).
+
+Port budgets
+~~~~~~~~~~~~
+
+A path between a top register and a slice port register has 0.50 ns outside the slice and 0.40 ns inside. Of the
+1.0 ns period, 30 ps is setup uncertainty and these 0.90 ns are the legs, which leaves 70 ps for the OCV on the
+unshared clock path (5% of about 300 ps, 15 ps) and the offset between the insertion delays of the two levels (up to
+50 ps). In the slice's own runs its 30 ps of uncertainty is charged to the inside leg, which leaves the 0.37 ns of the
+timing budget table. The flat timing of both levels checks the sum.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+Every budget holds at SS with OCV. The figures that rest on the macro timing are estimates, because the fakeram and
+fakeregfile Liberty views are typical only, and they carry a 10% derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 12
+
+   * - Path
+     - Budget
+   * - counter macro clock to output (0.218 ns, 0.240 ns with the derate) through the forwarding select and the 40-bit
+       add to the write register, an estimate
+     - 0.80 ns
+   * - coalescing buffer entry through the match select and the 40-bit add back to the entry
+     - 0.80 ns
+   * - key macro output through the 32-bit compare and the way select, an estimate
+     - 0.80 ns
+   * - alarm bit read, 512 to 1
+     - 0.60 ns
+   * - slice input pin to port register, and port register to slice output pin
+     - 0.37 ns
+   * - displacement read (256 to 1) and set hash to the key macro address, an estimate
+     - 0.80 ns
+
+SRAM hold
+~~~~~~~~~
+
+The macro inputs need 50 ps of hold, 55 ps with the derate, against a flop's clock to output of 29 to 39 ps at FF,
+so every macro input needs about five hold buffers. A counter macro has 80 driven inputs (its write mask is constant)
+and a baseline macro 74, 616 a slice, which gives about 3,100 hold buffers a slice. The top's key and log macros have
+436 driven inputs and need about 2,200. These are estimates. The HB cells are in the hold-fix cell list, and the SRAM
+clock pins hang on the register tree so that the launching flops and the macros share most of their clock path.
+
+Coalescing depth
+~~~~~~~~~~~~~~~~
+
+``COALESCE_DEPTH``, a parameter of ``anomaly_slice`` with a default of 16, is the only sizing parameter, and the top
+instantiates the slice without an override. Depths from 8 to 32 are accepted after trial synthesis. Each entry holds an
+entry index, packet and byte amounts, a valid bit and its age, with a match compare and the join adders, so the
+buffer is the slice's largest logic and its area grows linearly with the depth. The depth sets how many displaced
+updates a sweep can leave behind before a sample has to yield to a drain, so it changes how long a sweep keeps its
+cadence under a flood of distinct entries. It never changes the descriptor rate, because every update is taken in its
+own cycle.
+
+Sweep length
+~~~~~~~~~~~~
+
+A window is 1,000,000 cycles. The sweep lengths below assume every prefix of the slice is tracked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 42
+
+   * - Case
+     - Cycles
+     - Reason
+   * - port free
+     - about 1,030
+     - 512 samples every second cycle, 1,024 cycles, and the fold pipeline
+   * - every entry changes its alarm bit
+     - about 2,100
+     - 2,048 records from the four slices at one log write a cycle, so each slice gets one grant in four cycles
+   * - line rate, 595 Mpps on distinct entries of one slice
+     - about 2,600
+     - In the worst case a sample yields every slot that an update takes, which leaves 40.5% of the two-cycle slots,
+       so 1,024 / 0.405 gives about 2,530 cycles, and the fold pipeline and record stalls add the rest.
+
+At one descriptor per cycle on distinct entries of one slice, a flood can hold a sweep back, and then only the overrun
+count and the sweep length grow.
