@@ -1,0 +1,147 @@
+Anomaly detector design review
+==============================
+
+The plan was reviewed against the requirements by working concrete cases through it and recomputing its budgets. Each row is a fault shown with a failing case, and the fix that the specification now carries.
+A covering test named ``+test=...`` is a run of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 34 18 7
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - During a core reset with no host traffic, the clock gate of the key valid bits stays closed, so the valid bits
+       keep their power-up values and an early descriptor can hit a random slot.
+     - serious
+     - Every clock gate whose flops have a reset value has the synchronized reset in its enable.
+     - four-state reset simulation, ``+test=reset_core``
+     - planned
+   * - R2
+     - With a toggle handshake at rest, a reset of one domain alone makes the two sides disagree, and the last key
+       write or log pop is done again.
+     - serious
+     - A four-phase handshake that either reset returns to idle, each domain's reset state synchronized into the other,
+       and a core side that acts only on a request it has seen low since its own reset.
+     - ``+test=reset_core``, ``+test=reset_fabric``, ``protocol/host_handshake.m``
+     - planned
+   * - R3
+     - Sixteen displaced updates fill the coalescing buffer during a sweep. A flood on an unbuffered entry then takes
+       every slot, and the sweep halts for as long as the flood lasts.
+     - serious
+     - With the buffer full and no join, the oldest entry drains in that slot and the update takes its place, so the
+       flood then joins its own entry.
+     - ``+test=flood_sweep``, ``protocol/counter_store.m``
+     - planned
+   * - R4
+     - A flood reads one set every cycle, so a key write to that set either waits for ever, and its AHB transfer never
+       completes, or reads and writes one address in one cycle.
+     - serious
+     - The write goes at once with a write mask, and a lookup of the same set takes the written half from the write data
+       and the other half from a holding register of the previous read of that set.
+     - ``+test=key_flood``
+     - planned
+   * - R5
+     - With one fixed hash onto 128 sets of 4 ways, only about 412 of 512 keys fit.
+     - serious
+     - Hash and displace with 256 host-written 7-bit displacements, and a placement rule for the host in the interface
+       document.
+     - ``+test=key_place`` (512 random prefixes)
+     - planned
+   * - R6
+     - All four slices flag entries in the same cycle, and again every second cycle, which is up to four records a cycle
+       against one log write.
+     - serious
+     - Records have valid and ready, each slice holds one record and stalls its sweep until the log takes it, and a host
+       pop takes the log port before a record write.
+     - ``+test=log_burst``
+     - planned
+   * - R7
+     - Under a flood on one entry during a sweep, an update joins the entry in the cycle in which it drains, and one
+       update is lost or counted twice.
+     - serious
+     - An update that joins an entry drained or sampled in the same cycle is added to that op's amount.
+     - ``+test=flood_sweep`` with exact totals, ``protocol/counter_store.m``
+     - planned
+   * - R8
+     - A new entry starts with a mean and variance of 0, so with k2 = 9, a shift of 4 and 1,000 packets a window it flags
+       in its first two windows and marks every descriptor for 2 ms.
+     - serious
+     - A learning count of windows after initialization in which an entry folds but cannot flag, and a host-set floor
+       under the variance.
+     - ``+test=learning``
+     - planned
+   * - R9
+     - With one source point per bump at a 50 um pitch, 1.6 W/mm\ :sup:`2` already gives about 2.7% of drop. The 36
+       SRAMs alone draw 108 mW, about 2 W/mm\ :sup:`2` over the slice row, so no share of the 3% is left for the
+       slices.
+     - serious
+     - The limit is split into 0.5% for a slice and 2.5% for the top, each bump is given as several source points on
+       the M9 straps under its pad, and the run-time kit gives M8 and M9 their resistance.
+     - ``signoff`` ir check at both levels
+     - planned
+   * - R10
+     - A port split of 0.55 ns outside and 0.42 ns inside uses the whole period after uncertainty, so OCV and the offset
+       between the levels give about -80 ps of flat slack while both levels pass. A driving cell on the clock in the
+       slice views also hides about 23 ps of hold.
+     - serious
+     - 0.50 ns outside and 0.40 ns inside, a slice insertion delay target for the top's tree, and slice views written
+       from an SDC with no driving cell on the clock.
+     - flat timing script in every mode and corner
+     - planned
+   * - R11
+     - With no sweep, every update of a flood takes the slot, so the write of one op and the read of a later op meet at
+       one counter address in one cycle.
+     - serious
+     - An op whose entry is in flight keeps ``ren_in`` low and takes its value from forwarding.
+     - testbench assertion on the counter macro pins in every run
+     - planned
+   * - R12
+     - With 8 fraction bits in the mean and a shift of 10, a steady 3 packets a window never moves the mean.
+     - minor
+     - The shift runs from 1 to 10 and the mean keeps 24 fraction bits, while the squarer takes the deviation rounded to
+       8 fraction bits.
+     - ``+test=shift10`` against the reference model
+     - planned
+   * - R13
+     - The cell and area estimates leave out the hold buffers at the SRAM inputs (55 ps of hold with the derate), about
+       3,100 a slice, and the scan shift hold buffers.
+     - minor
+     - The slice core allows for them, the HB cells are hold-fix cells, and the SRAM clock pins hang on the register
+       tree.
+     - utilization of the routed slice, cell count of the trial synthesis
+     - planned
+   * - R14
+     - Macro stacks of 151 um leave a south band of about 15 um in a slice, against about 23 um that the buffer and the
+       alarm flops need.
+     - minor
+     - The coalescing buffer sits in the column between the counter macros, only the port registers and the alarm flops
+       sit on the south edge, and the die height follows from the macro stack.
+     - congestion map of the placed slice, ``scripts/check_floorplan.py`` in CI
+     - planned
+   * - R15
+     - Replacing one key in a full table moves other prefixes of its group, and validating each moved key clears its
+       counters, baselines and alarm bits, so unrelated prefixes lose their marks.
+     - serious
+     - The host reads a moved entry's baseline words and alarm bits and writes them to the new slot, and write and keep
+       initializes the new slot without clearing its baselines (``ENTRY_CMD`` and ``KEY_CMD`` op 1).
+     - ``+test=key_move``
+     - planned
+   * - R16
+     - A key written over a valid slot inherits the old prefix's alarm bits and baselines.
+     - serious
+     - The slot's valid bit is cleared in the cycle of the key write, the initialization starts after the descriptors
+       already dispatched have reached the slice, and the bit is set when it is done.
+     - ``+test=key_move``
+     - planned
+   * - R17
+     - The key write bypass returns a stale key for the other half of the word when a key write has come after the
+       held read.
+     - serious
+     - Every key write marks the holding register invalid, and a colliding write then waits one cycle.
+     - ``+test=key_flood``
+     - planned
