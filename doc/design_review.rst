@@ -1,8 +1,9 @@
 Anomaly detector design review
 ==============================
 
-The plan was reviewed against the requirements by working concrete cases through it and recomputing its budgets. Each row is a fault shown with a failing case, and the fix that the specification now carries.
-A covering test named ``+test=...`` is a run of the top-level testbench.
+The plan was reviewed against the requirements by working concrete cases through it and recomputing its budgets. Each
+row is a fault shown with a failing case, and the fix that the specification now carries. A covering test named
+``+test=...`` is a run of the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -68,8 +69,8 @@ A covering test named ``+test=...`` is a run of the top-level testbench.
      - ``+test=flood_sweep`` with exact totals, ``protocol/counter_store.m``
      - planned
    * - R8
-     - A new entry starts with a mean and variance of 0, so with k2 = 9, a shift of 4 and 1,000 packets a window it flags
-       in its first two windows and marks every descriptor for 2 ms.
+     - A new entry starts with a mean and variance of 0, so with k2 = 9, a shift of 4 and 1,000 packets a window it
+       flags in its first two windows and marks every descriptor for 2 ms.
      - serious
      - A learning count of windows after initialization in which an entry folds but cannot flag, and a host-set floor
        under the variance.

@@ -227,8 +227,8 @@ prefix index and class, so each slice has 512 entries.
 
 The host places keys so that no set holds more than four of them. Keys are grouped by ``g`` and the groups are placed
 largest first. For each group the host takes the lowest displacement from 0 to 127 for which every key of the group
-finds a free way in its set, and gives each key the lowest free way. The host keeps its own copy of the displacements
-and keys, because neither can be read back.
+finds a free way in its set, and gives each key the lowest free way. A group for which no displacement fits cannot be
+placed. The host keeps its own copy of the displacements and keys, because neither can be read back.
 
 Host interface
 --------------
@@ -272,8 +272,8 @@ Every core-side transfer, including an ignored write, goes through a four-phase 
 between the two clock domains and holds ``ahb_readyout`` low until the core side has answered. The number of wait
 states depends on the phase of the two clocks and on whether the handshake of the previous core-side transfer has
 returned to idle, so it is never zero and is not fixed. Every accepted transfer completes exactly once unless a fabric
-reset abandons it. A core-side write that ends with OKAY has taken effect exactly once, and one that ends with ERROR has
-done nothing that a core reset does not undo.
+reset abandons it. A core-side write that ends with OKAY has taken effect exactly once. One that ends with ERROR has
+taken no effect, or only one that the core reset behind the ERROR has undone.
 
 Register map
 ~~~~~~~~~~~~
@@ -845,9 +845,9 @@ Records
 
 ``record_data`` is ``{alarm[97], class[96:95], prefix[94:88], packets[87:64], bytes[63:24], mean[23:0]}``. Once
 ``record_valid`` is high, it and ``record_data`` hold until the log takes the record with ``record_ready`` high. The
-slice sees ``record_ready`` one cycle late, so ``record_valid`` in the cycle after the one in which the log took a record
-still shows that record, and the log ignores it. The next record of the slice can be offered from the second cycle
-after the take. A slice holds one record at a time and its sweep stalls while the record waits.
+slice sees ``record_ready`` one cycle late, so ``record_valid`` in the cycle after the one in which the log took a
+record still shows that record, and the log ignores it. The next record of the slice can be offered from the second
+cycle after the take. A slice holds one record at a time and its sweep stalls while the record waits.
 
 Sweeps
 ~~~~~~
@@ -865,8 +865,9 @@ tick, sends one ``window_tick`` pulse to the four slices in the same cycle and i
 
 Descriptors that reach the top at least 16 cycles before a tick count in the window that the tick closes, and
 descriptors that arrive after the sweep has ended count in the next window. For those in between, the window depends on
-the entry's place in the sweep order. Every descriptor is counted exactly once, so the total over windows is exact up
-to the saturation of a window's counts at 2\ :sup:`24` - 1 packets and 2\ :sup:`40` - 1 bytes.
+the entry's place in the sweep order. Every descriptor that hits is counted exactly once, so the total over windows is
+exact up to the saturation of a window's counts at 2\ :sup:`24` - 1 packets and 2\ :sup:`40` - 1 bytes. The one
+exception is an initialization, which removes the counts of the window in progress.
 
 ``core_rst_n`` and ``fabric_rst_n`` are asserted asynchronously and must stay low for at least 20 ns with both clocks
 running. A shorter reset is not supported.
@@ -879,8 +880,8 @@ running. A shorter reset is not supported.
      - Effect
    * - core alone
      - Every key valid bit, tracked bit, alarm bit, pointer, count, register, displacement and pipeline valid returns
-       to its reset value. The key, counter, baseline and log macros keep their contents but cannot be
-       reached until keys are written again. Descriptors are ignored while the core domain is in reset, so none of them
+       to its reset value. The macros keep their contents. The log reads as empty, and no descriptor reaches an entry
+       until its key is written again. Descriptors are ignored while the core domain is in reset, so none of them
        leaves with ``out_valid``. The fabric side answers ERROR to core-side transfers meanwhile.
    * - fabric alone
      - The AHB side returns to idle and a transfer in its data phase is abandoned. The core-side state is kept.

@@ -26,7 +26,7 @@ baselines of entries and pops log records over AHB-Lite.
 Through path
 ------------
 
-The latency is 10 cycles, within the specification's limit of 12. A descriptor on the input pins in cycle *t* is
+The latency is fixed at 10 cycles, and its limit is 12. A descriptor on the input pins in cycle *t* is
 taken by the input register at edge 0, and the output register takes it at edge 9, so it is on the output pins in
 cycle *t* + 10.
 
@@ -139,8 +139,9 @@ core side returns read data and an error flag in a bundle of its own and raises 
 completes the transfer and drops the request, and the core side drops the acknowledge. Each bundle is held stable
 while its control signal is high, so only the request and the acknowledge are synchronized.
 
-Request, acknowledge and the reset state of each domain cross through ``sync_bit``, two flops without reset. Without
-reset, a synchronizer shows the true state of its source at the end of any reset of its own domain. The fabric side
+Request, acknowledge and the reset state of each domain cross through ``sync_bit`` synchronizers of two flops, which
+are not reset here. A synchronizer without reset shows the true state of its source at the end of any reset of its own
+domain. The fabric side
 raises a new request only when it sees the acknowledge low. It ends a transfer with ERROR when it sees the core domain
 in reset while waiting, and it answers ERROR at once to core-side transfers while it sees the core in reset. The core
 side acts on a request only when it has seen the request low since its own reset and does not see the fabric domain in
@@ -224,8 +225,8 @@ two writes of the entry on its single port. Each sample's counts enter the fold 
 variance words.
 
 For each entry, ``n`` is the packet count (24 bits) and ``b`` the byte count (40 bits) of the sample. The mean word
-holds ``M`` (48 bits, 24.24 unsigned) and ``L`` (12 bits), and the variance word holds ``V`` (64 bits, 48.16
-unsigned). The fold is exact, and the reference model and the RTL agree on every bit::
+holds ``M`` (48 bits, 24.24 unsigned) and ``L`` (12 bits), and the variance word holds ``V`` (64 bits, 48.16 unsigned).
+The fold is exact, and the reference model and the RTL agree on every bit::
 
    N         = n << 24
    D         = N - M                                     signed
@@ -240,8 +241,9 @@ unsigned). The fold is exact, and the reference model and the RTL agree on every
    alarm'    = flag
 
 The shifts ``>>>`` are arithmetic and round toward minus infinity. ``M'`` lies between ``M`` and ``N`` and ``V'``
-between ``V`` and ``q``, so neither leaves its field. An entry initialized with a learning count of ``LEARN`` folds but
-cannot flag in its first ``LEARN`` sweeps, because its baseline starts at zero. The mean keeps 24 fraction bits so
+between ``V`` and ``q``, so neither leaves its field. After an initialization that clears the baselines, an entry folds
+but cannot flag in its first ``LEARN`` sweeps, because its baseline starts at zero. An initialization that keeps the
+baselines keeps ``L`` as the mean word holds it. The mean keeps 24 fraction bits so
 that a shift of 10 still moves it with a few packets a window, while the squarer takes the deviation rounded to 8
 fraction bits. The two products (``d8 * d8`` and ``k2 * max(V, Fv)``) are pipelined over three stages.
 
@@ -319,8 +321,8 @@ macros. The figures are estimates until the first trial synthesis.
      - 7,193
 
 At 54%, a core of 78 by 176 um (13,728 um\ :sup:`2`) holds 7,413 um\ :sup:`2`, which leaves about 220 um\ :sup:`2`
-for scan shift hold buffers and growth. The row of four slices with three channels is 348 um wide, and
-the die adds about 7 um at each end. The spine is at least 44 um high because it holds the log macros (42.0 um), so the
+for scan shift hold buffers and growth. The row of four slices with three channels is 348 um wide, and the die adds
+about 7 um at each end. The spine is at least 44 um high because it holds the log macros (42.0 um), so the
 slices and the spine take 220 um of the die height of 226 um.
 
 Slices route signals on M1 to M6 and the top on M1 to M7, and M8 and M9 carry power only.
@@ -355,10 +357,9 @@ flops have a reset value has the synchronized reset ORed into its enable, so the
 other traffic.
 
 Each level has one ``core_clk`` tree, the top also has a ``fabric_clk`` tree, and the SRAM clock pins hang on the
-register tree. The slice has an insertion
-delay target, which its abstract carries, and the top's tree is balanced to it, so that the core skew across the
-hierarchy stays within 100 ps. The slice's timing views are written one corner a session, from an SDC with no driving
-cell on the clock.
+register tree. The slice has an insertion delay target, which its abstract carries, and the top's tree is balanced to
+it, so that the core skew across the hierarchy stays within 100 ps. The slice's timing views are written one corner a
+session, from an SDC with no driving cell on the clock.
 
 Reset
 -----
@@ -423,9 +424,10 @@ Modes
 
 The modes are ``func`` and ``scan_shift``. Scan is full scan, and chains never mix the two clocks. Each slice has four
 ``core_clk`` chains, and the top has four ``core_clk`` chains and one ``fabric_clk`` chain, 21 in all, numbered at the
-ports as *Anomaly detector interface*, section Top-level ports, gives. In ``scan_shift`` both clocks run at 100 MHz, ``scan_en`` is high and every clock
-gate is open through its test enable. In ``func`` ``scan_en`` is low. Chains are stitched by the flow after synthesis,
-and hold between neighbouring scan flops is fixed at the fast corner in ``scan_shift``.
+ports as *Anomaly detector interface*, section Top-level ports, gives. In ``scan_shift`` both clocks run at 100 MHz,
+``scan_en`` is high and every clock gate is open through its test enable. In ``func``, ``scan_en`` is low. Chains are
+stitched by the flow after synthesis, and hold between neighbouring scan flops is fixed at the fast corner in
+``scan_shift``.
 
 Sizes and margins
 -----------------
@@ -486,11 +488,11 @@ Coalescing depth
 
 ``COALESCE_DEPTH``, a parameter of ``anomaly_slice`` with a default of 16, is the only sizing parameter, and the top
 instantiates the slice without an override. Depths from 8 to 32 are accepted after trial synthesis. Each entry holds an
-entry index, packet and byte amounts, a valid bit and its age, with a match compare and the join adders, so the
-buffer is the slice's largest logic and its area grows linearly with the depth. The depth sets how many displaced
-updates a sweep can leave behind before a sample has to yield to a drain, so it changes how long a sweep keeps its
-cadence under a flood of distinct entries. It never changes the descriptor rate, because every update is taken in its
-own cycle.
+entry index, packet and byte amounts, a valid bit and its age, with a match compare and the join adders, so the area of
+the buffer grows linearly with the depth, and the depth moves the slice's area more than any other choice. The depth
+sets how many displaced updates a sweep can leave behind before a sample has to yield to a drain, so it changes how long
+a sweep keeps its cadence under a flood of distinct entries. It never changes the descriptor rate, because every update
+is taken in its own cycle.
 
 Sweep length
 ~~~~~~~~~~~~
