@@ -225,9 +225,10 @@ core reset. A lookup hits way ``w`` when that slot is valid and its key equals t
 way is taken. The way selects the slice and the set is the prefix index inside that slice. An entry is one pair of
 prefix index and class, so each slice has 512 entries.
 
-The host places keys so that no set holds more than four of them. Keys are grouped by ``g`` and the groups are placed
-largest first. For each group the host takes the lowest displacement from 0 to 127 for which every key of the group
-finds a free way in its set, and gives each key the lowest free way. A group for which no displacement fits cannot be
+The host places keys so that no set holds more than four of them. Keys are grouped by ``g``. The groups are placed in
+order of size, largest first, then by the largest number of their keys that share one value of ``h2``, then by group
+number. Each group takes the displacement that leaves the fullest of its target sets least full, the lowest one on a
+tie, and each key takes the lowest free way of its set. A group that overfills a set with every displacement cannot be
 placed. The host keeps its own copy of the displacements and keys, because neither can be read back.
 
 Host interface
@@ -259,8 +260,8 @@ low whenever no transfer is in its data phase.
      - ERROR
    * - write of ``KEY_CMD``, ``ENTRY_CMD``, ``ENTRY_DATA_LO`` or ``ENTRY_DATA_HI`` while the command is busy
      - ERROR, and the write does nothing
-   * - write of ``KEY_CMD`` or ``ENTRY_CMD`` with an op that the register does not define
-     - ERROR, and the write does nothing
+   * - write of ``KEY_CMD`` or ``ENTRY_CMD`` with op 3
+     - OKAY, and the write does nothing
    * - any other core-side register
      - OKAY after wait states
 
