@@ -278,6 +278,8 @@ class Detector:
     def write(self, address, data, size=2):
         if size != 2 or address & 3 or address not in MAPPED:
             return ERROR
+        if address in (KEY_CMD, ENTRY_CMD) and (data >> 12) & 3 == 3:
+            return ERROR
         if address == CONTROL:
             self.k2 = data & 0xFF
             self.shift = ar.clamp_shift((data >> 8) & 0xF)

@@ -128,6 +128,9 @@ class Registers(unittest.TestCase):
         self.assertEqual(self.model.read(0x006)[1], dt.ERROR)
         self.assertEqual(self.model.read(0x004, size=1)[1], dt.ERROR)
         self.assertEqual(self.model.write(0xFFC, 0), dt.ERROR)
+        self.assertEqual(self.model.write(dt.KEY_CMD, 3 << 12), dt.ERROR)
+        self.assertEqual(self.model.write(dt.ENTRY_CMD, 3 << 12), dt.ERROR)
+        self.assertFalse(any(self.model.valid))
 
     def test_write_only_reads_zero(self):
         self.model.write(dt.DISP, 0x7F01)
