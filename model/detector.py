@@ -279,7 +279,7 @@ class Detector:
         if size != 2 or address & 3 or address not in MAPPED:
             return ERROR
         if address in (KEY_CMD, ENTRY_CMD) and (data >> 12) & 3 == 3:
-            return ERROR
+            return OKAY
         if address == CONTROL:
             self.k2 = data & 0xFF
             self.shift = ar.clamp_shift((data >> 8) & 0xF)

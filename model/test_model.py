@@ -88,7 +88,7 @@ class Fold(unittest.TestCase):
 
 class Placement(unittest.TestCase):
     def test_random_sets_of_512(self):
-        for trial in range(50):
+        for trial in range(200):
             prefixes = random.Random(trial).sample(range(1 << 32), 512)
             displacements, slots = place(prefixes)
             self.assertEqual(len(set(slots.values())), 512)
@@ -128,8 +128,8 @@ class Registers(unittest.TestCase):
         self.assertEqual(self.model.read(0x006)[1], dt.ERROR)
         self.assertEqual(self.model.read(0x004, size=1)[1], dt.ERROR)
         self.assertEqual(self.model.write(0xFFC, 0), dt.ERROR)
-        self.assertEqual(self.model.write(dt.KEY_CMD, 3 << 12), dt.ERROR)
-        self.assertEqual(self.model.write(dt.ENTRY_CMD, 3 << 12), dt.ERROR)
+        self.assertEqual(self.model.write(dt.KEY_CMD, 3 << 12), dt.OKAY)
+        self.assertEqual(self.model.write(dt.ENTRY_CMD, 3 << 12), dt.OKAY)
         self.assertFalse(any(self.model.valid))
 
     def test_write_only_reads_zero(self):
