@@ -1,0 +1,199 @@
+module counter_store
+  import anomaly_pkg::*;
+#(
+  parameter int COALESCE_DEPTH = 16
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     test_enable,
+
+  input  logic                     update_valid,
+  input  logic [ENTRY_WIDTH-1:0]   update_entry,
+  input  logic [LENGTH_WIDTH-1:0]  update_length,
+
+  input  logic                     sample_request,
+  input  logic [ENTRY_WIDTH-1:0]   sample_entry,
+  output logic                     sample_grant,
+  output logic                     sample_valid,
+  output logic [PACKETS_WIDTH-1:0] sample_packets,
+  output logic [BYTES_WIDTH-1:0]   sample_bytes,
+
+  input  logic                     init_request,
+  input  logic [SET_WIDTH-1:0]     init_prefix,
+  output logic                     init_grant
+);
+
+  localparam logic [1:0] OP_SAMPLE = 2'd1;
+  localparam logic [1:0] OP_INIT = 2'd3;
+
+  logic                     op_valid;
+  logic [1:0]               op_kind;
+  logic [ENTRY_WIDTH-1:0]   op_entry;
+  logic [PACKETS_WIDTH-1:0] op_packets;
+  logic [BYTES_WIDTH-1:0]   op_bytes;
+
+  counter_buffer #(
+    .DEPTH (COALESCE_DEPTH)
+  ) u_buffer (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_enable    (test_enable),
+    .update_valid   (update_valid),
+    .update_entry   (update_entry),
+    .update_length  (update_length),
+    .sample_request (sample_request),
+    .sample_entry   (sample_entry),
+    .sample_grant   (sample_grant),
+    .init_request   (init_request),
+    .init_prefix    (init_prefix),
+    .init_grant     (init_grant),
+    .op_valid       (op_valid),
+    .op_kind        (op_kind),
+    .op_entry       (op_entry),
+    .op_packets     (op_packets),
+    .op_bytes       (op_bytes)
+  );
+
+  // read stage: the op register addresses the macros
+  logic [1:0]               op_class;
+  logic [SET_WIDTH-1:0]     op_prefix;
+  logic                     op_init;
+  logic                     execute_valid;
+  logic [1:0]               execute_kind;
+  logic [1:0]               execute_class;
+  logic [SET_WIDTH-1:0]     execute_prefix;
+  logic [PACKETS_WIDTH-1:0] execute_packets;
+  logic [BYTES_WIDTH-1:0]   execute_bytes;
+  logic                     execute_init;
+  logic                     forward_write;
+  logic                     forward_retired;
+  logic                     write_valid;
+  logic [1:0]               write_class;
+  logic [SET_WIDTH-1:0]     write_prefix;
+  logic                     write_init;
+  logic [COUNTER_WIDTH-1:0] write_data;
+  logic [COUNTER_WIDTH-1:0] retired_data;
+  logic                     hit_execute;
+  logic                     hit_write;
+  logic [CLASS_COUNT-1:0]   read_enable;
+  logic [CLASS_COUNT-1:0]   write_enable;
+  logic [COUNTER_WIDTH-1:0] read_data [CLASS_COUNT];
+
+  assign op_class = op_entry[ENTRY_WIDTH-1:SET_WIDTH];
+  assign op_prefix = op_entry[SET_WIDTH-1:0];
+  assign op_init = op_kind == OP_INIT;
+
+  // An op whose entry is still between read and write takes its value from the
+  // pipeline and leaves ren_in low, so no macro address is read and written at
+  // one edge. An init covers all four classes of its prefix.
+  assign hit_execute = execute_valid & (execute_prefix == op_prefix) & (execute_init | (execute_class == op_class));
+  assign hit_write = write_valid & (write_prefix == op_prefix) & (write_init | (write_class == op_class));
+
+  always_comb begin
+    for (int class_index = 0; class_index < CLASS_COUNT; class_index++) begin
+      read_enable[class_index] = op_valid & ~op_init & (op_class == 2'(class_index)) & ~hit_execute & ~hit_write;
+      write_enable[class_index] = write_valid & (write_init | (write_class == 2'(class_index)));
+    end
+  end
+
+  // execute stage registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      execute_valid <= 1'b0;
+    end else begin
+      execute_valid <= op_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    execute_kind <= op_kind;
+    execute_class <= op_class;
+    execute_prefix <= op_prefix;
+    execute_init <= op_init;
+    execute_packets <= op_packets;
+    execute_bytes <= op_bytes;
+    forward_write <= hit_execute;
+    forward_retired <= hit_write & ~hit_execute;
+  end
+
+  // forwarding select and saturating add
+  logic [COUNTER_WIDTH-1:0] macro_word;
+  logic [COUNTER_WIDTH-1:0] base_word;
+  logic [PACKETS_WIDTH:0]   packets_sum;
+  logic [BYTES_WIDTH:0]     bytes_sum;
+  logic [PACKETS_WIDTH-1:0] result_packets;
+  logic [BYTES_WIDTH-1:0]   result_bytes;
+  logic                     clears_counter;
+
+  assign macro_word = read_data[execute_class];
+
+  always_comb begin
+    if (forward_write) begin
+      base_word = write_data;
+    end else if (forward_retired) begin
+      base_word = retired_data;
+    end else begin
+      base_word = macro_word;
+    end
+  end
+
+  assign packets_sum = {1'b0, base_word[COUNTER_WIDTH-1:BYTES_WIDTH]} + {1'b0, execute_packets};
+  assign bytes_sum = {1'b0, base_word[BYTES_WIDTH-1:0]} + {1'b0, execute_bytes};
+  assign result_packets = packets_sum[PACKETS_WIDTH] ? '1 : packets_sum[PACKETS_WIDTH-1:0];
+  assign result_bytes = bytes_sum[BYTES_WIDTH] ? '1 : bytes_sum[BYTES_WIDTH-1:0];
+  assign clears_counter = (execute_kind == OP_SAMPLE) | execute_init;
+
+  // write stage registers and the retired copy kept for forwarding
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      sample_valid <= 1'b0;
+    end else begin
+      write_valid <= execute_valid;
+      sample_valid <= execute_valid & (execute_kind == OP_SAMPLE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_class <= execute_class;
+    write_prefix <= execute_prefix;
+    write_init <= execute_init;
+    if (clears_counter) begin
+      write_data <= '0;
+    end else begin
+      write_data <= {result_packets, result_bytes};
+    end
+    retired_data <= write_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (execute_valid & (execute_kind == OP_SAMPLE)) begin
+      sample_packets <= result_packets;
+      sample_bytes <= result_bytes;
+    end
+  end
+
+  // counter macros
+  for (genvar class_index = 0; class_index < CLASS_COUNT; class_index++) begin : g_macro
+    sram_regfile_128x64 u_macro (
+      .clk           (clk),
+      .read_enable   (read_enable[class_index]),
+      .read_address  (op_prefix),
+      .read_data     (read_data[class_index]),
+      .write_enable  (write_enable[class_index]),
+      .write_address (write_prefix),
+      .write_data    (write_data),
+      .write_mask    ({COUNTER_WIDTH{1'b1}})
+    );
+  end
+
+  // never a read and a write of one macro address at one edge
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int class_index = 0; class_index < CLASS_COUNT; class_index++) begin
+        assert (!(read_enable[class_index] & write_enable[class_index] & (op_prefix == write_prefix)));
+      end
+    end
+  end
+
+endmodule
