@@ -225,10 +225,10 @@ module counter_buffer
 
   always_ff @(posedge age_clk) begin
     for (int first = 0; first < DEPTH; first++) begin
-      for (int second = first + 1; second < DEPTH; second++) begin
-        if (insert_at[first]) begin
+      for (int second = 0; second < DEPTH; second++) begin
+        if (second > first && insert_at[first]) begin
           older[pair_index(first, second)] <= 1'b0;
-        end else if (insert_at[second]) begin
+        end else if (second > first && insert_at[second]) begin
           older[pair_index(first, second)] <= 1'b1;
         end
       end

@@ -1,0 +1,297 @@
+module sweep_fold
+  import anomaly_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      test_enable,
+
+  input  logic                      sample_grant,
+  input  logic [ENTRY_WIDTH-1:0]    sample_entry,
+  input  logic                      sample_valid,
+  input  logic [PACKETS_WIDTH-1:0]  sample_packets,
+  input  logic [BYTES_WIDTH-1:0]    sample_bytes,
+
+  input  logic [K2_WIDTH-1:0]       k2,
+  input  logic [SHIFT_WIDTH-1:0]    shift,
+  input  logic [FLOOR_WIDTH-1:0]    floor,
+
+  output logic [SET_WIDTH-1:0]      alarm_read_prefix,
+  input  logic [CLASS_COUNT-1:0]    alarm_group,
+  input  logic [COUNTER_WIDTH-1:0]  baseline_data [CLASS_COUNT],
+
+  output logic                      variance_read_valid,
+  output logic [CLASS_WIDTH-1:0]    variance_read_class,
+  output logic [SET_WIDTH-1:0]      variance_read_prefix,
+
+  output logic                      mean_write_valid,
+  output logic [CLASS_WIDTH-1:0]    mean_write_class,
+  output logic [SET_WIDTH-1:0]      mean_write_prefix,
+  output logic [COUNTER_WIDTH-1:0]  mean_write_data,
+
+  output logic                      variance_write_valid,
+  output logic [CLASS_WIDTH-1:0]    variance_write_class,
+  output logic [SET_WIDTH-1:0]      variance_write_prefix,
+  output logic [VARIANCE_WIDTH-1:0] variance_write_data,
+
+  output logic                      alarm_write,
+  output logic [SET_WIDTH-1:0]      alarm_write_prefix,
+  output logic [CLASS_WIDTH-1:0]    alarm_write_class,
+  output logic                      alarm_write_value,
+
+  output logic                      record_push,
+  output logic [RECORD_WIDTH-1:0]   record_entry,
+  output logic                      fold_active
+);
+
+  localparam int STAGES = 9;
+
+  logic [STAGES-1:0]        valid;
+  logic [STAGES-1:0]        stage_clk;
+
+  // stage valids, then one clock gate per stage for its data
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+    end else begin
+      valid <= {valid[STAGES-2:0], sample_grant};
+    end
+  end
+
+  assign fold_active = |valid;
+
+  for (genvar stage = 0; stage < STAGES; stage++) begin : g_gate
+    logic stage_enable;
+
+    if (stage == 0) begin : g_first
+      assign stage_enable = sample_grant;
+    end else begin : g_later
+      assign stage_enable = valid[stage-1];
+    end
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_enable),
+      .test_enable (test_enable),
+      .gated_clk   (stage_clk[stage])
+    );
+  end
+
+  // entry of each stage
+  logic [SET_WIDTH-1:0]   prefix [STAGES];
+  logic [CLASS_WIDTH-1:0] class_code [STAGES];
+  logic                   old_alarm [1:STAGES-1];
+
+  for (genvar stage = 0; stage < STAGES; stage++) begin : g_entry
+    logic [SET_WIDTH-1:0]   prefix_q;
+    logic [CLASS_WIDTH-1:0] class_q;
+
+    if (stage == 0) begin : g_first
+      always_ff @(posedge stage_clk[stage]) begin
+        prefix_q <= sample_entry[SET_WIDTH-1:0];
+        class_q <= sample_entry[ENTRY_WIDTH-1:SET_WIDTH];
+      end
+    end else begin : g_later
+      logic alarm_q;
+
+      always_ff @(posedge stage_clk[stage]) begin
+        prefix_q <= prefix[stage-1];
+        class_q <= class_code[stage-1];
+      end
+
+      if (stage == 1) begin : g_read
+        always_ff @(posedge stage_clk[stage]) begin
+          alarm_q <= alarm_group[class_code[0]];
+        end
+      end else begin : g_carry
+        always_ff @(posedge stage_clk[stage]) begin
+          alarm_q <= old_alarm[stage-1];
+        end
+      end
+
+      assign old_alarm[stage] = alarm_q;
+    end
+
+    assign prefix[stage] = prefix_q;
+    assign class_code[stage] = class_q;
+  end
+
+  assign alarm_read_prefix = prefix[0];
+
+  // variance read follows the mean read by one cycle
+  assign variance_read_valid = valid[0];
+  assign variance_read_class = class_code[0];
+  assign variance_read_prefix = prefix[0];
+
+  // stage 2: mean word from the macro
+  logic [MEAN_WIDTH-1:0]  mean_2;
+  logic [LEARN_WIDTH-1:0] learn_2;
+
+  always_ff @(posedge stage_clk[2]) begin
+    mean_2 <= baseline_data[class_code[1]][MEAN_WIDTH-1:0];
+    learn_2 <= baseline_data[class_code[1]][MEAN_WIDTH+LEARN_WIDTH-1:MEAN_WIDTH];
+  end
+
+  // stage 3: deviation D = N - M, variance word from the macro
+  logic [PACKETS_WIDTH-1:0]  packets_3;
+  logic [BYTES_WIDTH-1:0]    bytes_3;
+  logic [MEAN_WIDTH-1:0]     mean_3;
+  logic [LEARN_WIDTH-1:0]    learn_3;
+  logic [MEAN_WIDTH:0]       deviation_3;
+  logic [VARIANCE_WIDTH-1:0] variance_3;
+
+  always_ff @(posedge stage_clk[3]) begin
+    packets_3 <= sample_packets;
+    bytes_3 <= sample_bytes;
+    mean_3 <= mean_2;
+    learn_3 <= learn_2;
+    deviation_3 <= {1'b0, sample_packets, {MEAN_FRACTION{1'b0}}} - {1'b0, mean_2};
+    variance_3 <= baseline_data[class_code[2]];
+  end
+
+  // new mean M + (D >>> shift) and learning count, written back at once
+  // The sum lies between M and N, so 48 bits hold it exactly.
+  logic signed [MEAN_WIDTH:0] deviation_signed;
+  logic [MEAN_WIDTH-1:0]      mean_step;
+  logic [MEAN_WIDTH-1:0]      new_mean;
+  logic [LEARN_WIDTH-1:0]     new_learn;
+
+  assign deviation_signed = deviation_3;
+  assign mean_step = MEAN_WIDTH'(deviation_signed >>> shift);
+  assign new_mean = mean_3 + mean_step;
+  assign new_learn = (learn_3 != '0) ? (learn_3 - 1'b1) : '0;
+
+  assign mean_write_valid = valid[3];
+  assign mean_write_class = class_code[3];
+  assign mean_write_prefix = prefix[3];
+  assign mean_write_data = {4'b0000, new_learn, new_mean};
+
+  // deviation rounded to 8 fraction bits, d8 = (|D| + 2^15) >> 16, saturated
+  logic [MEAN_WIDTH-1:0]      deviation_magnitude;
+  logic [DEVIATION_WIDTH:0]   rounded_sum;
+  logic [DEVIATION_WIDTH-1:0] rounded;
+  logic [VARIANCE_WIDTH-1:0]  floor_scaled;
+  logic [VARIANCE_WIDTH-1:0]  limit;
+
+  assign deviation_magnitude = deviation_3[MEAN_WIDTH] ? (~deviation_3[MEAN_WIDTH-1:0] + 1'b1) : deviation_3[MEAN_WIDTH-1:0];
+  assign rounded_sum = (DEVIATION_WIDTH + 1)'(({1'b0, deviation_magnitude} + 49'h8000) >> 16);
+  assign rounded = rounded_sum[DEVIATION_WIDTH] ? '1 : rounded_sum[DEVIATION_WIDTH-1:0];
+  assign floor_scaled = {16'd0, floor, 16'd0};
+  assign limit = (variance_3 > floor_scaled) ? variance_3 : floor_scaled;
+
+  // stage 4, and the fields carried to stage 8
+  logic [PACKETS_WIDTH-1:0]     packets [4:STAGES-1];
+  logic [BYTES_WIDTH-1:0]       bytes [4:STAGES-1];
+  logic [RECORD_MEAN_WIDTH-1:0] mean_high [4:STAGES-1];
+  logic [VARIANCE_WIDTH-1:0]    variance [4:STAGES-1];
+  logic                         learning [4:STAGES-2];
+  logic                         above [4:STAGES-2];
+  logic [DEVIATION_WIDTH-1:0]   rounded_4;
+  logic [VARIANCE_WIDTH-1:0]    limit_4;
+
+  always_ff @(posedge stage_clk[4]) begin
+    rounded_4 <= rounded;
+    limit_4 <= limit;
+  end
+
+  for (genvar stage = 4; stage < STAGES; stage++) begin : g_fields
+    logic [PACKETS_WIDTH-1:0]     packets_q;
+    logic [BYTES_WIDTH-1:0]       bytes_q;
+    logic [RECORD_MEAN_WIDTH-1:0] mean_high_q;
+    logic [VARIANCE_WIDTH-1:0]    variance_q;
+
+    if (stage == 4) begin : g_first
+      always_ff @(posedge stage_clk[stage]) begin
+        packets_q <= packets_3;
+        bytes_q <= bytes_3;
+        mean_high_q <= new_mean[MEAN_WIDTH-1:MEAN_FRACTION];
+        variance_q <= variance_3;
+      end
+    end else begin : g_later
+      always_ff @(posedge stage_clk[stage]) begin
+        packets_q <= packets[stage-1];
+        bytes_q <= bytes[stage-1];
+        mean_high_q <= mean_high[stage-1];
+        variance_q <= variance[stage-1];
+      end
+    end
+
+    assign packets[stage] = packets_q;
+    assign bytes[stage] = bytes_q;
+    assign mean_high[stage] = mean_high_q;
+    assign variance[stage] = variance_q;
+  end
+
+  for (genvar stage = 4; stage < STAGES - 1; stage++) begin : g_flags
+    logic learning_q;
+    logic above_q;
+
+    if (stage == 4) begin : g_first
+      always_ff @(posedge stage_clk[stage]) begin
+        learning_q <= learn_3 != '0;
+        above_q <= ~deviation_3[MEAN_WIDTH] & (|deviation_3);
+      end
+    end else begin : g_later
+      always_ff @(posedge stage_clk[stage]) begin
+        learning_q <= learning[stage-1];
+        above_q <= above[stage-1];
+      end
+    end
+
+    assign learning[stage] = learning_q;
+    assign above[stage] = above_q;
+  end
+
+  // stages 5 to 7: q = d8 * d8 and threshold = k2 * max(V, floor << 16)
+  logic [VARIANCE_WIDTH-1:0] square;
+  logic [71:0]               threshold;
+
+  sweep_square u_square (
+    .stage_clk (stage_clk[7:5]),
+    .deviation (rounded_4),
+    .square    (square)
+  );
+
+  sweep_scale u_scale (
+    .stage_clk (stage_clk[7:5]),
+    .k2        (k2),
+    .limit     (limit_4),
+    .threshold (threshold)
+  );
+
+  // stage 8: flag and q - V
+  logic                      flag_8;
+  logic [VARIANCE_WIDTH:0]   difference_8;
+
+  always_ff @(posedge stage_clk[8]) begin
+    flag_8 <= above[7] & ~learning[7] & ({8'd0, square} > threshold);
+    difference_8 <= {1'b0, square} - {1'b0, variance[7]};
+  end
+
+  // new variance V + ((q - V) >>> shift), which lies between V and q
+  logic signed [VARIANCE_WIDTH:0] difference_signed;
+  logic [VARIANCE_WIDTH-1:0]      variance_step;
+
+  assign difference_signed = difference_8;
+  assign variance_step = VARIANCE_WIDTH'(difference_signed >>> shift);
+
+  assign variance_write_valid = valid[8];
+  assign variance_write_class = class_code[8];
+  assign variance_write_prefix = prefix[8];
+  assign variance_write_data = variance[8] + variance_step;
+
+  assign alarm_write = valid[8];
+  assign alarm_write_prefix = prefix[8];
+  assign alarm_write_class = class_code[8];
+  assign alarm_write_value = flag_8;
+
+  assign record_push = valid[8] & (flag_8 != old_alarm[8]);
+  assign record_entry = {flag_8, class_code[8], prefix[8], packets[8], bytes[8], mean_high[8]};
+
+  // the counter store delivers a sample two cycles after its grant
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (sample_valid == valid[2]);
+    end
+  end
+
+endmodule
