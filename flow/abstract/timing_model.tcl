@@ -1,0 +1,20 @@
+source [file dirname [info script]]/../floorplan/load.tcl
+
+read_db $::env(INPUT)
+read_timing $::env(CORNER)
+
+# an ideal drive on the clock, or the driving cell's delay lands in every arc of the view
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set_drive 0 [get_ports [get_full_name $source]]
+  }
+}
+
+if {[regexp {^[4-6]_} [file tail $::env(INPUT)]]} {
+  set_propagated_clock [all_clocks]
+}
+estimate_parasitics -placement
+
+# the top's tree supplies the source latency
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name $::env(LEVEL)_$::env(CORNER) $::env(OUTPUT)

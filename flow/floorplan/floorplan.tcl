@@ -1,0 +1,99 @@
+source [file dirname [info script]]/load.tcl
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+  read_lef $lef
+}
+read_libraries SS
+read_verilog $::env(NETLIST)
+link_design $::env(LEVEL)
+
+read_sdc $::env(SDC)
+source $::env(CONSTRAINT_CHECK)
+
+# areas from the netlist
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+foreach lib [[ord::get_db] getLibs] {
+  if {[set site [$lib findSite $::env(SITE)]] ne "NULL"} {
+    break
+  }
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+
+# macro pins sit on their layer's tracks only when the macro edge is on that pitch
+set pin_pitch [expr {[[$tech findLayer $::env(MACRO_PIN_LAYER)] getPitch] / double($dbu)}]
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+proc on_grid {value step} {
+  set steps [expr {$value / $step}]
+  return [expr {abs($steps - round($steps)) < 1e-6}]
+}
+
+# core size
+if {$::env(LEVEL) eq "anomaly_slice"} {
+  # two equal stacks of macros, flush with the north edge of the core, over the south band; the core
+  # stops short of the die in the north, because the last rail would stick out of it
+  set stack 0.0
+  foreach inst $macros {
+    set stack [expr {$stack + [[$inst getMaster] getHeight] / double($dbu) / 2}]
+  }
+  set core_y0 $::env(PIN_MARGIN)
+  set core_height [snap_up [expr {$stack + $::env(SOUTH_BAND)}] $row_height]
+  while {![on_grid [expr {$core_y0 + $core_height}] $pin_pitch]} {
+    set core_height [expr {$core_height + $row_height}]
+  }
+
+  set hold_master [[ord::get_db] findMaster $::env(HOLD_BUFFER_CELL)]
+  set hold_area [expr {$::env(HOLD_BUFFERS) * [$hold_master getWidth] * [$hold_master getHeight] / double($dbu * $dbu)}]
+  set planned_area [expr {$cell_area + $hold_area + $macro_area}]
+  set core_width [expr {$planned_area / ($::env(UTILIZATION) / 100.0 - $::env(TAP_SHARE) / 100.0) / $core_height}]
+  set core_width [snap_up $core_width $site_width]
+
+  set die [list 0 0 $core_width [expr {$core_y0 + $core_height + $::env(NORTH_MARGIN)}]]
+  set core [list 0 $core_y0 $core_width [expr {$core_y0 + $core_height}]]
+  puts [format "cells %.0f um2, hold allowance %.0f um2, macros %.0f um2" $cell_area $hold_area $macro_area]
+} else {
+  # a row of slices along the north side over the spine, die at the given aspect ratio unless the row is wider
+  set slice [[ord::get_db] findMaster $::env(SLICE)]
+  set slice_height [expr {[$slice getHeight] / double($dbu)}]
+  set margin $::env(MARGIN)
+  set core_height [snap_up [expr {$slice_height + $::env(SPINE)}] $row_height]
+  set die_height [expr {$core_height + 2 * $margin}]
+  set slice_width [expr {[$slice getWidth] / double($dbu)}]
+  set row_width [expr {4 * $slice_width + 3 * $::env(CHANNEL)}]
+  set core_width [snap_up [expr {max($::env(ASPECT) * $die_height - 2 * $margin, $row_width)}] $site_width]
+
+  set die [list 0 0 [expr {$core_width + 2 * $margin}] $die_height]
+  set core [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+  puts [format "cells %.0f um2, macros and slices %.0f um2" $cell_area $macro_area]
+}
+
+initialize_floorplan -die_area $die -core_area $core -site $::env(SITE)
+source $::env(MAKE_TRACKS)
+
+# one tie cell for each load
+repair_tie_fanout -separation $::env(TIE_SEPARATION) [lindex [get_lib_pins */$::env(TIE_LOW_CELL)/L] 0]
+repair_tie_fanout -separation $::env(TIE_SEPARATION) [lindex [get_lib_pins */$::env(TIE_HIGH_CELL)/H] 0]
+
+report_design_area
+write_db $::env(OUTPUT)

@@ -1,0 +1,15 @@
+source [file dirname [info script]]/../floorplan/load.tcl
+
+read_db $::env(INPUT)
+read_timing SS
+source $::env(CONSTRAINT_CHECK)
+
+buffer_ports
+global_placement -timing_driven -density $::env(PLACE_DENSITY) \
+  -pad_left $::env(PLACE_PADDING) -pad_right $::env(PLACE_PADDING)
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_design_area
+write_db $::env(OUTPUT)

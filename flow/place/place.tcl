@@ -1,0 +1,30 @@
+source [file dirname [info script]]/../floorplan/load.tcl
+source [file dirname [info script]]/../pdn/check_supply.tcl
+
+read_db $::env(INPUT)
+read_timing SS
+
+estimate_parasitics -placement
+repair_design
+
+set_placement_padding -global -left $::env(DETAIL_PADDING) -right $::env(DETAIL_PADDING)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+check_supply
+write_db $::env(OUTPUT)
+
+# reports at the slow corner, then congestion from a global route that is not kept
+file mkdir $::env(REPORTS)
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+  > $::env(REPORTS)/3_place_paths.rpt
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+report_cell_usage
+
+global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS)/3_place_congestion.rpt
