@@ -8,50 +8,35 @@ PNR_TOP_DIR := $(BUILD)/$(PNR_TOP)
 PNR_ABSTRACT_DIR := $(PNR_SLICE_DIR)/abstract
 PNR_CORNERS := SS TT FF
 
-# technology set-up, read in place from the kit
-PNR_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
-PNR_TECH_LEF ?= $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef
-PNR_MACRO_LEFS ?= $(PNR_PLATFORM)/lef/fakeregfile_128x64.lef $(PNR_PLATFORM)/lef/fakeram_256x64.lef
-PNR_CELL_LEFS ?= $(foreach vt,R L SL,$(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PNR_MACRO_LEFS)
-pnr_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
-    OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib, \
-    $(PNR_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group))) \
-  $(PNR_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(PNR_PLATFORM)/lib/NLDM/fakeram_256x64.lib
-PNR_LIBS_SS ?= $(call pnr_libs,SS)
-PNR_LIBS_TT ?= $(call pnr_libs,TT)
-PNR_LIBS_FF ?= $(call pnr_libs,FF)
-PNR_LAYER_RC ?= $(PNR_PLATFORM)/setRC.tcl
-PNR_MAKE_TRACKS ?= $(PNR_PLATFORM)/openRoad/make_tracks.tcl
-PNR_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+# technology set-up, netlists and constraints come from the synthesis stages
+PNR_TECH ?= $(BUILD)/tech/tech.tcl
+PNR_TECH_TARGET ?= tech
+PNR_MAKE_TRACKS ?= $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 PNR_CONSTRAINT_CHECK ?= flow/synth/check_constraints.tcl
 PNR_SDC_$(PNR_SLICE) ?= constraints/$(PNR_SLICE).sdc
 PNR_SDC_$(PNR_TOP) ?= constraints/$(PNR_TOP).sdc
-PNR_NETLIST_$(PNR_SLICE) ?= $(PNR_SLICE_DIR)/1_synth.v
-PNR_NETLIST_$(PNR_TOP) ?= $(PNR_TOP_DIR)/1_synth.v
+PNR_SYNTH_TARGET_$(PNR_SLICE) ?= synth-slice
+PNR_SYNTH_TARGET_$(PNR_TOP) ?= synth-top
 
 # the slice as the top reads it
 PNR_ABSTRACT_SOURCE ?= 3_place
 PNR_SLICE_LEF := $(PNR_ABSTRACT_DIR)/$(PNR_SLICE).lef
 PNR_SLICE_LIBS := $(foreach corner,$(PNR_CORNERS),$(PNR_ABSTRACT_DIR)/$(PNR_SLICE)_$(corner).lib)
 
-pnr_tech_files = $(PNR_TECH_LEF) $(PNR_CELL_LEFS) $(PNR_LIBS_SS) $(PNR_LAYER_RC) $(PNR_MAKE_TRACKS)
+# expanded when a recipe runs, so after the set-up has been built
+pnr_tech_files = $(PNR_TECH) $(wildcard $(dir $(PNR_TECH))*.tcl $(dir $(PNR_TECH))lib/*.lib) $(PNR_MAKE_TRACKS)
 
-pnr_env = env LEVEL=$(1) SDC=$(PNR_SDC_$(1)) TECH_LEF=$(PNR_TECH_LEF) \
-  CELL_LEFS="$(PNR_CELL_LEFS) $(if $(filter $(PNR_TOP),$(1)),$(PNR_SLICE_LEF))" \
-  LIBS_SS="$(PNR_LIBS_SS) $(if $(filter $(PNR_TOP),$(1)),$(PNR_ABSTRACT_DIR)/$(PNR_SLICE)_SS.lib)" \
-  LIBS_TT="$(PNR_LIBS_TT) $(if $(filter $(PNR_TOP),$(1)),$(PNR_ABSTRACT_DIR)/$(PNR_SLICE)_TT.lib)" \
-  LIBS_FF="$(PNR_LIBS_FF) $(if $(filter $(PNR_TOP),$(1)),$(PNR_ABSTRACT_DIR)/$(PNR_SLICE)_FF.lib)" \
-  LAYER_RC=$(PNR_LAYER_RC) MAKE_TRACKS=$(PNR_MAKE_TRACKS) DONT_USE="$(PNR_DONT_USE)" \
-  CONSTRAINT_CHECK=$(PNR_CONSTRAINT_CHECK) SLICE=$(PNR_SLICE)
+pnr_env = env LEVEL=$(1) SLICE=$(PNR_SLICE) SLICE_VIEWS=$(PNR_ABSTRACT_DIR) SDC=$(PNR_SDC_$(1)) TECH=$(PNR_TECH) \
+  MAKE_TRACKS=$(PNR_MAKE_TRACKS) CONSTRAINT_CHECK=$(PNR_CONSTRAINT_CHECK)
 
 # level settings, one file a stage
 pnr_settings = set -a && . ./flow/floorplan/$(1).cfg && . ./flow/place/$(1).cfg && set +a
 
 # each tool session is timed into the level's log folder
 pnr_time = /usr/bin/time -a -o $(BUILD)/$(1)/logs/times.txt -f "$(2): %e s, %M kB peak"
-pnr_openroad = $(call pnr_time,$(1),$(2)) openroad -exit -no_init -threads $(NUM_THREADS) \
+pnr_openroad = $(call pnr_env,$(1)) $(call pnr_time,$(1),$(2)) openroad -exit -no_init -threads $(NUM_THREADS) \
   -log $(BUILD)/$(1)/logs/$(2).log
-pnr_python = $(call pnr_time,$(1),$(2)) openroad -exit -no_init -threads $(NUM_THREADS) -python
+pnr_python = $(call pnr_env,$(1)) $(call pnr_time,$(1),$(2)) openroad -exit -no_init -threads $(NUM_THREADS) -python
 
 # $(call pnr_stage,output,inputs,commands) runs the commands unless the output exists and the
 # content hashes of the inputs, and the commands themselves, match the stamp beside the output
@@ -84,30 +69,31 @@ place-top: $(PNR_TOP_DIR)/3_place.odb
 
 pnr-force:
 
-# floorplan: core, macros, pins, blockages and taps
-pnr_floorplan = $(call pnr_settings,$(1)) && $(call pnr_env,$(1)) NETLIST=$(PNR_NETLIST_$(1)) \
-    OUTPUT=$(BUILD)/$(1)/2_1_floorplan.odb $(call pnr_openroad,$(1),2_1_floorplan) flow/floorplan/floorplan.tcl && \
-  $(call pnr_env,$(1)) $(call pnr_python,$(1),2_2_macros) flow/floorplan/$(1).py $(BUILD)/$(1)/2_1_floorplan.odb \
+# floorplan: core, macros, pins and taps
+pnr_floorplan = $(call pnr_settings,$(1)) && \
+  NETLIST=$(BUILD)/$(1)/1_synth.v OUTPUT=$(BUILD)/$(1)/2_1_floorplan.odb \
+    $(call pnr_openroad,$(1),2_1_floorplan) flow/floorplan/floorplan.tcl && \
+  $(call pnr_python,$(1),2_2_macros) flow/floorplan/$(1).py $(BUILD)/$(1)/2_1_floorplan.odb \
     $(BUILD)/$(1)/2_2_macros.odb > $(BUILD)/$(1)/logs/2_2_macros.log 2>&1 && \
-  $(call pnr_env,$(1)) INPUT=$(BUILD)/$(1)/2_2_macros.odb OUTPUT=$(BUILD)/$(1)/2_floorplan.odb \
+  INPUT=$(BUILD)/$(1)/2_2_macros.odb OUTPUT=$(BUILD)/$(1)/2_floorplan.odb \
     $(call pnr_openroad,$(1),2_3_tapcell) flow/floorplan/tapcell.tcl && \
-  $(call pnr_env,$(1)) $(call pnr_python,$(1),2_4_check_macros) flow/floorplan/check_macros.py $(BUILD)/$(1)/2_floorplan.odb
+  $(call pnr_python,$(1),2_4_check_macros) flow/floorplan/check_macros.py $(BUILD)/$(1)/2_floorplan.odb
 
-pnr_floorplan_inputs = $(PNR_NETLIST_$(1)) $(PNR_SDC_$(1)) $(PNR_CONSTRAINT_CHECK) $(pnr_tech_files) \
+pnr_floorplan_inputs = $(BUILD)/$(1)/1_synth.v $(PNR_SDC_$(1)) $(PNR_CONSTRAINT_CHECK) $(pnr_tech_files) \
   flow/floorplan/load.tcl flow/floorplan/floorplan.tcl flow/floorplan/tapcell.tcl flow/floorplan/$(1).py \
   flow/floorplan/edge_pins.py flow/floorplan/check_macros.py flow/floorplan/$(1).cfg
 
-$(PNR_SLICE_DIR)/2_floorplan.odb: pnr-force
+$(PNR_SLICE_DIR)/2_floorplan.odb: $(PNR_TECH_TARGET) $(PNR_SYNTH_TARGET_$(PNR_SLICE)) pnr-force
 	$(call pnr_stage,$@,$(call pnr_floorplan_inputs,$(PNR_SLICE)),$(call pnr_floorplan,$(PNR_SLICE)))
 
-$(PNR_TOP_DIR)/2_floorplan.odb: $(PNR_SLICE_LEF) pnr-force
+$(PNR_TOP_DIR)/2_floorplan.odb: $(PNR_TECH_TARGET) $(PNR_SYNTH_TARGET_$(PNR_TOP)) $(PNR_SLICE_LEF) pnr-force
 	$(call pnr_stage,$@,$(call pnr_floorplan_inputs,$(PNR_TOP)) $(PNR_SLICE_LEF) $(PNR_SLICE_LIBS),$(call pnr_floorplan,$(PNR_TOP)))
 
-# power grid
-pnr_pdn = $(call pnr_settings,$(1)) && $(call pnr_env,$(1)) INPUT=$(BUILD)/$(1)/2_floorplan.odb BUMPS=$(BUILD)/$(1)/bumps.txt \
-    OUTPUT=$(BUILD)/$(1)/2_pdn.odb $(call pnr_openroad,$(1),2_5_pdn) flow/pdn/pdn.tcl
+# power grid, and for the top the bump feed points
+pnr_pdn = $(call pnr_settings,$(1)) && INPUT=$(BUILD)/$(1)/2_floorplan.odb OUTPUT=$(BUILD)/$(1)/2_pdn.odb \
+  BUMPS=$(BUILD)/$(1)/bumps.txt $(call pnr_openroad,$(1),2_5_pdn) flow/pdn/pdn.tcl
 
-pnr_pdn_inputs = $(BUILD)/$(1)/2_floorplan.odb flow/pdn/pdn.tcl flow/pdn/$(1).tcl flow/pdn/check_supply.tcl
+pnr_pdn_inputs = $(BUILD)/$(1)/2_floorplan.odb $(PNR_TECH) flow/pdn/pdn.tcl flow/pdn/$(1).tcl flow/pdn/check_supply.tcl
 
 $(PNR_SLICE_DIR)/2_pdn.odb: $(PNR_SLICE_DIR)/2_floorplan.odb pnr-force
 	$(call pnr_stage,$@,$(call pnr_pdn_inputs,$(PNR_SLICE)),$(call pnr_pdn,$(PNR_SLICE)))
@@ -118,14 +104,14 @@ $(PNR_TOP_DIR)/2_pdn.odb: $(PNR_TOP_DIR)/2_floorplan.odb pnr-force
 	    $(PNR_TOP_DIR)/2_pdn.odb $(PNR_TOP_DIR)/power_sources.toml)
 
 # global placement, then repair and detailed placement
-pnr_gplace = $(call pnr_settings,$(1)) && $(call pnr_env,$(1)) INPUT=$(BUILD)/$(1)/2_pdn.odb \
-    OUTPUT=$(BUILD)/$(1)/3_gplace.odb $(call pnr_openroad,$(1),3_1_gplace) flow/place/global_place.tcl
-pnr_place = $(call pnr_settings,$(1)) && $(call pnr_env,$(1)) INPUT=$(BUILD)/$(1)/3_gplace.odb \
-    OUTPUT=$(BUILD)/$(1)/3_place.odb REPORTS=$(BUILD)/$(1)/reports \
-    $(call pnr_openroad,$(1),3_2_place) flow/place/place.tcl
+pnr_gplace = $(call pnr_settings,$(1)) && INPUT=$(BUILD)/$(1)/2_pdn.odb OUTPUT=$(BUILD)/$(1)/3_gplace.odb \
+  $(call pnr_openroad,$(1),3_1_gplace) flow/place/global_place.tcl
+pnr_place = $(call pnr_settings,$(1)) && INPUT=$(BUILD)/$(1)/3_gplace.odb OUTPUT=$(BUILD)/$(1)/3_place.odb \
+  REPORTS=$(BUILD)/$(1)/reports $(call pnr_openroad,$(1),3_2_place) flow/place/place.tcl
 
-pnr_place_inputs = $(PNR_SDC_$(1)) $(PNR_CONSTRAINT_CHECK) $(PNR_LIBS_SS) $(PNR_LAYER_RC) flow/floorplan/load.tcl \
-  flow/floorplan/$(1).cfg flow/place/$(1).cfg flow/pdn/check_supply.tcl
+pnr_place_inputs = $(PNR_SDC_$(1)) $(PNR_CONSTRAINT_CHECK) $(pnr_tech_files) flow/floorplan/load.tcl \
+  flow/floorplan/$(1).cfg flow/place/$(1).cfg flow/pdn/check_supply.tcl \
+  $(if $(filter $(PNR_TOP),$(1)),$(PNR_SLICE_LIBS))
 
 $(PNR_SLICE_DIR)/3_gplace.odb: $(PNR_SLICE_DIR)/2_pdn.odb pnr-force
 	$(call pnr_stage,$@,$(PNR_SLICE_DIR)/2_pdn.odb flow/place/global_place.tcl $(call pnr_place_inputs,$(PNR_SLICE)),$(call pnr_gplace,$(PNR_SLICE)))
@@ -134,19 +120,19 @@ $(PNR_SLICE_DIR)/3_place.odb: $(PNR_SLICE_DIR)/3_gplace.odb pnr-force
 	$(call pnr_stage,$@,$(PNR_SLICE_DIR)/3_gplace.odb flow/place/place.tcl $(call pnr_place_inputs,$(PNR_SLICE)),$(call pnr_place,$(PNR_SLICE)))
 
 $(PNR_TOP_DIR)/3_gplace.odb: $(PNR_TOP_DIR)/2_pdn.odb pnr-force
-	$(call pnr_stage,$@,$(PNR_TOP_DIR)/2_pdn.odb flow/place/global_place.tcl $(PNR_SLICE_LIBS) $(call pnr_place_inputs,$(PNR_TOP)),$(call pnr_gplace,$(PNR_TOP)))
+	$(call pnr_stage,$@,$(PNR_TOP_DIR)/2_pdn.odb flow/place/global_place.tcl $(call pnr_place_inputs,$(PNR_TOP)),$(call pnr_gplace,$(PNR_TOP)))
 
 $(PNR_TOP_DIR)/3_place.odb: $(PNR_TOP_DIR)/3_gplace.odb pnr-force
-	$(call pnr_stage,$@,$(PNR_TOP_DIR)/3_gplace.odb flow/place/place.tcl $(PNR_SLICE_LIBS) $(call pnr_place_inputs,$(PNR_TOP)),$(call pnr_place,$(PNR_TOP)))
+	$(call pnr_stage,$@,$(PNR_TOP_DIR)/3_gplace.odb flow/place/place.tcl $(call pnr_place_inputs,$(PNR_TOP)),$(call pnr_place,$(PNR_TOP)))
 
-# slice abstract, one corner a session
+# slice abstract, each timing view in a session of its own
 pnr_abstract = $(call pnr_settings,$(PNR_SLICE)) && \
-  $(foreach corner,$(PNR_CORNERS),$(call pnr_env,$(PNR_SLICE)) INPUT=$(PNR_SLICE_DIR)/$(PNR_ABSTRACT_SOURCE).odb \
-    CORNER=$(corner) OUTPUT=$(PNR_ABSTRACT_DIR)/$(PNR_SLICE)_$(corner).lib \
+  $(foreach corner,$(PNR_CORNERS),INPUT=$(PNR_SLICE_DIR)/$(PNR_ABSTRACT_SOURCE).odb CORNER=$(corner) \
+    OUTPUT=$(PNR_ABSTRACT_DIR)/$(PNR_SLICE)_$(corner).lib \
     $(call pnr_openroad,$(PNR_SLICE),4_abstract_$(corner)) flow/abstract/timing_model.tcl &&) \
-  $(call pnr_env,$(PNR_SLICE)) INPUT=$(PNR_SLICE_DIR)/$(PNR_ABSTRACT_SOURCE).odb OUTPUT=$(PNR_SLICE_LEF) \
+  INPUT=$(PNR_SLICE_DIR)/$(PNR_ABSTRACT_SOURCE).odb OUTPUT=$(PNR_SLICE_LEF) \
     $(call pnr_openroad,$(PNR_SLICE),4_abstract_lef) flow/abstract/lef.tcl
 
 $(PNR_SLICE_LEF): $(PNR_SLICE_DIR)/$(PNR_ABSTRACT_SOURCE).odb pnr-force
-	@mkdir -p $(PNR_ABSTRACT_DIR)
-	$(call pnr_stage,$@,$(PNR_SLICE_DIR)/$(PNR_ABSTRACT_SOURCE).odb $(PNR_SDC_$(PNR_SLICE)) $(PNR_LIBS_SS) $(PNR_LIBS_TT) $(PNR_LIBS_FF) flow/abstract/timing_model.tcl flow/abstract/lef.tcl flow/floorplan/load.tcl,$(pnr_abstract))
+	$(call pnr_stage,$@,$(PNR_SLICE_DIR)/$(PNR_ABSTRACT_SOURCE).odb $(PNR_SDC_$(PNR_SLICE)) $(pnr_tech_files) \
+	  flow/abstract/timing_model.tcl flow/abstract/lef.tcl flow/floorplan/load.tcl,$(pnr_abstract))

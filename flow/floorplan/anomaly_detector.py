@@ -81,8 +81,14 @@ log_gap = um(settings["LOG_GAP"])
 place(logs[0], centre - log_gap // 2 - log_width, core.yMin(), "MY")
 place(logs[1], centre + log_gap // 2, core.yMin(), "R0")
 
-# descriptors in on the west, between the key macros and the slices
+# keep-out around every macro in the spine, the same halo that the taps cut the rows to
 halo = um(settings["MACRO_HALO"])
+for inst in keys + logs:
+    box = inst.getBBox()
+    odb.dbBlockage.create(block, max(core.xMin(), box.xMin() - halo), max(core.yMin(), box.yMin() - halo),
+                          min(core.xMax(), box.xMax() + halo), min(core.yMax(), box.yMax() + halo))
+
+# descriptors in on the west, between the key macros and the slices
 length = um(settings["PIN_LENGTH"])
 side_layer = layers.findLayer(settings["SIDE_PIN_LAYER"])
 side_track = side_layer.getPitch()

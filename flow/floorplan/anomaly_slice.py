@@ -2,6 +2,7 @@ import os
 import re
 import sys
 
+import odb
 from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -45,6 +46,13 @@ for side, stack in stacks.items():
             inst.setLocation(core.xMax() - master.getWidth(), top)
         inst.setPlacementStatus("FIRM")
         print(f"{inst.getName()} {side} {inst.getOrient()} at {inst.getLocation()[0] / dbu:.3f} {top / dbu:.3f}")
+
+# keep-out around every macro, the same halo that the taps cut the rows to
+halo = um(settings["MACRO_HALO"])
+for inst in baselines + counters:
+    box = inst.getBBox()
+    odb.dbBlockage.create(block, max(core.xMin(), box.xMin() - halo), max(core.yMin(), box.yMin() - halo),
+                          min(core.xMax(), box.xMax() + halo), min(core.yMax(), box.yMax() + halo))
 
 # south edge in data-flow order, clock and reset in the middle
 order = ["desc_*", "mark_*", "host_*", "record_*", "status_*", "window_tick", "scan_*", "core_clk", "core_rst_n"]

@@ -1,8 +1,11 @@
 source [file dirname [info script]]/load.tcl
 
-read_lef $::env(TECH_LEF)
-foreach lef $::env(CELL_LEFS) {
+read_lef $::tech_lef
+foreach lef [concat $::cell_lefs $::macro_lefs] {
   read_lef $lef
+}
+if {$::env(LEVEL) ne $::env(SLICE)} {
+  read_lef [file join $::env(SLICE_VIEWS) $::env(SLICE).lef]
 }
 read_libraries SS
 read_verilog $::env(NETLIST)
@@ -92,8 +95,9 @@ initialize_floorplan -die_area $die -core_area $core -site $::env(SITE)
 source $::env(MAKE_TRACKS)
 
 # one tie cell for each load
-repair_tie_fanout -separation $::env(TIE_SEPARATION) [lindex [get_lib_pins */$::env(TIE_LOW_CELL)/L] 0]
-repair_tie_fanout -separation $::env(TIE_SEPARATION) [lindex [get_lib_pins */$::env(TIE_HIGH_CELL)/H] 0]
+repair_tie_fanout -separation $::env(TIE_SEPARATION) [lindex [get_lib_pins */[lsearch -inline $::tie_cells TIELO*]/L] 0]
+repair_tie_fanout -separation $::env(TIE_SEPARATION) [lindex [get_lib_pins */[lsearch -inline $::tie_cells TIEHI*]/H] 0]
+set_routing_layers -signal $::signal_layers($::env(LEVEL)) -clock $::clock_layers($::env(LEVEL))
 
 report_design_area
 write_db $::env(OUTPUT)

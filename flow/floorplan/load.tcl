@@ -1,14 +1,26 @@
+source $::env(TECH)
+
 proc read_libraries {corner} {
-  foreach lib $::env(LIBS_$corner) {
+  foreach lib [concat $::lib_files($corner) $::macro_libs] {
     read_liberty $lib
+  }
+  if {$::env(LEVEL) ne $::env(SLICE)} {
+    read_liberty [file join $::env(SLICE_VIEWS) $::env(SLICE)_$corner.lib]
   }
 }
 
 proc read_timing {corner} {
   read_libraries $corner
   read_sdc $::env(SDC)
-  source $::env(LAYER_RC)
-  set_dont_use $::env(DONT_USE)
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+  source [file join $::tech_dir layer_rc.tcl]
+
+  # the set-up's Liberty holds only the listed cells, and the delay cells wait for hold repair
+  set hold_only {}
+  foreach cell $::hold_cells {
+    if {[lsearch -exact $::signal_cells $cell] < 0} {
+      lappend hold_only $cell
+    }
+  }
+  set_dont_use $hold_only
+  set_routing_layers -signal $::signal_layers($::env(LEVEL)) -clock $::clock_layers($::env(LEVEL))
 }

@@ -14,6 +14,6 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # the macros' M4 supply pins meet the M5 straps that cross them
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeram_256x64} \
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $::macro_cells \
   -orient {R0 MY} -halo {0 0 0 0}
 add_pdn_connect -grid macros -layers {M4 M5}

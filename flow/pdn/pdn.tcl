@@ -1,3 +1,4 @@
+source $::env(TECH)
 read_db $::env(INPUT)
 
 source [file dirname [info script]]/$::env(LEVEL).tcl
