@@ -78,6 +78,8 @@ module anomaly_slice
   logic [7:0]               access_address;
   logic [COUNTER_WIDTH-1:0] access_data;
   logic [COUNTER_WIDTH-1:0] baseline_data [CLASS_COUNT];
+  logic                     mean_read_valid;
+  logic [ENTRY_WIDTH-1:0]   mean_read_entry;
   logic                     variance_read_valid;
   logic [CLASS_WIDTH-1:0]   variance_read_class;
   logic [SET_WIDTH-1:0]     variance_read_prefix;
@@ -216,6 +218,8 @@ module anomaly_slice
     .k2                    (k2),
     .shift                 (shift),
     .floor                 (floor),
+    .mean_read_valid       (mean_read_valid),
+    .mean_read_entry       (mean_read_entry),
     .alarm_read_prefix     (fold_read_prefix),
     .alarm_group           (read_alarm),
     .baseline_data         (baseline_data),
@@ -242,8 +246,8 @@ module anomaly_slice
   sweep_baseline u_baseline (
     .clk                   (core_clk),
     .rst_n                 (reset_n),
-    .mean_read_valid       (sample_grant),
-    .mean_read_entry       (sample_entry),
+    .mean_read_valid       (mean_read_valid),
+    .mean_read_entry       (mean_read_entry),
     .variance_read_valid   (variance_read_valid),
     .variance_read_class   (variance_read_class),
     .variance_read_prefix  (variance_read_prefix),

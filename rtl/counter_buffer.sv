@@ -64,21 +64,14 @@ module counter_buffer
   logic [DEPTH-1:0]         insert_at;
   logic [DEPTH-1:0]         entry_load;
   logic                     insert;
-  logic                     join_taken;
-  logic [PACKETS_WIDTH-1:0] match_packets;
-  logic [BYTES_WIDTH-1:0]   match_bytes;
   logic [PACKETS_WIDTH-1:0] taken_packets;
   logic [BYTES_WIDTH-1:0]   taken_bytes;
   logic [ENTRY_WIDTH-1:0]   taken_tag;
-  logic [PACKETS_WIDTH:0]   join_packets_sum;
-  logic [BYTES_WIDTH:0]     join_bytes_sum;
-  logic [PACKETS_WIDTH-1:0] join_packets;
-  logic [BYTES_WIDTH-1:0]   join_bytes;
 
   // entry matches
   always_comb begin
     for (int index = 0; index < DEPTH; index++) begin
-      update_match[index] = entry_valid[index] & (entry_tag[index] == update_entry);
+      update_match[index] = update_valid & entry_valid[index] & (entry_tag[index] == update_entry);
       sample_match[index] = entry_valid[index] & (entry_tag[index] == sample_entry);
       init_match[index] = entry_valid[index] & (entry_tag[index][SET_WIDTH-1:0] == init_prefix);
     end
@@ -118,7 +111,7 @@ module counter_buffer
   // A sample or an init owns the slot, unless a displaced update would find the
   // buffer full: then the oldest entry drains in the slot and the update takes
   // its place, and the sample or init waits a cycle.
-  assign update_hit = update_valid & (|update_match);
+  assign update_hit = |update_match;
   assign update_miss = update_valid & ~(|update_match);
   assign buffer_full = &entry_valid;
   assign buffer_empty = ~(|entry_valid);
@@ -152,28 +145,37 @@ module counter_buffer
     end
   end
 
-  assign join_taken = update_hit & (|(update_match & take));
+  // join add, one adder per entry so that the match only selects; an update
+  // that joins the entry taken by the op adds to the op's amount
+  logic [PACKETS_WIDTH-1:0] sum_packets [DEPTH];
+  logic [BYTES_WIDTH-1:0]   sum_bytes [DEPTH];
 
-  // join add
   always_comb begin
-    match_packets = '0;
-    match_bytes = '0;
+    logic [PACKETS_WIDTH:0] packets_sum;
+    logic [BYTES_WIDTH:0]   bytes_sum;
+    for (int index = 0; index < DEPTH; index++) begin
+      packets_sum = {1'b0, entry_packets[index]} + 1'b1;
+      bytes_sum = {1'b0, entry_bytes[index]} + {{(BYTES_WIDTH - LENGTH_WIDTH + 1){1'b0}}, update_length};
+      sum_packets[index] = packets_sum[PACKETS_WIDTH] ? '1 : packets_sum[PACKETS_WIDTH-1:0];
+      sum_bytes[index] = bytes_sum[BYTES_WIDTH] ? '1 : bytes_sum[BYTES_WIDTH-1:0];
+    end
+  end
+
+  always_comb begin
     taken_packets = '0;
     taken_bytes = '0;
     taken_tag = '0;
     for (int index = 0; index < DEPTH; index++) begin
-      match_packets = match_packets | ({PACKETS_WIDTH{update_match[index]}} & entry_packets[index]);
-      match_bytes = match_bytes | ({BYTES_WIDTH{update_match[index]}} & entry_bytes[index]);
-      taken_packets = taken_packets | ({PACKETS_WIDTH{take[index]}} & entry_packets[index]);
-      taken_bytes = taken_bytes | ({BYTES_WIDTH{take[index]}} & entry_bytes[index]);
+      if (update_match[index]) begin
+        taken_packets = taken_packets | ({PACKETS_WIDTH{take[index]}} & sum_packets[index]);
+        taken_bytes = taken_bytes | ({BYTES_WIDTH{take[index]}} & sum_bytes[index]);
+      end else begin
+        taken_packets = taken_packets | ({PACKETS_WIDTH{take[index]}} & entry_packets[index]);
+        taken_bytes = taken_bytes | ({BYTES_WIDTH{take[index]}} & entry_bytes[index]);
+      end
       taken_tag = taken_tag | ({ENTRY_WIDTH{take[index]}} & entry_tag[index]);
     end
   end
-
-  assign join_packets_sum = {1'b0, match_packets} + 1'b1;
-  assign join_bytes_sum = {1'b0, match_bytes} + {{(BYTES_WIDTH - LENGTH_WIDTH + 1){1'b0}}, update_length};
-  assign join_packets = join_packets_sum[PACKETS_WIDTH] ? '1 : join_packets_sum[PACKETS_WIDTH-1:0];
-  assign join_bytes = join_bytes_sum[BYTES_WIDTH] ? '1 : join_bytes_sum[BYTES_WIDTH-1:0];
 
   // entry storage
   always_ff @(posedge clk) begin
@@ -203,8 +205,8 @@ module counter_buffer
         packets <= PACKETS_WIDTH'(1);
         bytes <= BYTES_WIDTH'(update_length);
       end else begin
-        packets <= join_packets;
-        bytes <= join_bytes;
+        packets <= sum_packets[index];
+        bytes <= sum_bytes[index];
       end
     end
 
@@ -258,10 +260,7 @@ module counter_buffer
       op_kind <= OP_DRAIN;
       op_entry <= taken_tag;
     end
-    if (join_taken) begin
-      op_packets <= join_packets;
-      op_bytes <= join_bytes;
-    end else if (issue_update) begin
+    if (issue_update) begin
       op_packets <= PACKETS_WIDTH'(1);
       op_bytes <= BYTES_WIDTH'(update_length);
     end else begin

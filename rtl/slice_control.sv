@@ -112,7 +112,9 @@ module slice_control
   // no tick waits for one.
   assign is_init = (op_code == HOST_INIT_CLEAR) | (op_code == HOST_INIT_KEEP);
   assign start = (host_valid_q | operation_pending) & ~operation_active & ~sweep_active & ~tick_waiting;
-  assign init_done = ~init_request | init_grant;
+  // an init finishes the cycle after its grant, which keeps the grant off the
+  // tracked and alarm bit enables
+  assign init_done = ~init_request;
 
   always_comb begin
     case (op_code)
@@ -196,7 +198,9 @@ module slice_control
 
   // results
   always_ff @(posedge clk) begin
-    if (finish & (op_code == HOST_READ_WORD)) begin
+    if (!rst_n) begin
+      host_rdata <= '0;
+    end else if (finish & (op_code == HOST_READ_WORD)) begin
       host_rdata <= baseline_data[word_class];
     end else if (finish & (op_code == HOST_READ_STATE)) begin
       host_rdata <= {{(COUNTER_WIDTH - CLASS_COUNT - 1){1'b0}}, read_alarm, tracked[prefix]};

@@ -15,6 +15,9 @@ module sweep_fold
   input  logic [SHIFT_WIDTH-1:0]    shift,
   input  logic [FLOOR_WIDTH-1:0]    floor,
 
+  output logic                      mean_read_valid,
+  output logic [ENTRY_WIDTH-1:0]    mean_read_entry,
+
   output logic [SET_WIDTH-1:0]      alarm_read_prefix,
   input  logic [CLASS_COUNT-1:0]    alarm_group,
   input  logic [COUNTER_WIDTH-1:0]  baseline_data [CLASS_COUNT],
@@ -45,25 +48,47 @@ module sweep_fold
 
   localparam int STAGES = 9;
 
+  logic                     issue_valid;
+  logic [ENTRY_WIDTH-1:0]   issue_entry;
+  logic [PACKETS_WIDTH-1:0] packets_2;
+  logic [BYTES_WIDTH-1:0]   bytes_2;
   logic [STAGES-1:0]        valid;
   logic [STAGES-1:0]        stage_clk;
 
-  // stage valids, then one clock gate per stage for its data
+  // The grant is registered before it starts the baseline reads, which keeps
+  // the arbiter off the macro port registers. The sample is delayed to match.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      issue_valid <= 1'b0;
       valid <= '0;
     end else begin
-      valid <= {valid[STAGES-2:0], sample_grant};
+      issue_valid <= sample_grant;
+      valid <= {valid[STAGES-2:0], issue_valid};
     end
   end
 
-  assign fold_active = |valid;
+  always_ff @(posedge clk) begin
+    if (sample_grant) begin
+      issue_entry <= sample_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sample_valid) begin
+      packets_2 <= sample_packets;
+      bytes_2 <= sample_bytes;
+    end
+  end
+
+  assign mean_read_valid = issue_valid;
+  assign mean_read_entry = issue_entry;
+  assign fold_active = issue_valid | (|valid);
 
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_gate
     logic stage_enable;
 
     if (stage == 0) begin : g_first
-      assign stage_enable = sample_grant;
+      assign stage_enable = issue_valid;
     end else begin : g_later
       assign stage_enable = valid[stage-1];
     end
@@ -87,8 +112,8 @@ module sweep_fold
 
     if (stage == 0) begin : g_first
       always_ff @(posedge stage_clk[stage]) begin
-        prefix_q <= sample_entry[SET_WIDTH-1:0];
-        class_q <= sample_entry[ENTRY_WIDTH-1:SET_WIDTH];
+        prefix_q <= issue_entry[SET_WIDTH-1:0];
+        class_q <= issue_entry[ENTRY_WIDTH-1:SET_WIDTH];
       end
     end else begin : g_later
       logic alarm_q;
@@ -131,33 +156,41 @@ module sweep_fold
     learn_2 <= baseline_data[class_code[1]][MEAN_WIDTH+LEARN_WIDTH-1:MEAN_WIDTH];
   end
 
-  // stage 3: deviation D = N - M, variance word from the macro
+  // stage 3: deviation D = N - M with its magnitude and shifted step, and the
+  // variance word from the macro
+  logic [MEAN_WIDTH:0]       deviation;
+  logic [MEAN_WIDTH-1:0]     deviation_negated;
+  logic signed [MEAN_WIDTH:0] deviation_signed;
   logic [PACKETS_WIDTH-1:0]  packets_3;
   logic [BYTES_WIDTH-1:0]    bytes_3;
   logic [MEAN_WIDTH-1:0]     mean_3;
   logic [LEARN_WIDTH-1:0]    learn_3;
-  logic [MEAN_WIDTH:0]       deviation_3;
+  logic                      above_3;
+  logic [MEAN_WIDTH-1:0]     magnitude_3;
+  logic [MEAN_WIDTH-1:0]     mean_step_3;
   logic [VARIANCE_WIDTH-1:0] variance_3;
 
+  assign deviation = {1'b0, packets_2, {MEAN_FRACTION{1'b0}}} - {1'b0, mean_2};
+  assign deviation_negated = mean_2 - {packets_2, {MEAN_FRACTION{1'b0}}};
+  assign deviation_signed = deviation;
+
   always_ff @(posedge stage_clk[3]) begin
-    packets_3 <= sample_packets;
-    bytes_3 <= sample_bytes;
+    packets_3 <= packets_2;
+    bytes_3 <= bytes_2;
     mean_3 <= mean_2;
     learn_3 <= learn_2;
-    deviation_3 <= {1'b0, sample_packets, {MEAN_FRACTION{1'b0}}} - {1'b0, mean_2};
+    above_3 <= ~deviation[MEAN_WIDTH] & (|deviation);
+    magnitude_3 <= deviation[MEAN_WIDTH] ? deviation_negated : deviation[MEAN_WIDTH-1:0];
+    mean_step_3 <= MEAN_WIDTH'(deviation_signed >>> shift);
     variance_3 <= baseline_data[class_code[2]];
   end
 
   // new mean M + (D >>> shift) and learning count, written back at once
   // The sum lies between M and N, so 48 bits hold it exactly.
-  logic signed [MEAN_WIDTH:0] deviation_signed;
-  logic [MEAN_WIDTH-1:0]      mean_step;
-  logic [MEAN_WIDTH-1:0]      new_mean;
-  logic [LEARN_WIDTH-1:0]     new_learn;
+  logic [MEAN_WIDTH-1:0]  new_mean;
+  logic [LEARN_WIDTH-1:0] new_learn;
 
-  assign deviation_signed = deviation_3;
-  assign mean_step = MEAN_WIDTH'(deviation_signed >>> shift);
-  assign new_mean = mean_3 + mean_step;
+  assign new_mean = mean_3 + mean_step_3;
   assign new_learn = (learn_3 != '0) ? (learn_3 - 1'b1) : '0;
 
   assign mean_write_valid = valid[3];
@@ -166,14 +199,12 @@ module sweep_fold
   assign mean_write_data = {4'b0000, new_learn, new_mean};
 
   // deviation rounded to 8 fraction bits, d8 = (|D| + 2^15) >> 16, saturated
-  logic [MEAN_WIDTH-1:0]      deviation_magnitude;
   logic [DEVIATION_WIDTH:0]   rounded_sum;
   logic [DEVIATION_WIDTH-1:0] rounded;
   logic [VARIANCE_WIDTH-1:0]  floor_scaled;
   logic [VARIANCE_WIDTH-1:0]  limit;
 
-  assign deviation_magnitude = deviation_3[MEAN_WIDTH] ? (~deviation_3[MEAN_WIDTH-1:0] + 1'b1) : deviation_3[MEAN_WIDTH-1:0];
-  assign rounded_sum = (DEVIATION_WIDTH + 1)'(({1'b0, deviation_magnitude} + 49'h8000) >> 16);
+  assign rounded_sum = (DEVIATION_WIDTH + 1)'(({1'b0, magnitude_3} + 49'h8000) >> 16);
   assign rounded = rounded_sum[DEVIATION_WIDTH] ? '1 : rounded_sum[DEVIATION_WIDTH-1:0];
   assign floor_scaled = {16'd0, floor, 16'd0};
   assign limit = (variance_3 > floor_scaled) ? variance_3 : floor_scaled;
@@ -228,7 +259,7 @@ module sweep_fold
     if (stage == 4) begin : g_first
       always_ff @(posedge stage_clk[stage]) begin
         learning_q <= learn_3 != '0;
-        above_q <= ~deviation_3[MEAN_WIDTH] & (|deviation_3);
+        above_q <= above_3;
       end
     end else begin : g_later
       always_ff @(posedge stage_clk[stage]) begin
@@ -258,26 +289,25 @@ module sweep_fold
     .threshold (threshold)
   );
 
-  // stage 8: flag and q - V
-  logic                      flag_8;
-  logic [VARIANCE_WIDTH:0]   difference_8;
+  // stage 8: flag and the variance step (q - V) >>> shift
+  logic                           flag_8;
+  logic [VARIANCE_WIDTH:0]        difference;
+  logic signed [VARIANCE_WIDTH:0] difference_signed;
+  logic [VARIANCE_WIDTH-1:0]      variance_step_8;
+
+  assign difference = {1'b0, square} - {1'b0, variance[7]};
+  assign difference_signed = difference;
 
   always_ff @(posedge stage_clk[8]) begin
     flag_8 <= above[7] & ~learning[7] & ({8'd0, square} > threshold);
-    difference_8 <= {1'b0, square} - {1'b0, variance[7]};
+    variance_step_8 <= VARIANCE_WIDTH'(difference_signed >>> shift);
   end
 
-  // new variance V + ((q - V) >>> shift), which lies between V and q
-  logic signed [VARIANCE_WIDTH:0] difference_signed;
-  logic [VARIANCE_WIDTH-1:0]      variance_step;
-
-  assign difference_signed = difference_8;
-  assign variance_step = VARIANCE_WIDTH'(difference_signed >>> shift);
-
+  // new variance V + step, which lies between V and q, then alarm bit and record
   assign variance_write_valid = valid[8];
   assign variance_write_class = class_code[8];
   assign variance_write_prefix = prefix[8];
-  assign variance_write_data = variance[8] + variance_step;
+  assign variance_write_data = variance[8] + variance_step_8;
 
   assign alarm_write = valid[8];
   assign alarm_write_prefix = prefix[8];
@@ -290,7 +320,7 @@ module sweep_fold
   // the counter store delivers a sample two cycles after its grant
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (sample_valid == valid[2]);
+      assert (sample_valid == valid[1]);
     end
   end
 

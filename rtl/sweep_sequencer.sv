@@ -23,13 +23,14 @@ module sweep_sequencer
   logic                   tick_q;
   logic                   tick_pending;
   logic                   start;
-  logic                   priming;
+  logic [1:0]             priming;
   logic                   walking;
   logic                   raise;
   logic [SET_WIDTH-1:0]   current_prefix;
   logic [CLASS_WIDTH-1:0] current_class;
   logic [SET_WIDTH:0]     search_base;
   logic [SET_COUNT-1:0]   search_mask;
+  logic [SET_COUNT-1:0]   search_mask_q;
   logic                   found;
   logic [SET_WIDTH-1:0]   found_prefix;
   logic                   next_valid;
@@ -64,8 +65,8 @@ module sweep_sequencer
     end
   end
 
-  // next tracked prefix above the current one
-  assign search_base = (sweep_active & ~priming) ? ({1'b0, current_prefix} + 1'b1) : '0;
+  // next tracked prefix above the current one, found in two register steps
+  assign search_base = (sweep_active & (priming == 2'd0)) ? ({1'b0, current_prefix} + 1'b1) : '0;
 
   always_comb begin
     for (int prefix = 0; prefix < SET_COUNT; prefix++) begin
@@ -73,11 +74,15 @@ module sweep_sequencer
     end
   end
 
+  always_ff @(posedge clk) begin
+    search_mask_q <= search_mask;
+  end
+
   always_comb begin
     found = 1'b0;
     found_prefix = '0;
     for (int prefix = SET_COUNT - 1; prefix >= 0; prefix--) begin
-      if (search_mask[prefix]) begin
+      if (search_mask_q[prefix]) begin
         found = 1'b1;
         found_prefix = SET_WIDTH'(prefix);
       end
@@ -90,25 +95,27 @@ module sweep_sequencer
   end
 
   // walk over tracked prefixes, four classes each, one request at a time
-  // The search result of the cycle before start was taken with base 0 and
-  // tracked bits that no operation changes any more, so priming uses it.
+  // Priming waits two cycles, so the search runs on tracked bits that no
+  // operation changes any more.
   assign last_class = current_class == CLASS_WIDTH'(CLASS_COUNT - 1);
-  assign sweep_done = ~priming & ~walking & ~sample_request & ~raise & ~fold_active & ~record_active;
+  assign sweep_done = (priming == 2'd0) & ~walking & ~sample_request & ~raise & ~fold_active & ~record_active;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweep_active <= 1'b0;
-      priming <= 1'b0;
+      priming <= 2'd0;
       walking <= 1'b0;
       raise <= 1'b0;
       sample_request <= 1'b0;
     end else begin
       if (start) begin
         sweep_active <= 1'b1;
-        priming <= 1'b1;
+        priming <= 2'd2;
         walking <= 1'b1;
-      end else if (priming) begin
-        priming <= 1'b0;
+      end else if (priming == 2'd2) begin
+        priming <= 2'd1;
+      end else if (priming == 2'd1) begin
+        priming <= 2'd0;
         walking <= next_valid;
         raise <= next_valid;
       end else if (sample_grant) begin
@@ -127,7 +134,7 @@ module sweep_sequencer
   end
 
   always_ff @(posedge clk) begin
-    if (priming) begin
+    if (priming == 2'd1) begin
       current_prefix <= next_prefix;
       current_class <= '0;
     end else if (sample_grant & last_class) begin
