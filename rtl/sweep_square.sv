@@ -31,14 +31,14 @@ module sweep_square
     cross_product[5] <= digit[2] * digit[3];
   end
 
-  // second stage: the squares do not overlap, the cross_product terms add in two groups
+  // second stage: the squares do not overlap, the cross terms add in two groups
   always_ff @(posedge stage_clk[1]) begin
     squares <= {digit_square[3], digit_square[2], digit_square[1], digit_square[0]};
     cross_low <= {18'd0, cross_product[0], 8'd0} + {10'd0, cross_product[1], 16'd0} + {2'd0, cross_product[2], 24'd0};
     cross_high <= {18'd0, cross_product[3], 24'd0} + {10'd0, cross_product[4], 32'd0} + {2'd0, cross_product[5], 40'd0};
   end
 
-  // third stage: every cross_product term counts twice
+  // third stage: every cross term counts twice
   always_ff @(posedge stage_clk[2]) begin
     square <= squares + {21'd0, cross_low, 1'b0} + {5'd0, cross_high, 1'b0};
   end
