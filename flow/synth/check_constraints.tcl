@@ -1,0 +1,27 @@
+# Sourced after a stage has read the SDC named in SDC. It reads the SDC
+# again with its messages captured and fails on any warning, among them a
+# name that matches nothing, then fails on any finding of check_setup: an
+# unconstrained endpoint, an unclocked register, a port without a delay or
+# a combinational loop.
+proc check_constraints {sdc} {
+  utl::teeStringBegin
+  set failed [catch {read_sdc $sdc} message]
+  set text [utl::teeStringEnd]
+  if {$failed} {
+    error "check_constraints: $sdc: $message"
+  }
+  set warnings [regexp -all -inline -line {^.*WARNING.*$} $text]
+  if {[llength $warnings]} {
+    error "check_constraints: $sdc gives [llength $warnings] warnings\n[join $warnings \n]"
+  }
+
+  utl::teeStringBegin
+  set clean [check_setup -verbose]
+  set text [utl::teeStringEnd]
+  if {!$clean} {
+    error "check_constraints: check_setup on $sdc is not clean\n$text"
+  }
+  puts "check_constraints: $sdc matches the design and check_setup is clean"
+}
+
+check_constraints $::env(SDC)
