@@ -109,7 +109,7 @@ set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]
 # synchronizer, so the wire is bounded to one core period, with no hold check
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock fabric_clk [get_ports fabric_rst_n]
-# resets, wire bound
+# the reset wire bound
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
-# resets, asynchronous
+# the resets are asynchronous
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]

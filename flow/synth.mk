@@ -16,8 +16,6 @@ SYNTH_FLAVOURS ?= LVT SLVT
 .PHONY: tech synth-slice synth-top synth-force
 
 tech: $(SYNTH_TECH)/tech.tcl
-synth-slice: $(BUILD)/$(SYNTH_SLICE)/1_synth.v
-synth-top: $(BUILD)/$(SYNTH_TOP)/1_synth.v
 synth-force:
 
 # $(call synth_hash,stamp,files,words) rewrites the stamp only when the content
@@ -47,35 +45,50 @@ synth_blackboxes_$(SYNTH_TOP) := $(SYNTH_SLICE)
 synth_check_netlists_$(SYNTH_SLICE) :=
 synth_check_netlists_$(SYNTH_TOP) := $(BUILD)/$(SYNTH_SLICE)/1_synth.v
 
-synth_sources = $(call synth_rtl,$(1)) $(wildcard flow/synth/*.tcl flow/synth/*.py flow/synth/*.v flow/synth/*.script) constraints/$(1).sdc $(SYNTH_TECH)/inputs.sha256 \
-  $(synth_check_netlists_$(1))
+synth_sources = $(call synth_rtl,$(1)) $(wildcard flow/synth/*.tcl flow/synth/*.py flow/synth/*.v flow/synth/*.script) \
+  $(SYNTH_TECH)/inputs.sha256
+synth_check_sources = $(BUILD)/$(1)/1_synth.v $(synth_check_netlists_$(1)) constraints/$(1).sdc \
+  flow/synth/check_sdc.tcl flow/synth/check_constraints.tcl $(SYNTH_TECH)/inputs.sha256
 
-# $(call synth_level,level): netlist, cell report and the SDC of every mode
-# checked on the netlist in OpenROAD
+# $(call synth_level,level): netlist and cell report
 define synth_level
 	@mkdir -p $(BUILD)/$(1)/logs
-	rm -f $(BUILD)/$(1)/1_synth.v
-	env TECH_DIR=$(SYNTH_TECH) SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) SYNTH_NETLIST=$(BUILD)/$(1)/1_synth.tmp.v SYNTH_FLAVOURS='$(SYNTH_FLAVOURS)' \
-	  SYNTH_BLACKBOXES='$(synth_blackboxes_$(1))' SYNTH_FILES='$(call synth_rtl,$(1))' \
+	env TECH_DIR=$(SYNTH_TECH) SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) SYNTH_NETLIST=$(BUILD)/$(1)/1_synth.tmp.v \
+	  SYNTH_FLAVOURS='$(SYNTH_FLAVOURS)' SYNTH_BLACKBOXES='$(synth_blackboxes_$(1))' SYNTH_FILES='$(call synth_rtl,$(1))' \
 	  yosys -q -l $(BUILD)/$(1)/logs/1_synth.log -c flow/synth/synth.tcl > /dev/null
 	python3 flow/synth/report_cells.py --stat $(BUILD)/$(1)/synth_stat.json --cells $(SYNTH_TECH)/cells.json \
 	  --level $(1) --json $(BUILD)/$(1)/synth_cells.json > $(BUILD)/$(1)/synth_cells.txt
+	mv $(BUILD)/$(1)/1_synth.tmp.v $(BUILD)/$(1)/1_synth.v
+endef
+
+# $(call synth_check,level): the SDC of every mode read in OpenROAD on the
+# netlist, with the check that the flow's stages run
+define synth_check
+	rm -f $(BUILD)/$(1)/1_synth.checked
 	for mode in $(SYNTH_MODES); do \
 	  env TECH_DIR=$(SYNTH_TECH) SDC=constraints/$(1).sdc SDC_MODE=$$mode SDC_TOP=$(1) \
-	    SDC_NETLISTS='$(synth_check_netlists_$(1)) $(BUILD)/$(1)/1_synth.tmp.v' \
+	    SDC_NETLISTS='$(synth_check_netlists_$(1)) $(BUILD)/$(1)/1_synth.v' \
 	    SDC_REPORT=$(BUILD)/$(1)/synth_timing_$$mode.rpt \
 	    openroad -exit -no_init -threads $(NUM_THREADS) -log $(BUILD)/$(1)/logs/1_check_$$mode.log \
 	    flow/synth/check_sdc.tcl > /dev/null || exit 1; \
 	  tail -1 $(BUILD)/$(1)/logs/1_check_$$mode.log; \
 	done
-	mv $(BUILD)/$(1)/1_synth.tmp.v $(BUILD)/$(1)/1_synth.v
+	touch $(BUILD)/$(1)/1_synth.checked
 endef
 
-$(BUILD)/$(SYNTH_SLICE)/synth.sha256: synth-force $(SYNTH_TECH)/tech.tcl
-	$(call synth_hash,$@,$(call synth_sources,$(SYNTH_SLICE)),$(SYNTH_FLAVOURS))
+synth-slice: $(BUILD)/$(SYNTH_SLICE)/1_synth.checked
+synth-top: $(BUILD)/$(SYNTH_TOP)/1_synth.checked
 
-$(BUILD)/$(SYNTH_TOP)/synth.sha256: synth-force $(SYNTH_TECH)/tech.tcl $(BUILD)/$(SYNTH_SLICE)/1_synth.v
-	$(call synth_hash,$@,$(call synth_sources,$(SYNTH_TOP)),$(SYNTH_FLAVOURS))
+$(BUILD)/%/synth.sha256: synth-force $(SYNTH_TECH)/tech.tcl
+	$(call synth_hash,$@,$(call synth_sources,$*),$(SYNTH_FLAVOURS))
+
+$(BUILD)/%/check.sha256: synth-force $(BUILD)/%/1_synth.v
+	$(call synth_hash,$@,$(call synth_check_sources,$*),$(SYNTH_MODES))
+
+$(BUILD)/$(SYNTH_TOP)/check.sha256: $(BUILD)/$(SYNTH_SLICE)/1_synth.v
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.sha256
 	$(call synth_level,$*)
+
+$(BUILD)/%/1_synth.checked: $(BUILD)/%/check.sha256
+	$(call synth_check,$*)
