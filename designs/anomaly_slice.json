@@ -1,0 +1,82 @@
+{
+  "top": "anomaly_slice",
+  "files": [
+    "rtl/anomaly_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_bit.sv",
+    "rtl/sram_regfile_128x64.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/counter_buffer.sv",
+    "rtl/counter_store.sv",
+    "rtl/sweep_scale.sv",
+    "rtl/sweep_square.sv",
+    "rtl/sweep_fold.sv",
+    "rtl/sweep_baseline.sv",
+    "rtl/sweep_sequencer.sv",
+    "rtl/sweep_record.sv",
+    "rtl/slice_control.sv",
+    "rtl/slice_lookup.sv",
+    "rtl/anomaly_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "anomaly_detector_tb",
+    "files": [
+      "rtl/top_reset.sv",
+      "rtl/top_window.sv",
+      "rtl/top_key_table.sv",
+      "rtl/top_ingress.sv",
+      "rtl/top_dispatch.sv",
+      "rtl/top_log.sv",
+      "rtl/top_host_fabric.sv",
+      "rtl/top_host_core.sv",
+      "rtl/top_command.sv",
+      "rtl/anomaly_detector.sv",
+      "tb/anomaly_tb_pkg.sv",
+      "tb/ahb_checker.sv",
+      "tb/anomaly_detector_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x64"
+  ],
+  "flow": {
+    "config": "flow/pnr.mk",
+    "sdc": [
+      "constraints/anomaly_slice.func.sdc"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/detector.py",
+  "platform": "asap7",
+  "goal": {
+    "figure": "descriptors_per_cycle",
+    "claimed": 1.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

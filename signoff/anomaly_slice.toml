@@ -1,0 +1,29 @@
+include = "signoff/anomaly_slice.limits.toml"
+design = "designs/anomaly_slice.json"
+
+[files]
+synth = "build/anomaly_slice/1_synth.v"
+odb = "build/anomaly_slice/6_final.odb"
+gds = "build/anomaly_slice/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/anomaly_slice.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/anomaly_slice.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; synthesis leaves every scan input tied low"
