@@ -53,7 +53,8 @@ synth_check_sources = $(BUILD)/$(1)/1_synth.v $(synth_check_netlists_$(1)) const
 # $(call synth_level,level): netlist and cell report
 define synth_level
 	@mkdir -p $(BUILD)/$(1)/logs
-	env TECH_DIR=$(SYNTH_TECH) SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) SYNTH_NETLIST=$(BUILD)/$(1)/1_synth.tmp.v \
+	env TECH_DIR=$(SYNTH_TECH) YOSYS_MAX_THREADS=$(NUM_THREADS) SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) \
+	  SYNTH_NETLIST=$(BUILD)/$(1)/1_synth.tmp.v \
 	  SYNTH_FLAVOURS='$(SYNTH_FLAVOURS)' SYNTH_BLACKBOXES='$(synth_blackboxes_$(1))' SYNTH_FILES='$(call synth_rtl,$(1))' \
 	  yosys -q -l $(BUILD)/$(1)/logs/1_synth.log -c flow/synth/synth.tcl > /dev/null
 	python3 flow/synth/report_cells.py --stat $(BUILD)/$(1)/synth_stat.json --cells $(SYNTH_TECH)/cells.json \

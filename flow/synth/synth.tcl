@@ -15,7 +15,7 @@ set blackboxes {}
 foreach module [split [string trim $::env(SYNTH_BLACKBOXES)]] {
   lappend blackboxes --blackboxed-module $module
 }
-read_slang --top $top --keep-hierarchy --ignore-assertions {*}$blackboxes {*}$::env(SYNTH_FILES)
+read_slang --threads $::env(YOSYS_MAX_THREADS) --top $top --keep-hierarchy --ignore-assertions {*}$blackboxes {*}$::env(SYNTH_FILES)
 hierarchy -check -top $top
 
 # the rtl's clock gate becomes the kit's ICG, with its test enable on SE;
