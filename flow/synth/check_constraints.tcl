@@ -1,8 +1,6 @@
-# Sourced after a stage has read the SDC named in SDC. It reads the SDC
-# again with its messages captured and fails on any warning, among them a
-# name that matches nothing, then fails on any finding of check_setup: an
-# unconstrained endpoint, an unclocked register, a port without a delay or
-# a combinational loop.
+# sourced after a stage has read the SDC named in SDC: fails on any warning
+# when the SDC is read again, a name that matches nothing among them, and on
+# any finding of check_setup
 proc check_constraints {sdc} {
   utl::teeStringBegin
   set failed [catch {read_sdc $sdc} message]
