@@ -45,7 +45,8 @@ synth_blackboxes_$(SYNTH_TOP) := $(SYNTH_SLICE)
 synth_check_netlists_$(SYNTH_SLICE) :=
 synth_check_netlists_$(SYNTH_TOP) := $(BUILD)/$(SYNTH_SLICE)/1_synth.v
 
-synth_sources = $(call synth_rtl,$(1)) $(wildcard flow/synth/*.tcl flow/synth/*.py flow/synth/*.v flow/synth/*.script) \
+synth_sources = $(call synth_rtl,$(1)) flow/synth/synth.tcl flow/synth/clock_gate.v flow/synth/abc_delay.script \
+  flow/synth/report_cells.py flow/synth/rtl_files.py \
   $(SYNTH_TECH)/inputs.sha256
 synth_check_sources = $(BUILD)/$(1)/1_synth.v $(synth_check_netlists_$(1)) constraints/$(1).sdc \
   flow/synth/check_sdc.tcl flow/synth/check_constraints.tcl $(SYNTH_TECH)/inputs.sha256
