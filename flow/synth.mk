@@ -78,6 +78,9 @@ define synth_check
 	touch $(BUILD)/$(1)/1_synth.checked
 endef
 
+# stamps and netlists stay, though make reaches them through pattern rules
+.PRECIOUS: $(BUILD)/%/synth.sha256 $(BUILD)/%/check.sha256 $(BUILD)/%/1_synth.v
+
 synth-slice: $(BUILD)/$(SYNTH_SLICE)/1_synth.checked
 synth-top: $(BUILD)/$(SYNTH_TOP)/1_synth.checked
 
