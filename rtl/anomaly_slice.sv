@@ -1,7 +1,7 @@
 module anomaly_slice
   import anomaly_pkg::*;
 #(
-  parameter int COALESCE_DEPTH = 16
+  parameter int COALESCE_DEPTH = 8
 ) (
   input  logic                        core_clk,
   input  logic                        core_rst_n,
