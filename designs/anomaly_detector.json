@@ -77,7 +77,7 @@
   "flow": {
     "config": "flow/pnr.mk",
     "sdc": [
-      "constraints/anomaly_detector.func.sdc"
+      "constraints/anomaly_detector.sdc"
     ]
   },
   "spec": "doc/specification.rst",

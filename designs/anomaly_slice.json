@@ -65,7 +65,7 @@
   "flow": {
     "config": "flow/pnr.mk",
     "sdc": [
-      "constraints/anomaly_slice.func.sdc"
+      "constraints/anomaly_slice.sdc"
     ]
   },
   "spec": "doc/specification.rst",

@@ -28,6 +28,34 @@ lef = "build/anomaly_slice/abstract/anomaly_slice.lef"
 gds = "build/anomaly_slice/6_final.gds"
 lib = { slow = "build/anomaly_slice/abstract/anomaly_slice_SS.lib", fast = "build/anomaly_slice/abstract/anomaly_slice_FF.lib", typical = "build/anomaly_slice/abstract/anomaly_slice_TT.lib" }
 
+# the project's own budgets on the scan ports
+[[timing.port]]
+name = ["scan_*"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+
+# scan shift keeps the functional port delays as written
+[[timing.port]]
+name = ["in_*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["scan_shift"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["ahb_*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = ["window_tick"]
+modes = ["scan_shift"]
+input_ns = [0.0, 0.5]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -39,3 +67,13 @@ scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, each synchronized in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_fabric.request_reg", "u_host_core.acknowledge_reg", "u_host_core.core_irq_reg", "u_host_core.core_up_reg", "u_reset.fabric_reset_reg"]
+reason = "handshake request and acknowledge, interrupt and the fabric reset state, each through sync_bit"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_fabric.bundle_*", "u_host_core.response_*"]
+reason = "held by the four-phase handshake until the other side's synchronizer has passed the request or acknowledge"
