@@ -25,9 +25,6 @@ module top_dispatch (
   localparam int LINE_DEPTH = 6;
 
   logic [3:0]  first_valid;
-  logic [6:0]  first_prefix [4];
-  logic [1:0]  first_class [4];
-  logic [15:0] first_length [4];
 
   logic        line_valid [LINE_DEPTH];
   logic        line_tracked [LINE_DEPTH];
@@ -40,6 +37,10 @@ module top_dispatch (
   // dispatch registers, two per slice; keep holds one copy per slice so that
   // each copy can sit beside its slice
   for (genvar slice = 0; slice < 4; slice++) begin : g_slice
+    logic [6:0]  first_prefix;
+    logic [1:0]  first_class;
+    logic [15:0] first_length;
+
     always_ff @(posedge clk) begin
       if (reset) begin
         first_valid[slice] <= 1'b0;
@@ -51,15 +52,15 @@ module top_dispatch (
     end
 
     (* keep *) always_ff @(posedge clk) begin
-      first_prefix[slice] <= slot_set;
-      first_class[slice] <= slot_class;
-      first_length[slice] <= slot_desc[15:0];
+      first_prefix <= slot_set;
+      first_class <= slot_class;
+      first_length <= slot_desc[15:0];
     end
 
     (* keep *) always_ff @(posedge clk) begin
-      desc_prefix[slice] <= first_prefix[slice];
-      desc_class[slice] <= first_class[slice];
-      desc_length[slice] <= first_length[slice];
+      desc_prefix[slice] <= first_prefix;
+      desc_class[slice] <= first_class;
+      desc_length[slice] <= first_length;
     end
   end
 
@@ -80,13 +81,28 @@ module top_dispatch (
     end
   end
 
-  always_ff @(posedge clk) begin
-    line_way[0] <= slot_way;
-    line_desc[0] <= slot_desc;
-    for (int stage = 1; stage < LINE_DEPTH; stage++) begin
-      line_way[stage] <= line_way[stage - 1];
-      line_desc[stage] <= line_desc[stage - 1];
+  // keep, because the first entries match the dispatch copies bit for bit
+  for (genvar stage = 0; stage < LINE_DEPTH; stage++) begin : g_line
+    logic [1:0]  way_in;
+    logic [63:0] desc_in;
+    logic [1:0]  way_q;
+    logic [63:0] desc_q;
+
+    if (stage == 0) begin : g_first
+      assign way_in = slot_way;
+      assign desc_in = slot_desc;
+    end else begin : g_next
+      assign way_in = line_way[stage - 1];
+      assign desc_in = line_desc[stage - 1];
     end
+
+    (* keep *) always_ff @(posedge clk) begin
+      way_q <= way_in;
+      desc_q <= desc_in;
+    end
+
+    assign line_way[stage] = way_q;
+    assign line_desc[stage] = desc_q;
   end
 
   // mark registers at edges 7 and 8

@@ -27,7 +27,6 @@ module top_ingress
   logic        disp_write_q;
   logic [7:0]  disp_group_q;
   logic [6:0]  disp_value_q;
-  logic        disp_clk;
   logic [6:0]  displacement [256];
 
   logic [31:0] prefix;
@@ -51,34 +50,39 @@ module top_ingress
   end
 
   // displacement writes
+  // the value register clears first in a reset, and every group then takes
+  // its zero through a gate that the reset holds open
   always_ff @(posedge clk) begin
     if (reset) begin
       disp_write_q <= 1'b0;
+      disp_value_q <= '0;
     end else begin
       disp_write_q <= disp_write;
+      disp_value_q <= disp_value;
     end
   end
 
   always_ff @(posedge clk) begin
     disp_group_q <= disp_group;
-    disp_value_q <= disp_value;
   end
 
-  clock_gate u_disp_gate (
-    .clk         (clk),
-    .enable      (reset | disp_write_q),
-    .test_enable (scan_en),
-    .gated_clk   (disp_clk)
-  );
-
+  // one gate per group, so that the flops need no hold path
   for (genvar index = 0; index < 256; index++) begin : g_disp
-    always_ff @(posedge disp_clk) begin
-      if (reset) begin
-        displacement[index] <= '0;
-      end else if (disp_group_q == 8'(index)) begin
-        displacement[index] <= disp_value_q;
-      end
+    logic       group_clk;
+    logic [6:0] value;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (reset | (disp_write_q & (disp_group_q == 8'(index)))),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      value <= disp_value_q;
     end
+
+    assign displacement[index] = value;
   end
 
   // hash and displace
