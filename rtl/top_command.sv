@@ -144,8 +144,8 @@ module top_command
     end
   end
 
-  // entry data; a read result lands in the cycle in which busy falls, and the
-  // host can write only while busy is low
+  // a read result lands in the cycle in which busy falls, and the host can
+  // write the entry data only while busy is low
   always_ff @(posedge clk) begin
     if (reset) begin
       entry_data <= '0;

@@ -34,8 +34,8 @@ module top_dispatch (
   logic [3:0]  mark_first;
   logic [3:0]  mark_second;
 
-  // dispatch registers, two per slice; keep holds one copy per slice so that
-  // each copy can sit beside its slice
+  // two dispatch registers per slice, kept apart so that each copy can sit
+  // beside its slice
   for (genvar slice = 0; slice < 4; slice++) begin : g_slice
     logic [6:0]  first_prefix;
     logic [1:0]  first_class;

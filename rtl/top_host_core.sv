@@ -218,7 +218,7 @@ module top_host_core
   assign write_learn = execute_write & (index == INDEX_LEARN);
   assign write_key_prefix = execute_write & (index == INDEX_KEY_PREFIX);
 
-  // commands; op 3 of either command register does nothing
+  // op 3 of either command register does nothing
   assign key_start = execute_write & (index == INDEX_KEY_CMD) & !command_busy & (wdata[13:12] != 2'd3);
   assign key_op = wdata[13:12];
   assign key_slot = wdata[8:0];
@@ -322,7 +322,7 @@ module top_host_core
     end
   end
 
-  // interrupt status; a cause in the cycle of the clearing write sets it again
+  // a cause in the cycle of the clearing write sets its bit again
   always_ff @(posedge clk) begin
     if (reset) begin
       dropped_sticky <= 1'b0;

@@ -49,9 +49,8 @@ module top_ingress
     port_desc <= in_desc;
   end
 
-  // displacement writes
-  // the value register clears first in a reset, and every group then takes
-  // its zero through a gate that the reset holds open
+  // the displacement value clears first in a reset, and every group then
+  // takes that zero through a gate that the reset holds open
   always_ff @(posedge clk) begin
     if (reset) begin
       disp_write_q <= 1'b0;

@@ -79,7 +79,7 @@ module top_key_table
     request_key <= key_value;
   end
 
-  // pending key write; its slot and key stay until the next request, which the
+  // the slot and key of a pending write stay until the next request, which the
   // sequencer sends only after the done of this one
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -157,8 +157,8 @@ module top_key_table
     end
   end
 
-  // valid bits; a write clears its slot one cycle after the macro write, and
-  // the lookup of the write's cycle masks the written way instead
+  // a write clears the valid bit of its slot one cycle after the macro write,
+  // and the lookup of the write's cycle masks the written way instead
   assign valid_update = write_go_q | clear_q | set_q;
   assign valid_slot = request_slot;
   assign valid_value = set_q;

@@ -23,8 +23,8 @@ module top_reset (
     .data_out (core_rst_sync_n)
   );
 
-  // one register per unit and per slice, placed beside its loads; keep stops
-  // synthesis from merging the copies back into one flop
+  // one register per unit and per slice, placed beside its loads, and kept so
+  // that synthesis does not merge the copies back into one flop
   (* keep *) always_ff @(posedge core_clk) begin
     core_reset_ingress <= !core_rst_sync_n;
   end
