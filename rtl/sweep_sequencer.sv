@@ -28,11 +28,25 @@ module sweep_sequencer
   logic                   raise;
   logic [SET_WIDTH-1:0]   current_prefix;
   logic [CLASS_WIDTH-1:0] current_class;
-  logic [SET_WIDTH:0]     search_base;
-  logic [SET_COUNT-1:0]   search_mask;
-  logic [SET_COUNT-1:0]   search_mask_q;
-  logic                   found;
-  logic [SET_WIDTH-1:0]   found_prefix;
+  logic                   search_above;
+  logic [7:0]             group_above;
+  logic [7:0]             group_equal;
+  logic [15:0]            low_above;
+  logic [SET_COUNT-1:0]   candidate;
+  logic [63:0]            found_2;
+  logic [63:0]            index_2;
+  logic [31:0]            found_4;
+  logic [31:0][1:0]       index_4;
+  logic [15:0]            found_8;
+  logic [15:0][2:0]       index_8;
+  logic [7:0]             found_16;
+  logic [7:0][3:0]        index_16;
+  logic [7:0]             group_found;
+  logic [7:0][3:0]        group_index;
+  logic [3:0]             found_32;
+  logic [3:0][4:0]        index_32;
+  logic [1:0]             found_64;
+  logic [1:0][5:0]        index_64;
   logic                   next_valid;
   logic [SET_WIDTH-1:0]   next_prefix;
   logic                   last_class;
@@ -65,33 +79,62 @@ module sweep_sequencer
     end
   end
 
-  // next tracked prefix above the current one, found in two register steps
-  assign search_base = (sweep_active & (priming == 2'd0)) ? ({1'b0, current_prefix} + 1'b1) : '0;
+  // next tracked prefix above the current one, or the first one before the
+  // walk starts; the prefix splits into a group of 16 and a place in it
+  assign search_above = sweep_active & (priming == 2'd0);
 
   always_comb begin
+    for (int group = 0; group < 8; group++) begin
+      group_above[group] = 3'(group) > current_prefix[6:4];
+      group_equal[group] = 3'(group) == current_prefix[6:4];
+    end
+    for (int low = 0; low < 16; low++) begin
+      low_above[low] = 4'(low) > current_prefix[3:0];
+    end
     for (int prefix = 0; prefix < SET_COUNT; prefix++) begin
-      search_mask[prefix] = tracked[prefix] & (prefix >= int'(search_base));
+      candidate[prefix] = tracked[prefix] & (~search_above | group_above[prefix/16] | (group_equal[prefix/16] & low_above[prefix%16]));
+    end
+  end
+
+  // lowest candidate as a tree of pairs, registered after the groups of 16
+  always_comb begin
+    for (int node = 0; node < 64; node++) begin
+      found_2[node] = candidate[2*node] | candidate[2*node+1];
+      index_2[node] = ~candidate[2*node];
+    end
+    for (int node = 0; node < 32; node++) begin
+      found_4[node] = found_2[2*node] | found_2[2*node+1];
+      index_4[node] = found_2[2*node] ? {1'b0, index_2[2*node]} : {1'b1, index_2[2*node+1]};
+    end
+    for (int node = 0; node < 16; node++) begin
+      found_8[node] = found_4[2*node] | found_4[2*node+1];
+      index_8[node] = found_4[2*node] ? {1'b0, index_4[2*node]} : {1'b1, index_4[2*node+1]};
+    end
+    for (int node = 0; node < 8; node++) begin
+      found_16[node] = found_8[2*node] | found_8[2*node+1];
+      index_16[node] = found_8[2*node] ? {1'b0, index_8[2*node]} : {1'b1, index_8[2*node+1]};
     end
   end
 
   always_ff @(posedge clk) begin
-    search_mask_q <= search_mask;
+    group_found <= found_16;
+    group_index <= index_16;
   end
 
   always_comb begin
-    found = 1'b0;
-    found_prefix = '0;
-    for (int prefix = SET_COUNT - 1; prefix >= 0; prefix--) begin
-      if (search_mask_q[prefix]) begin
-        found = 1'b1;
-        found_prefix = SET_WIDTH'(prefix);
-      end
+    for (int node = 0; node < 4; node++) begin
+      found_32[node] = group_found[2*node] | group_found[2*node+1];
+      index_32[node] = group_found[2*node] ? {1'b0, group_index[2*node]} : {1'b1, group_index[2*node+1]};
+    end
+    for (int node = 0; node < 2; node++) begin
+      found_64[node] = found_32[2*node] | found_32[2*node+1];
+      index_64[node] = found_32[2*node] ? {1'b0, index_32[2*node]} : {1'b1, index_32[2*node+1]};
     end
   end
 
   always_ff @(posedge clk) begin
-    next_valid <= found;
-    next_prefix <= found_prefix;
+    next_valid <= found_64[0] | found_64[1];
+    next_prefix <= found_64[0] ? {1'b0, index_64[0]} : {1'b1, index_64[1]};
   end
 
   // walk over tracked prefixes, four classes each, one request at a time
