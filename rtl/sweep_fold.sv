@@ -201,13 +201,9 @@ module sweep_fold
   // deviation rounded to 8 fraction bits, d8 = (|D| + 2^15) >> 16, saturated
   logic [DEVIATION_WIDTH:0]   rounded_sum;
   logic [DEVIATION_WIDTH-1:0] rounded;
-  logic [VARIANCE_WIDTH-1:0]  floor_scaled;
-  logic [VARIANCE_WIDTH-1:0]  limit;
 
   assign rounded_sum = (DEVIATION_WIDTH + 1)'(({1'b0, magnitude_3} + 49'h8000) >> 16);
   assign rounded = rounded_sum[DEVIATION_WIDTH] ? '1 : rounded_sum[DEVIATION_WIDTH-1:0];
-  assign floor_scaled = {16'd0, floor, 16'd0};
-  assign limit = (variance_3 > floor_scaled) ? variance_3 : floor_scaled;
 
   // stage 4, and the fields carried to stage 8
   logic [PACKETS_WIDTH-1:0]     packets [4:STAGES-1];
@@ -217,11 +213,9 @@ module sweep_fold
   logic                         learning [4:STAGES-2];
   logic                         above [4:STAGES-2];
   logic [DEVIATION_WIDTH-1:0]   rounded_4;
-  logic [VARIANCE_WIDTH-1:0]    limit_4;
 
   always_ff @(posedge stage_clk[4]) begin
     rounded_4 <= rounded;
-    limit_4 <= limit;
   end
 
   for (genvar stage = 4; stage < STAGES; stage++) begin : g_fields
@@ -285,7 +279,8 @@ module sweep_fold
   sweep_scale u_scale (
     .stage_clk (stage_clk[7:5]),
     .k2        (k2),
-    .limit     (limit_4),
+    .floor     (floor),
+    .variance  (variance[4]),
     .threshold (threshold)
   );
 

@@ -6,41 +6,32 @@ module sweep_square
   output logic [63:0]                square
 );
 
-  logic [7:0]  digit [4];
-  logic [15:0] digit_square [4];
-  logic [15:0] cross_product [6];
-  logic [63:0] squares;
-  logic [41:0] cross_low;
-  logic [57:0] cross_high;
+  // Row i holds d[i] * (2^(2i) + sum over j > i of d[j] * 2^(i+j+1)), so the
+  // rows add up to d * d with each cross term once, already doubled.
+  logic [63:0] row [DEVIATION_WIDTH];
+  logic [63:0] group_sum [8];
+  logic [63:0] half_sum [2];
 
-  assign digit[0] = deviation[7:0];
-  assign digit[1] = deviation[15:8];
-  assign digit[2] = deviation[23:16];
-  assign digit[3] = deviation[31:24];
-
-  // first stage: byte products
-  always_ff @(posedge stage_clk[0]) begin
-    for (int index = 0; index < 4; index++) begin
-      digit_square[index] <= digit[index] * digit[index];
+  always_comb begin
+    for (int index = 0; index < DEVIATION_WIDTH; index++) begin
+      row[index] = deviation[index] ? ((64'(deviation >> (index + 1)) << (2 * index + 2)) | (64'd1 << (2 * index))) : '0;
     end
-    cross_product[0] <= digit[0] * digit[1];
-    cross_product[1] <= digit[0] * digit[2];
-    cross_product[2] <= digit[0] * digit[3];
-    cross_product[3] <= digit[1] * digit[2];
-    cross_product[4] <= digit[1] * digit[3];
-    cross_product[5] <= digit[2] * digit[3];
   end
 
-  // second stage: the squares do not overlap, the cross terms add in two groups
+  // first stage: eight groups of four rows
+  always_ff @(posedge stage_clk[0]) begin
+    for (int group = 0; group < 8; group++) begin
+      group_sum[group] <= row[4*group] + row[4*group+1] + row[4*group+2] + row[4*group+3];
+    end
+  end
+
   always_ff @(posedge stage_clk[1]) begin
-    squares <= {digit_square[3], digit_square[2], digit_square[1], digit_square[0]};
-    cross_low <= {18'd0, cross_product[0], 8'd0} + {10'd0, cross_product[1], 16'd0} + {2'd0, cross_product[2], 24'd0};
-    cross_high <= {18'd0, cross_product[3], 24'd0} + {10'd0, cross_product[4], 32'd0} + {2'd0, cross_product[5], 40'd0};
+    half_sum[0] <= group_sum[0] + group_sum[1] + group_sum[2] + group_sum[3];
+    half_sum[1] <= group_sum[4] + group_sum[5] + group_sum[6] + group_sum[7];
   end
 
-  // third stage: every cross term counts twice
   always_ff @(posedge stage_clk[2]) begin
-    square <= squares + {21'd0, cross_low, 1'b0} + {5'd0, cross_high, 1'b0};
+    square <= half_sum[0] + half_sum[1];
   end
 
 endmodule
