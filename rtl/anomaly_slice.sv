@@ -54,6 +54,8 @@ module anomaly_slice
   logic                     sample_request;
   logic [ENTRY_WIDTH-1:0]   sample_entry;
   logic                     sample_grant;
+  logic                     sample_issue;
+  logic [ENTRY_WIDTH-1:0]   issue_entry;
   logic                     sample_valid;
   logic [PACKETS_WIDTH-1:0] sample_packets;
   logic [BYTES_WIDTH-1:0]   sample_bytes;
@@ -141,6 +143,8 @@ module anomaly_slice
     .sample_request (sample_request),
     .sample_entry   (sample_entry),
     .sample_grant   (sample_grant),
+    .sample_issue   (sample_issue),
+    .issue_entry    (issue_entry),
     .sample_valid   (sample_valid),
     .sample_packets (sample_packets),
     .sample_bytes   (sample_bytes),
@@ -210,8 +214,8 @@ module anomaly_slice
     .clk                   (core_clk),
     .rst_n                 (reset_n),
     .test_enable           (scan_en),
-    .sample_grant          (sample_grant),
-    .sample_entry          (sample_entry),
+    .sample_issue          (sample_issue),
+    .issue_entry           (issue_entry),
     .sample_valid          (sample_valid),
     .sample_packets        (sample_packets),
     .sample_bytes          (sample_bytes),

@@ -14,6 +14,8 @@ module counter_store
   input  logic                     sample_request,
   input  logic [ENTRY_WIDTH-1:0]   sample_entry,
   output logic                     sample_grant,
+  output logic                     sample_issue,
+  output logic [ENTRY_WIDTH-1:0]   issue_entry,
   output logic                     sample_valid,
   output logic [PACKETS_WIDTH-1:0] sample_packets,
   output logic [BYTES_WIDTH-1:0]   sample_bytes,
@@ -82,6 +84,8 @@ module counter_store
   assign op_class = op_entry[ENTRY_WIDTH-1:SET_WIDTH];
   assign op_prefix = op_entry[SET_WIDTH-1:0];
   assign op_init = op_kind == OP_INIT;
+  assign sample_issue = op_valid & (op_kind == OP_SAMPLE);
+  assign issue_entry = op_entry;
 
   // An op whose entry is still between read and write takes its value from the
   // pipeline and leaves ren_in low, so no macro address is read and written at
