@@ -4,7 +4,9 @@
 -- updates of one packet. The model follows the RTL: the op arbiter and buffer
 -- of counter_buffer, the read, execute and write stages of counter_store with
 -- forwarding from the write register and its retired copy, and ren_in low for
--- an op whose entry is in flight.
+-- an op whose entry is in flight. The write register keeps the sum of a sample
+-- and only the macro is written with zero, so forwarding from a sample or init
+-- selects no source and gives zero.
 --
 -- Left out: the byte counter (the same adder and saturation with a wider
 -- operand), the sweeper's fold and its baseline macros, and host operations
@@ -34,7 +36,7 @@ type
   count_t : 0..MAX_COUNT;
   next_t : 0..ENTRY_COUNT;
   kind_t : enum { K_UPDATE, K_SAMPLE, K_DRAIN, K_INIT };
-  source_t : enum { S_MACRO, S_WRITE, S_RETIRED };
+  source_t : enum { S_MACRO, S_WRITE, S_RETIRED, S_ZERO };
 
   slot_rec : record
     valid : boolean;
@@ -66,6 +68,7 @@ type
   write_rec : record
     valid : boolean;
     init : boolean;
+    cleared : boolean;
     entry : entry_t;
     prefix : prefix_t;
     data : count_t;
@@ -73,6 +76,7 @@ type
 
   retired_rec : record
     valid : boolean;
+    cleared : boolean;
     data : count_t;
   end;
 
@@ -165,7 +169,11 @@ var
 begin
   v := memory[e];
   if write_covers(e) then
-    v := writing.data;
+    if writing.cleared then
+      v := 0;
+    else
+      v := writing.data;
+    endif;
   endif;
   if execute_covers(e) then
     if execute.kind = K_SAMPLE | execute.kind = K_INIT then
@@ -400,12 +408,20 @@ ruleset update : 0..ENTRY_COUNT; start : 0..3 do
           if !writing.valid then
             error "forwarded from an empty write register";
           endif;
+          if writing.cleared then
+            error "forwarded the sum of a cleared write";
+          endif;
           base := writing.data;
         case S_RETIRED:
           if !retired.valid then
             error "forwarded from an empty retired register";
           endif;
+          if retired.cleared then
+            error "forwarded the sum of a cleared retired write";
+          endif;
           base := retired.data;
+        case S_ZERO:
+          base := 0;
         case S_MACRO:
           if !execute.was_read then
             error "read data used without a read";
@@ -425,8 +441,9 @@ ruleset update : 0..ENTRY_COUNT; start : 0..3 do
       else
         new_write.entry := execute.entry;
       endif;
-      if execute.kind = K_SAMPLE | execute.kind = K_INIT then
-        new_write.data := 0;
+      new_write.cleared := execute.kind = K_SAMPLE | execute.kind = K_INIT;
+      if execute.kind = K_INIT then
+        undefine new_write.data;
       else
         new_write.data := result;
       endif;
@@ -453,9 +470,17 @@ ruleset update : 0..ENTRY_COUNT; start : 0..3 do
           undefine new_execute.expect;
         endif;
         if hit_execute then
-          new_execute.source := S_WRITE;
+          if execute.kind = K_SAMPLE | execute.kind = K_INIT then
+            new_execute.source := S_ZERO;
+          else
+            new_execute.source := S_WRITE;
+          endif;
         elsif hit_write then
-          new_execute.source := S_RETIRED;
+          if writing.cleared then
+            new_execute.source := S_ZERO;
+          else
+            new_execute.source := S_RETIRED;
+          endif;
         else
           new_execute.source := S_MACRO;
         endif;
@@ -522,13 +547,22 @@ ruleset update : 0..ENTRY_COUNT; start : 0..3 do
     if writing.valid then
       for e : entry_t do
         if write_covers(e) then
-          memory[e] := writing.data;
+          if writing.cleared then
+            memory[e] := 0;
+          else
+            memory[e] := writing.data;
+          endif;
         endif;
       endfor;
     endif;
     if writing.valid then
       retired.valid := true;
-      retired.data := writing.data;
+      retired.cleared := writing.cleared;
+      if writing.init then
+        undefine retired.data;
+      else
+        retired.data := writing.data;
+      endif;
     else
       undefine retired;
       retired.valid := false;

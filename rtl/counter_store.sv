@@ -69,11 +69,14 @@ module counter_store
   logic                     execute_init;
   logic                     forward_write;
   logic                     forward_retired;
+  logic [CLASS_COUNT-1:0]   forward_macro;
   logic                     write_valid;
   logic [1:0]               write_class;
   logic [SET_WIDTH-1:0]     write_prefix;
   logic                     write_init;
+  logic                     write_clear;
   logic [COUNTER_WIDTH-1:0] write_data;
+  logic [COUNTER_WIDTH-1:0] macro_write_data;
   logic [COUNTER_WIDTH-1:0] retired_data;
   logic                     hit_execute;
   logic                     hit_write;
@@ -109,6 +112,13 @@ module counter_store
     end
   end
 
+  // The write and retired registers keep the sum of a sample or an init and
+  // only the macro write data is cleared, so the sample needs no register of
+  // its own. Forwarding from a cleared op selects nothing, which gives zero.
+  logic clears_counter;
+
+  assign clears_counter = (execute_kind == OP_SAMPLE) | execute_init;
+
   always_ff @(posedge clk) begin
     execute_kind <= op_kind;
     execute_class <= op_class;
@@ -116,28 +126,22 @@ module counter_store
     execute_init <= op_init;
     execute_packets <= op_packets;
     execute_bytes <= op_bytes;
-    forward_write <= hit_execute;
-    forward_retired <= hit_write & ~hit_execute;
+    forward_write <= hit_execute & ~clears_counter;
+    forward_retired <= hit_write & ~hit_execute & ~write_clear;
+    forward_macro <= read_enable;
   end
 
-  // forwarding select and saturating add
-  logic [COUNTER_WIDTH-1:0] macro_word;
+  // forwarding select, one-hot, and saturating add
   logic [COUNTER_WIDTH-1:0] base_word;
   logic [PACKETS_WIDTH:0]   packets_sum;
   logic [BYTES_WIDTH:0]     bytes_sum;
   logic [PACKETS_WIDTH-1:0] result_packets;
   logic [BYTES_WIDTH-1:0]   result_bytes;
-  logic                     clears_counter;
-
-  assign macro_word = read_data[execute_class];
 
   always_comb begin
-    if (forward_write) begin
-      base_word = write_data;
-    end else if (forward_retired) begin
-      base_word = retired_data;
-    end else begin
-      base_word = macro_word;
+    base_word = ({COUNTER_WIDTH{forward_write}} & write_data) | ({COUNTER_WIDTH{forward_retired}} & retired_data);
+    for (int class_index = 0; class_index < CLASS_COUNT; class_index++) begin
+      base_word = base_word | ({COUNTER_WIDTH{forward_macro[class_index]}} & read_data[class_index]);
     end
   end
 
@@ -145,7 +149,6 @@ module counter_store
   assign bytes_sum = {1'b0, base_word[BYTES_WIDTH-1:0]} + {1'b0, execute_bytes};
   assign result_packets = packets_sum[PACKETS_WIDTH] ? '1 : packets_sum[PACKETS_WIDTH-1:0];
   assign result_bytes = bytes_sum[BYTES_WIDTH] ? '1 : bytes_sum[BYTES_WIDTH-1:0];
-  assign clears_counter = (execute_kind == OP_SAMPLE) | execute_init;
 
   // write stage registers and the retired copy kept for forwarding
   always_ff @(posedge clk) begin
@@ -162,20 +165,14 @@ module counter_store
     write_class <= execute_class;
     write_prefix <= execute_prefix;
     write_init <= execute_init;
-    if (clears_counter) begin
-      write_data <= '0;
-    end else begin
-      write_data <= {result_packets, result_bytes};
-    end
+    write_clear <= clears_counter;
+    write_data <= {result_packets, result_bytes};
     retired_data <= write_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (execute_valid & (execute_kind == OP_SAMPLE)) begin
-      sample_packets <= result_packets;
-      sample_bytes <= result_bytes;
-    end
-  end
+  assign sample_packets = write_data[COUNTER_WIDTH-1:BYTES_WIDTH];
+  assign sample_bytes = write_data[BYTES_WIDTH-1:0];
+  assign macro_write_data = write_clear ? '0 : write_data;
 
   // counter macros
   for (genvar class_index = 0; class_index < CLASS_COUNT; class_index++) begin : g_macro
@@ -186,7 +183,7 @@ module counter_store
       .read_data     (read_data[class_index]),
       .write_enable  (write_enable[class_index]),
       .write_address (write_prefix),
-      .write_data    (write_data),
+      .write_data    (macro_write_data),
       .write_mask    ({COUNTER_WIDTH{1'b1}})
     );
   end
