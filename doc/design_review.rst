@@ -31,11 +31,11 @@ row is a fault shown with a failing case, and the fix that the specification now
      - ``+test=reset_core``, ``+test=reset_fabric``, ``protocol/host_handshake.m``
      - planned
    * - R3
-     - Sixteen displaced updates fill the coalescing buffer during a sweep. A flood on an unbuffered entry then takes
-       every slot, and the sweep halts for as long as the flood lasts.
+     - Displaced updates fill the coalescing buffer during a sweep. A flood on an unbuffered entry then takes every
+       slot, and the sweep halts for as long as the flood lasts.
      - serious
-     - With the buffer full and no join, the oldest entry drains in that slot and the update takes its place, so the
-       flood then joins its own entry.
+     - With the buffer full and no join, the oldest entry drains in that slot, the update takes its place and the
+       sample waits one cycle, so the flood then joins its own entry.
      - ``+test=flood_sweep``, ``protocol/counter_store.m``
      - planned
    * - R4
@@ -57,8 +57,9 @@ row is a fault shown with a failing case, and the fix that the specification now
      - All four slices flag entries in the same cycle, and again every second cycle, which is up to four records a cycle
        against one log write.
      - serious
-     - Records have valid and ready, each slice holds one record and stalls its sweep until the log takes it, and a host
-       pop takes the log port before a record write.
+     - Records have valid and ready. Each slice queues up to five records behind its output register and grants a
+       sample only when a place is free for its record, so its sweep stalls instead of losing a record. A host pop
+       takes the log port before a record write.
      - ``+test=log_burst``
      - planned
    * - R7
@@ -135,8 +136,9 @@ row is a fault shown with a failing case, and the fix that the specification now
    * - R16
      - A key written over a valid slot inherits the old prefix's alarm bits and baselines.
      - serious
-     - The slot's valid bit is cleared in the cycle of the key write, the initialization starts after the descriptors
-       already dispatched have reached the slice, and the bit is set when it is done.
+     - The slot's valid bit is cleared one cycle after the key write, and a lookup in the write's own cycle masks the
+       written way. The initialization starts one cycle after the last descriptor that could hit the old key has
+       reached the slice pins, and the bit is set when it is done.
      - ``+test=key_move``
      - planned
    * - R17

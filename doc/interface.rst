@@ -53,19 +53,19 @@ drives 5 fF.
      - 1
      - both
      - south
-     - held low in ``func``, 5.0 ns input in ``scan_shift``
+     - held low in ``func``, 0.20 ns input in ``scan_shift``
    * - ``scan_in``
      - in
      - 21
      - by chain
      - south
-     - 5.0 ns input in ``scan_shift``
+     - 0.20 ns input
    * - ``scan_out``
      - out
      - 21
      - by chain
      - south
-     - 5.0 ns output in ``scan_shift``
+     - 0.20 ns output
    * - ``in_valid``
      - in
      - 1
@@ -160,7 +160,8 @@ drives 5 fF.
 Bit ``4*i+j`` of ``scan_in`` and ``scan_out`` is scan chain *j* of slice *i* (*i* and *j* from 0 to 3). Bits 16 to 19
 are the four ``core_clk`` chains of the top's own logic, and bit 20 is its ``fabric_clk`` chain. A chain never mixes
 the two clocks. In the RTL every ``scan_out`` bit is tied low, and the chains exist only after scan insertion.
-``scan_en`` drives the test enable of every clock gate and the scan enable of every scan flop.
+``scan_en`` drives the test enable of every clock gate and the scan enable of every scan flop. The chains stay wired
+in ``func``, so the scan budgets hold in every mode. ``scan_en`` is timed on ``core_clk`` only.
 
 Descriptors
 -----------
@@ -254,13 +255,14 @@ low whenever no transfer is in its data phase.
      - ERROR
    * - ``HOST_STATUS``
      - OKAY with no wait state
-   * - core-side register while the core domain is in reset, as the fabric side sees it
-     - ERROR
+   * - core-side register while the fabric side sees the core domain not up
+     - ERROR after two wait states
    * - core-side register, when the core domain resets during the transfer
      - ERROR
-   * - write of ``KEY_CMD``, ``ENTRY_CMD``, ``ENTRY_DATA_LO`` or ``ENTRY_DATA_HI`` while the command is busy
+   * - write of ``KEY_CMD``, ``ENTRY_CMD``, ``ENTRY_DATA_LO`` or ``ENTRY_DATA_HI`` while the command is busy, with
+       any op
      - ERROR, and the write does nothing
-   * - write of ``KEY_CMD`` or ``ENTRY_CMD`` with op 3
+   * - write of ``KEY_CMD`` or ``ENTRY_CMD`` with op 3 while no command is busy
      - OKAY, and the write does nothing
    * - any other core-side register
      - OKAY after wait states
@@ -269,12 +271,16 @@ ERROR is the two-cycle AHB response. In its first cycle ``ahb_readyout`` is low 
 second both are high. A write to a read-only register is ignored and gets OKAY, and a read of a write-only register
 returns 0. ``ahb_rdata`` is defined only in the last cycle of a read that ends with OKAY.
 
-Every core-side transfer, including an ignored write, goes through a four-phase request and acknowledge handshake
-between the two clock domains and holds ``ahb_readyout`` low until the core side has answered. The number of wait
-states depends on the phase of the two clocks and on whether the handshake of the previous core-side transfer has
-returned to idle, so it is never zero and is not fixed. Every accepted transfer completes exactly once unless a fabric
-reset abandons it. A core-side write that ends with OKAY has taken effect exactly once. One that ends with ERROR has
-taken no effect, or only one that the core reset behind the ERROR has undone.
+Size, alignment and unmapped words are checked in the address phase, and these errors and ``HOST_STATUS`` are
+answered without the handshake. Every other transfer, including an ignored write, holds ``ahb_readyout`` low for at
+least two wait states. When the fabric side then sees the core domain up and the acknowledge of the previous transfer
+low, the transfer goes through a four-phase request and acknowledge handshake between the two clock domains and ends
+when the core side has answered. When it sees the core domain not up, before the request or while the request waits,
+including in the cycle in which it sees the acknowledge, the transfer ends with ERROR. The number of wait states
+depends on the phase of the two clocks and on the state of the previous handshake, so it is not fixed. Every accepted
+transfer completes exactly once unless a fabric reset abandons it. A core-side write that ends with OKAY has taken
+effect exactly once. One that ends with ERROR has taken no effect, or only one that the core reset behind the ERROR
+has undone.
 
 Register map
 ~~~~~~~~~~~~
@@ -401,7 +407,8 @@ Every reset value applies after a core reset.
      - 0
      - core_up
      - 
-     - The core domain is out of reset, as the fabric side sees it. It follows the core reset a few cycles late and
+     - The core side is out of reset and takes requests, as the fabric side sees it through a synchronizer. It
+       falls when the core domain enters reset, rises once the core side has seen the request low after the reset, and
        has no reset value of its own.
    * - ``CONTROL``
      - 7:0
@@ -492,7 +499,7 @@ Every reset value applies after a core reset.
      - 9:0
      - index
      - 
-     - ``{class[1:0], prefix[6:0], word}``. Read state uses only the prefix.
+     - ``{class[1:0], prefix[6:0], word}``. Read state uses only the prefix, bits 7:1.
    * - ``ENTRY_CMD``
      - 11:10
      - slice
@@ -600,17 +607,18 @@ be written again while the command is busy. The host polls ``STATUS.busy`` befor
      - Action
    * - 0
      - write and clear
-     - The key is written into its slot and the slot's valid bit is cleared in that cycle. Once every descriptor that
-       was dispatched before has reached its slice, slice ``way`` initializes prefix index ``set`` with its baselines
-       cleared. The valid bit is set when the slice reports done.
+     - The key is written into its slot, and the slot's valid bit is cleared one cycle later. A lookup that reads the
+       set in the cycle of the write does not hit the written way. Once every descriptor that hit the old key has
+       reached its slice, slice ``way`` initializes prefix index ``set`` with its baselines cleared. The valid bit is
+       set when the slice reports done.
    * - 1
      - write and keep
      - As op 0, but the slice keeps the baseline words of the prefix as they are and loads its four alarm bits from
        ``KEY_CMD.alarm``.
    * - 2
      - invalidate
-     - The valid bit is cleared at once. After the same wait, slice ``way`` clears the tracked bit and the alarm bits
-       of the prefix.
+     - The valid bit is cleared at once. Slice ``way`` then clears the tracked bit and the alarm bits of the prefix.
+       The last descriptor that hit the key can reach the slice in the cycle of the untrack.
 
 Both initializations clear the four counters of the prefix, including amounts still buffered, and set its tracked
 bit. An initialization with cleared baselines writes each mean word as ``{L = LEARN, M = 0}`` and each variance word as
@@ -793,7 +801,7 @@ and every output comes straight from a flop.
    * - ``status_overrun``
      - out
      - 1
-     - one-cycle pulse when a tick arrives during a sweep
+     - one-cycle pulse for a tick that arrives during a sweep or while a tick is held
 
 Descriptors and marks
 ~~~~~~~~~~~~~~~~~~~~~
@@ -807,9 +815,12 @@ Host operations
 ~~~~~~~~~~~~~~~
 
 The top starts an operation with a one-cycle ``host_valid`` pulse and starts the next one only after ``host_done``.
-``host_rdata`` is valid in the cycle of ``host_done`` after read word or read state, and holds until the next
-``host_done``. The configuration inputs are quasi-static. An operation waits while a sweep runs, so its duration is
-not fixed.
+``host_rdata`` is 0 after reset and changes only when a read word or read state finishes. It is valid in the cycle of
+that operation's ``host_done`` and holds until the next read. An operation waits while a sweep runs or a tick waits
+for one, so its duration is not fixed. An initialization finishes one cycle after its counter store op issues.
+
+The slice takes ``host_k2``, ``host_shift``, ``host_floor`` and ``host_learn`` in every cycle in which no sweep runs
+and holds them for the whole of a sweep, so every entry of a sweep uses the values from before its start.
 
 .. list-table::
    :header-rows: 1
@@ -837,9 +848,13 @@ not fixed.
    * - 5
      - read state
      - Returns ``{59'b0, alarm[3:0], tracked}`` of the prefix.
+   * - 6, 7
+     - none
+     - Finishes at once and does nothing.
 
-The top never sends a descriptor for a prefix from the start of its initialization to its ``host_done``, and every
-descriptor of the slot's previous key reaches ``desc_*`` before ``host_valid``.
+The top never sends a descriptor for a prefix from the start of its initialization to its ``host_done``. Every
+descriptor of the slot's previous key reaches ``desc_*`` at least one cycle before the ``host_valid`` of an
+initialization, and no later than the ``host_valid`` of an untrack.
 
 Records
 ~~~~~~~
@@ -848,20 +863,24 @@ Records
 ``record_valid`` is high, it and ``record_data`` hold until the log takes the record with ``record_ready`` high. The
 slice sees ``record_ready`` one cycle late, so ``record_valid`` in the cycle after the one in which the log took a
 record still shows that record, and the log ignores it. The next record of the slice can be offered from the second
-cycle after the take. A slice holds one record at a time and its sweep stalls while the record waits.
+cycle after the take. Behind its output register the slice queues up to five records. A sample is granted only when a
+place is free for the record that its entry may produce, so up to five entries can be in the fold while a record
+waits, and the sweep stalls only when every place is taken.
 
 Sweeps
 ~~~~~~
 
 ``window_tick`` starts a sweep. ``status_busy`` is high from the start of the sweep until its last record has been
-taken. A tick that arrives during a sweep gives a ``status_overrun`` pulse and is held, one deep, so that its sweep
-starts when the running one ends. A second tick during the same sweep also gives a pulse and is lost.
+taken. A tick is held, one deep, while a sweep or a host operation runs, and its sweep starts when that ends. A tick
+that arrives during a sweep gives a ``status_overrun`` pulse. A tick that finds another tick already held also gives
+a pulse and is lost. A tick held during a host operation alone is not an overrun.
 
 Window and reset
 ----------------
 
 A tick is a ``core_clk`` cycle in which ``window_tick`` is high and was low in the cycle before. The top registers the
-tick, sends one ``window_tick`` pulse to the four slices in the same cycle and increments ``WINDOW``. A
+tick, sends one ``window_tick`` pulse to the four slices in the same cycle and increments ``WINDOW``. The pulse
+reaches the port register of every slice two edges after the input register has taken the tick from the pin. A
 ``window_tick`` that is already high when the core reset ends is not a tick.
 
 Descriptors that reach the top at least 16 cycles before a tick count in the window that the tick closes, and
@@ -871,7 +890,10 @@ exact up to the saturation of a window's counts at 2\ :sup:`24` - 1 packets and 
 exception is an initialization, which removes the counts of the window in progress.
 
 ``core_rst_n`` and ``fabric_rst_n`` are asserted asynchronously and must stay low for at least 20 ns with both clocks
-running. A shorter reset is not supported.
+running. A shorter reset is not supported. Each pin is synchronized in its own domain. The core domain of the top
+enters and leaves reset 3 to 4 ``core_clk`` cycles after ``core_rst_n`` falls and rises, and the slices one cycle
+later. The fabric side enters and leaves reset 3 to 4 ``fabric_clk`` cycles after ``fabric_rst_n`` falls and
+rises. In the cases below, a reset ends when its domain leaves reset.
 
 .. list-table::
    :header-rows: 1
@@ -882,8 +904,9 @@ running. A shorter reset is not supported.
    * - core alone
      - Every key valid bit, tracked bit, alarm bit, pointer, count, register, displacement and pipeline valid returns
        to its reset value. The macros keep their contents. The log reads as empty, and no descriptor reaches an entry
-       until its key is written again. Descriptors are ignored while the core domain is in reset, so none of them
-       leaves with ``out_valid``. The fabric side answers ERROR to core-side transfers meanwhile.
+       until its key is written again. Descriptors are ignored while the core domain is in reset, and those already
+       in the pipeline are discarded, so none of them leaves with ``out_valid``. The fabric side answers ERROR to
+       core-side transfers meanwhile.
    * - fabric alone
      - The AHB side returns to idle and a transfer in its data phase is abandoned. The core-side state is kept.
    * - both
@@ -906,28 +929,32 @@ Outcomes of requests that meet
    * - update against an initialization of the same entry
      - Cannot occur. Descriptors dispatched before the key write reach the slice before the initialization, which
        removes their counts, and no later descriptor hits the slot until its valid bit is set.
+   * - update against an untrack of the same prefix
+     - The last descriptor of an invalidated key can reach the slice in the cycle of the untrack. It is marked with
+       the alarm bit from before the untrack, and its count stays in the counter until the next initialization of the
+       prefix clears it.
    * - key write against a lookup of the same set
-     - A key write goes to its macro at once. A lookup of the same set in that cycle takes the written half from the
-       write data and the other half from the previous read of that set. When the previous read was of another set, or
-       a key write came after it, the write waits one cycle instead, and it never waits twice in a row. The written
-       slot misses from the cycle of the write until its initialization is done, and the other ways of the set hit as
-       before.
+     - A key write goes to its macro at once. A lookup of the same set in that cycle does not hit the written way, and
+       takes the other half of the written word from the previous read of that set. When the previous read was of
+       another set, or a key write came after it, the write waits one cycle instead, and it never waits twice in a
+       row. The written slot misses from the cycle of the write until its initialization is done, and the other ways
+       of the set hit as before.
    * - record write against a host read of the log
      - The host read goes first and sees the log as before the write, which follows one cycle later. A record is dropped
        only if the log is full in the cycle of its write.
-   * - tick during a sweep
+   * - tick during a sweep, or while a tick is held
      - Counted as an overrun and held one deep, as described for sweeps. ``WINDOW`` counts every tick.
    * - initialization during a sweep
-     - The initialization waits until the sweep has ended. A tick during a running operation starts its sweep when the
-       operation ends. A tick and an operation that would start in the same cycle, or a held tick and a waiting
-       operation, start the sweep first.
+     - The initialization waits until the sweep has ended. A tick during a running operation is held, is not an
+       overrun, and starts its sweep when the operation ends. A tick and an operation that would start in the same
+       cycle, or a held tick and a waiting operation, start the sweep first.
    * - configuration write during a sweep
-     - The new value applies from an entry of the sweep that is not specified. Every entry uses one value of each field.
-       For a defined result the host writes ``CONTROL``, ``FLOOR`` and ``LEARN`` while ``STATUS.sweep`` is 0.
+     - The new values of ``CONTROL``, ``FLOOR`` and ``LEARN`` apply from the next sweep. Every entry of a sweep uses
+       the values from before the sweep started.
    * - ``DISP`` write against a lookup
      - A lookup whose hash stage is in the cycle of the write uses the old displacement, and every later one the new.
    * - command write while a command is busy
-     - ERROR, and the write does nothing.
+     - ERROR, and the write does nothing, whatever its op.
    * - core reset during a core-side transfer
      - The transfer ends with ERROR.
    * - fabric reset during a core-side transfer

@@ -42,22 +42,30 @@ cycle *t* + 10.
      - input register at the port
    * - 1
      - top, west
-     - group hash, displacement read, set hash into the key macro read address, class decode
+     - hash register, after the group hash, displacement read, set hash and class decode. The key macros take the
+       read address at this edge, and a key write goes to its macro at the same edge.
    * - 2
      - top, west
-     - 4-way compare with valid bits and write bypass, slot register
-   * - 3, 4
+     - slot register, after the 4-way compare with valid bits and write bypass, and the holding registers of the
+       key macro words
+   * - 3
      - spine
-     - dispatch registers, one copy per slice, placed along the spine
+     - first dispatch copy, one per slice
+   * - 4
+     - spine
+     - ``desc_*`` registers, which drive the slice pins
    * - 5
      - slice
      - port register of ``desc_*``
    * - 6
      - slice
-     - alarm bit read (512 to 1), ``mark_alarm`` register
-   * - 7, 8
+     - ``mark_alarm`` register, after the alarm bit read (512 to 1)
+   * - 7
      - spine
-     - mark registers, moving east beside the descriptor delay line
+     - ``mark_first``, moving east beside the descriptor delay line
+   * - 8
+     - spine
+     - ``mark_second``
    * - 9
      - top, east
      - output register
@@ -93,38 +101,44 @@ Ingress and lookup
 ~~~~~~~~~~~~~~~~~~
 
 The group hash ``g`` selects one of 256 displacements, which are 7-bit host-written flops, and the set is the second
-hash of the prefix XORed with that displacement. The hash functions, the key layout and the placement rule are given
-in *Anomaly detector interface*, section Key table. With one fixed hash onto 128 sets of 4 ways, the occupancy of a set
-is Binomial(512, 1/128) and only about 412 of 512 random keys fit. With hash and displace the host chooses one
-displacement per group so that no set holds more than four keys.
+hash of the prefix XORed with that displacement. Each group's flops have a clock gate of their own and no reset. A
+reset clears the registered write value at its first edge and holds every gate open, so the displacements clear at the
+second reset edge. The hash functions, the key layout and the placement rule are given in *Anomaly detector interface*,
+section Key table. With one fixed hash onto 128 sets of 4 ways, the occupancy of a set is Binomial(512, 1/128) and only
+about 412 of 512 random keys fit. With hash and displace the host chooses one displacement per group so that no set
+holds more than four keys.
 
 The set addresses both key macros in the same cycle, and each returns two ways. The four keys are compared with the
 prefix and qualified with their valid bits. The valid bits are flops, so a core reset leaves every key invalid while
 the macros keep their contents. The lower way wins when two ways hit. The class decode runs beside the hash.
 
 A host key write goes to its macro at once with a write mask for its half of the word. When a lookup reads the same set
-in that cycle, the macro's read data is not used. The lookup then takes the written half from the write data and the
-other half from a holding register that keeps the previous read of that set. Every key write marks the holding
-register invalid, and the next macro read makes it valid again. A key write that meets a lookup of its set while the
-holding register is invalid or holds another set waits one cycle, after which the holding register has that set, so no
-write waits twice in a row.
+at that edge, the macro's read data is not used. The lookup masks the written way and takes the other half of the
+written macro's word from a holding register that keeps the previous read of that set. Every key write marks the
+holding register invalid, and the next macro read makes it valid again. A key write that meets a lookup of its set
+while the holding register is invalid or holds another set waits one cycle, after which the holding register has that
+set, so no write waits twice in a row. The valid bit of the written slot is cleared one edge after the macro write, so
+from then on the valid bit keeps later lookups off the slot.
 
 Dispatch and egress
 ~~~~~~~~~~~~~~~~~~~
 
-The slot register drives one copy of the dispatch registers per slice, and only the copy of the hit way carries
-``desc_valid``. The mark registers bring the four ``mark_alarm`` outputs east, and the egress takes the mark of the
-way that travelled with the descriptor. ``out_alarm`` is that mark AND the hit, and ``out_tracked`` is the hit.
+The slot register feeds a first dispatch copy per slice at edge 3, and the ``desc_*`` registers of edge 4 drive the
+slice pins. Each copy sits beside its slice, and only the copy of the hit way carries ``desc_valid``. ``mark_first``
+and ``mark_second`` bring the four ``mark_alarm`` outputs east, and the egress takes the mark of the way that
+travelled with the descriptor. ``out_alarm`` is that mark AND the hit, and ``out_tracked`` is the hit.
 
 Event log
 ~~~~~~~~~
 
-The arbiter grants the four ``record_*`` ports round robin and writes one record per cycle. A slice sees
-``record_ready`` one cycle late, so the arbiter never grants a slice in the cycle after granting it. A slice offers at
-most one record every second cycle, so this costs no throughput. The record, with the slice number and bits 15:0 of
-``WINDOW`` added, is 128 bits wide. Bits 63:0 go to log macro 0 and bits 127:64 to log macro 1, both at the write
-pointer. The log keeps records in grant order, holds 256 records and counts from 0 to 256. A record that finds the
-log full is taken and dropped, and the drop count saturates.
+The arbiter grants the four ``record_*`` ports round robin and writes one record per cycle. It reads the port values,
+which come straight from the slices' output registers, and takes the granted record into a staging register, while
+``record_ready`` follows from a register one cycle later. A slice sees ``record_ready`` through its own port register
+and shows a taken record for two more cycles, so the arbiter does not grant a slice again in the two cycles after its
+grant. Each slice therefore gets at most one record every third cycle. The record, with the slice number and bits 15:0
+of ``WINDOW`` added, is 128 bits wide. Bits 63:0 go to log macro 0 and bits 127:64 to log macro 1, both at the write
+pointer. The log keeps records in grant order, holds 256 records and counts from 0 to 256. A record is dropped when the
+log is full at its macro write, and the drop count saturates.
 
 The log macros have one port each. A host read of the log takes the port first, and a record write of the same cycle
 waits in the staging register for one cycle. A read of ``LOG_DATA3`` advances the read pointer after the read.
@@ -132,36 +146,73 @@ waits in the staging register for one cycle. A read of ``LOG_DATA3`` advances th
 Host interface
 ~~~~~~~~~~~~~~
 
-The fabric side decodes every AHB transfer. It answers ERROR for a wrong size, a misaligned address or an unmapped
-address, and answers ``HOST_STATUS`` itself, all without the handshake. For a core-side register it takes the write
-data in the data phase, sets up a bundle of register address, write flag and write data, and raises the request. The
-core side returns read data and an error flag in a bundle of its own and raises the acknowledge. The fabric side then
-completes the transfer and drops the request, and the core side drops the acknowledge. Each bundle is held stable
-while its control signal is high, so only the request and the acknowledge are synchronized.
+The fabric side decodes every AHB transfer in its address phase. It answers a wrong size, a misaligned address or an
+unmapped word with ERROR, and ``HOST_STATUS`` with no wait state, both without the handshake. A core-side transfer
+passes through these states of the fabric side:
 
-Request, acknowledge and the reset state of each domain cross through ``sync_bit`` synchronizers of two flops, which
-are not reset here. A synchronizer without reset shows the true state of its source at the end of any reset of its own
-domain. The fabric side
-raises a new request only when it sees the acknowledge low. It ends a transfer with ERROR when it sees the core domain
-in reset while waiting, and it answers ERROR at once to core-side transfers while it sees the core in reset. The core
-side acts on a request only when it has seen the request low since its own reset and does not see the fabric domain in
-reset. It completes every access within 3 core cycles of seeing the request, because register accesses take one cycle,
-a log read takes the macro port first and a key command is taken without waiting for its initialization.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60
+
+   * - State
+     - Action
+   * - IDLE
+     - takes the address phase and sets up the register index and write flag of the bundle
+   * - DATA
+     - takes the write data into the bundle
+   * - WAIT
+     - answers ERROR when the core is not up, else waits until the acknowledge is seen low and raises the request
+   * - REQUEST
+     - waits for the acknowledge, then drops the request and completes the transfer with the core side's response. It
+       answers ERROR instead when it sees the core not up, also in the cycle in which it sees the acknowledge.
+
+The core side returns read data and an error flag in a bundle of its own and raises the acknowledge, and drops it once
+it sees the request low. Each bundle is held stable while its control signal is high, so only the control signals
+cross through synchronizers. The core side takes a request only when it is armed, which it becomes on seeing the
+request low after its own reset, and while it does not see the fabric domain in reset. ``core_up``, which the fabric
+side reads as ``HOST_STATUS[0]``, is a registered copy of armed. The core side completes every access within 3 core
+cycles of taking the request, because register accesses take one cycle, a log read takes the macro port first and a
+key command is taken without waiting for its initialization.
+
+The request, the acknowledge, ``core_up``, the interrupt and the reset state of each domain cross through ``sync_bit``
+synchronizers. A ``sync_bit`` has two flops, and only the first has a reset input, which every synchronizer of this
+design ties high. The synchronizers and the bundle registers are flops without reset, so each synchronizer shows the
+true state of its source at the end of any reset of its own domain.
 
 The core-side register file holds ``CONTROL``, ``FLOOR``, ``LEARN``, ``KEY_PREFIX``, ``ENTRY_DATA_*``, the
-displacements, the interrupt status and the counts. The command sequencer runs one key or entry command at a time and
-keeps ``STATUS.busy`` high meanwhile. For a key write it writes the key macro, clears the slot's valid bit in the cycle
-of the macro write, waits a fixed number of cycles so that every descriptor past the compare stage has reached its
-slice port, and then sends the initialization on ``host_*``. On ``host_done`` it sets the valid bit and clears busy.
-An invalidation clears the valid bit, waits the same time and sends untrack. An entry command goes to its slice at
-once, and a read loads ``host_rdata`` into ``ENTRY_DATA_*`` on ``host_done``.
+interrupt status and the counts. The 256 displacements sit in the lookup, one clock gate per group. A write of
+``KEY_CMD``, ``ENTRY_CMD`` or ``ENTRY_DATA_*`` is checked for a busy command first, and only then for op 3. The command
+sequencer runs one key or entry command at a time and keeps ``STATUS.busy`` high meanwhile. A key write waits a fixed
+time before the initialization:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60
+
+   * - Edge
+     - Event
+   * - *E*
+     - key macro write. A lookup that reads the set at this edge masks the written way.
+   * - *E* + 1
+     - valid bit of the slot cleared
+   * - *E* + 2
+     - the last descriptor that could hit the old key (key read at *E* - 1) reaches ``desc_*``
+   * - *E* + 3
+     - ``host_valid`` of the initialization
+
+On ``host_done`` the sequencer sets the valid bit and clears busy. An invalidation clears the valid bit at an edge *V*
+and sends untrack with ``host_valid`` at *V* + 2, the edge at which the last descriptor that hit the key reaches
+``desc_*``. This is harmless, because untrack does not touch the counters and the slice reads the mark before the
+untrack clears the alarm bits. An entry command goes to its slice at once, with ``host_index = {3'b0,
+ENTRY_CMD[7:1]}`` for read state, and a read loads ``host_rdata`` into ``ENTRY_DATA_*`` on ``host_done``.
 
 Window and reset
 ~~~~~~~~~~~~~~~~
 
-The tick register takes ``window_tick`` at the port and keeps its value of the cycle before, which resets to 1. A tick
-gives one ``window_tick`` pulse to all four slices from one register and increments the 32-bit ``WINDOW`` counter. The
-reset synchronizers are described with the resets.
+The input register takes ``window_tick`` at the port (edge 0) and a second register keeps its value of the cycle
+before, and both reset to 1. The tick register at edge 1 drives one ``window_tick`` pulse to all four slices, whose
+port registers take it at edge 2, the edge at which the 32-bit ``WINDOW`` counter increments. The reset synchronizers
+are described with the resets.
 
 Slice
 -----
@@ -190,8 +241,9 @@ Lookup
 ~~~~~~
 
 The port registers take ``desc_*`` at edge 5. In the next cycle the 512 alarm flops are read at ``{p, c}`` and the
-``mark_alarm`` register takes the bit AND the registered ``desc_valid``. An alarm write by the sweeper takes effect at
-the end of its cycle, so a read of the same cycle sees the old bit.
+``mark_alarm`` register takes the bit AND the registered ``desc_valid``, so ``mark_alarm`` is low when no descriptor
+was valid. An alarm write by the sweeper takes effect at the end of its cycle, so a read of the same cycle sees the old
+bit.
 
 Counter store
 ~~~~~~~~~~~~~
@@ -203,17 +255,36 @@ initialization from slice control. The arbiter applies these rules:
 - An update whose entry is held in the buffer is added there and needs no slot.
 - A sample has priority over an update, and the displaced update goes into the buffer.
 - When the buffer is full and an update cannot join an entry, the oldest entry drains in that slot and the update
-  takes its place in the buffer. A flood on one prefix therefore costs one slot and then joins its entry, so samples
-  go on.
+  takes its place in the buffer, while the sample or initialization waits one cycle. A flood on one prefix therefore
+  costs one slot and then joins its entry, so samples go on.
 - A drain takes a slot that nothing else wants.
+- Every drain takes the oldest entry.
 - An update that joins an entry which is drained or sampled in the same cycle is added to that op's amount.
 
-Each op reads the counter word, adds its amount and writes the result. Forwarding covers every op in flight between the
-read and the write, so back-to-back ops on one entry see each other. An op whose entry is in flight keeps ``ren_in``
-low, because forwarding supplies the value, so no counter macro is read and written at one address in one cycle. A
-sample reads the counter, adds the buffered and in-flight amounts of its entry, removes them and writes zero. The
-window of an entry therefore closes in the cycle in which its sample issues. An initialization removes the buffered
-amounts of its entry and writes zero.
+Each op reads the counter word, adds its amount and writes the result. For an op whose op register is loaded at edge
+*s*, the pipeline runs as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60
+
+   * - Edge
+     - Stage
+   * - *s*
+     - op register, which drives the macro read address and ``ren_in``
+   * - *s* + 1
+     - macro read, execute registers and the registered forwarding select
+   * - *s* + 2
+     - write register, after the forwarding select and the saturating add
+   * - *s* + 3
+     - macro write
+
+Forwarding covers the two ops ahead of an op (*n* - 1 in the execute stage and *n* - 2 in the write stage), so
+back-to-back ops on one entry see each other. An op whose entry is one of those two keeps ``ren_in`` low, because
+forwarding supplies the value, so no counter macro is read and written at one address at one edge. A sample reads the
+counter, adds the buffered and in-flight amounts of its entry, removes them and writes zero. The window of an entry
+therefore closes in the cycle in which its sample issues. An initialization is one op that covers the four classes of
+its prefix. It removes their buffered amounts, reads no macro and writes zero into all four.
 
 Sweeper
 ~~~~~~~
@@ -248,28 +319,56 @@ that a shift of 10 still moves it with a few packets a window, while the squarer
 fraction bits. The two products (``d8 * d8`` and ``k2 * max(V, Fv)``) are pipelined over three stages.
 
 When ``alarm'`` differs from the alarm bit, the sweeper writes the new bit and forms the record
-``{alarm', class, p, n, b, M'[47:24]}``. The slice holds one record until the log takes it, and the sweep stalls while
-the record waits. A tick during a sweep is held one deep, and each tick during a sweep gives a ``status_overrun``
-pulse. The sweeper's datapath is clock-gated, because it runs for about 0.1% of a window.
+``{alarm', class, p, n, b, M'[47:24]}``. The record goes to the output register, or to a queue of five records behind
+it. A sample is granted only when a place is free for its record, counting the places reserved for entries still in
+the fold, so up to five entries are in the fold while a record waits and no record is ever lost. The sweep stalls only
+when every place is taken.
+
+A tick that arrives during a sweep, or that finds another tick already held, is an overrun and gives a
+``status_overrun`` pulse. A tick is held one deep, so a second tick during one sweep is lost. A tick that arrives
+during a host operation is held and is not an overrun. The sweeper's datapath is clock-gated, because it runs for about
+0.1% of a window.
 
 Slice control
 ~~~~~~~~~~~~~
 
-The configuration inputs are registered at the port and held in clock-gated registers. The 128 tracked bits are
-flops. A host operation waits while a sweep runs, and a tick that arrives while an operation runs starts its sweep
-when the operation ends. When a tick, or a held tick, and an operation could start in the same cycle, the sweep goes
-first. An initialization issues one counter store op for each of the four classes, writes the eight baseline words
-unless it keeps them, and writes the four alarm bits and the tracked bit. A read or write of a baseline word uses the
-port of its macro while no sweep runs. ``host_done`` follows the last of these writes.
+The configuration inputs are taken at the port by clock-gated registers whose gate is open in every cycle in which no
+sweep runs. Every entry of a sweep therefore uses the values from before its start, and a configuration write during a
+sweep applies from the next one. The 128 tracked bits are flops. A host operation waits while a sweep runs or a tick
+waits, and a tick that arrives while an operation runs starts its sweep when the operation ends. When a tick, or a held
+tick, and an operation could start in the same cycle, the sweep goes first.
+
+An initialization issues one counter store op, writes the eight baseline words unless it keeps them (the four mean
+words in one cycle, the four variance words in the next), and writes the four alarm bits and the tracked bit. It
+finishes one cycle after its counter store op issues, and an init clear no earlier than the cycle of its variance
+words. Read word finishes in its third cycle. Untrack, write word and read state finish in their first cycle, and op
+codes 6 and 7 finish at once and do nothing. A read or write of a baseline word uses the port of its macro while no
+sweep runs. ``host_done`` follows one cycle after an operation finishes. ``host_rdata`` is 0 after reset and is loaded
+only when a read word or read state finishes.
+
+``core_rst_n`` is registered once at the slice port and drives the slice's reset tree from there, so the slice
+enters and leaves reset one cycle after the top's core units.
+
+Macro models
+------------
+
+Every SRAM sits behind a wrapper (``sram_regfile_128x64`` or ``sram_256x64``), and every clock gate and synchronizer
+behind ``clock_gate`` and ``sync_bit``. The SRAM wrappers instantiate the project's own behavioral models of
+fakeregfile_128x64 and fakeram_256x64, with the pins of their LEF. A read takes one cycle. Every control pin is active
+high (``wmask_in``, ``wen_in`` and ``ren_in`` of the register file, ``ce_in`` and ``we_in`` of the RAM). The models
+return X for a read without its enable, for a read of a register file word that is written at the same edge, and from
+the RAM in a write cycle. A write with an unknown enable makes the whole array X. The design never uses such data,
+because the counter store keeps ``ren_in`` low for an entry in flight, the key table takes the other half of a written
+word from its holding register, and the log and baseline ports use read data only after a read cycle.
 
 Floorplan
 ---------
 
-The die is a wide rectangle near 362 by 226 um, 1.60 to 1. The four slices stand in a row along the north side with
-channels of at most 12 um between them, and the channels hold no standard cells because rows that narrow get no taps.
-A spine along the south side holds the top's logic. The key macros and the lookup sit at the west end of the spine
-beside the descriptor inputs, the event log and the host interface sit in the middle beside the AHB pins, and the
-output registers sit at the east end beside the drop stage.
+The die is a wide rectangle. The four slices stand in a row along the north side with channels of at most 12 um between
+them, and the channels hold no standard cells because rows that narrow get no taps. A spine along the south side holds
+the top's logic. The key macros and the lookup sit at the west end of the spine beside the descriptor inputs, the event
+log and the host interface sit in the middle beside the AHB pins, and the output registers sit at the east end beside
+the drop stage.
 
 .. list-table::
    :header-rows: 1
@@ -294,12 +393,15 @@ output registers sit at the east end beside the drop stage.
 Inside a slice, a logic column runs north from the port edge. The counter macros stand on both sides of its south
 half and the baseline macros on both sides of its north half. Macros west of the column are mirrored (MY), so that all
 eight pin edges face the column. The update pipeline and the coalescing buffer sit between the counter pins and the
-sweeper between the baseline pins. Only the port registers and the alarm flops sit along the south edge, because the
-band below the macro stacks is about 15 um high. Each side stacks two counter macros (33.6 um each) and two baseline
-macros (42.0 um each), 151.2 um in all, which sets the slice height of about 176 um with the south band and the halos.
+sweeper between the baseline pins. Only the port registers and the alarm flops sit along the south edge, in a band
+of 24.8 um below the macro stacks. Each side stacks two counter macros (33.6 um each) and two baseline macros
+(42.0 um each), 151.2 um in all, flush with the north edge of the core, which with the band sets a core height of
+176.6 um on the row grid and a slice height of 177.4 um.
 
 The slice width follows from the utilization of 54%, counted over the slice core with standard cells, taps and
-macros. The figures are estimates until the first trial synthesis.
+macros. The floorplan takes the cell area of the synthesized netlist, adds an allowance for hold buffers and the
+macros, and sizes the core so that these fill 53% of it and the taps about 1%. The figures below come from the trial
+synthesis at ``COALESCE_DEPTH`` = 8 and rest on the typical-only macro views, so they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -311,21 +413,21 @@ macros. The figures are estimates until the first trial synthesis.
      - 1,123.6
    * - 4 baseline macros, 16.72 x 42.0 um
      - 2,809.0
-   * - 25,000 cells of about 0.12 um\ :sup:`2`
-     - 3,000
-   * - about 3,100 hold buffers at 0.058 um\ :sup:`2`
-     - 180
-   * - taps
-     - 80
-   * - total
-     - 7,193
+   * - about 40,200 standard cells of the trial synthesis
+     - 5,400
+   * - hold allowance, 3,500 BUFx2 at 0.073 um\ :sup:`2`
+     - 255
+   * - total without taps
+     - 9,588
 
-At 54%, a core of 78 by 176 um (13,728 um\ :sup:`2`) holds 7,413 um\ :sup:`2`, which leaves about 220 um\ :sup:`2`
-for scan shift hold buffers and growth. The row of four slices with three channels is 348 um wide, and the die adds
-about 7 um at each end. The spine is at least 44 um high because it holds the log macros (42.0 um), so the
-slices and the spine take 220 um of the die height of 226 um.
+At 53% this gives a core of about 18,100 um\ :sup:`2`, 102 by 176.6 um, against 78 um of width for the plan's
+estimate of 25,000 cells. The row of four slices with three channels of 12 um is then about 445 um wide. The spine is
+48 um high because it holds the log macros (42.0 um), and with a margin of 2.16 um on every side the die is 229.8 um
+high. The row is wider than 1.6 times that height, so the row sets the die width, and the die comes to about 450 by
+230 um, about 1.95 to 1. This is wider than the target of about 1.6 to 1, which the slice of the estimate met.
 
-Slices route signals on M1 to M6 and the top on M1 to M7, and M8 and M9 carry power only.
+M1 holds the cell pins and rails. Slices route signals on M2 to M6 and the top on M2 to M7, the clock trees use M4 to
+M6 and M4 to M7, and M8 and M9 carry power only.
 
 Clocking
 --------
@@ -348,13 +450,14 @@ Clocking
      - 75 ps, 10 ps
 
 The two clocks are asynchronous. Every crossing is a ``sync_bit`` or a bundle held stable under a synchronized
-control signal. Crossings are bounded with ``set_max_delay -ignore_clock_latency`` of 1.0 ns, one period of the faster
-clock, and ``set_false_path -hold``, and never with clock groups.
+control signal. Crossings in both directions between the clocks, and the paths from the asynchronous reset pins to the
+first flop of their synchronizers, are bounded with ``set_max_delay 1000 -ignore_clock_latency``, one period of the
+faster clock, and ``set_false_path -hold``, and never with clock groups.
 
-Clock gates (``clock_gate``) cover the sweeper's datapath, the coalescing buffer entries, the key valid bits, the
-configuration registers and the log staging registers. ``scan_en`` drives the test enable of every gate. A gate whose
-flops have a reset value has the synchronized reset ORed into its enable, so the reset reaches those flops with no
-other traffic.
+Clock gates (``clock_gate``) cover the sweeper's datapath, the coalescing buffer entries, the record queue entries, the
+key valid bits, the displacements (one gate per group, 256 in all), the configuration registers and the log staging
+registers. ``scan_en`` drives the test enable of every gate. A gate whose flops have a reset value has the synchronized
+reset ORed into its enable, so the reset reaches those flops with no other traffic.
 
 Each level has one ``core_clk`` tree, the top also has a ``fabric_clk`` tree, and the SRAM clock pins hang on the
 register tree. The slice has an insertion delay target, which its abstract carries, and the top's tree is balanced to
@@ -365,10 +468,12 @@ Reset
 -----
 
 ``core_rst_n`` and ``fabric_rst_n`` are asynchronous and active low. Each is synchronized in its own domain by a
-``sync_bit``, so a domain enters and leaves reset two to three of its cycles after its pin. Every flop has a
-synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset, and both clocks must therefore run
-during a reset. The top drives the synchronized core reset into the slices' ``core_rst_n``, and each slice registers it
-at its port like every other input. Memories are not reset.
+``sync_bit`` and then registered once more, in one register per unit and per slice that is placed beside its loads.
+The top's core units therefore enter and leave reset 3 to 4 core cycles after the pin, and the fabric side 3 to 4
+fabric cycles after its pin. Each slice registers its ``core_rst_n`` at the port like every other input, so the
+slices enter and leave reset one cycle after the top's core units. Every flop has a synchronous reset or none, because
+no ASAP7 scan flop has an asynchronous reset, and both clocks must therefore run during a reset. Memories are not
+reset.
 
 The reset state of each domain is synchronized into the other. A reset of one domain alone returns its side of the
 handshake to idle. The other side sees it, so the fabric side ends a waiting transfer with ERROR and the core side
@@ -395,15 +500,18 @@ settle before it ends. The longest is the handshake after a fabric reset.
      - 2.5 ns
    * - fabric reset, total
      - 17.0 ns
-   * - core reset: reset state seen by the fabric side (3 fabric cycles), request then seen low by the core
+   * - core reset: ``core_up`` low seen by the fabric side (3 fabric cycles), request then seen low by the core
        (3 core cycles), synchronized reset shorter than the pin by up to one core cycle
      - 11.5 ns
-   * - pipelines of either domain: every stage clears at the first edge, flops behind clock gates included
-     - 1 cycle
+   * - pipelines of either domain: every stage clears at the first reset edge, flops behind clock gates included,
+       and the displacements at the second
+     - 2 cycles
 
-A three-cycle synchronizer time is one cycle to sample and two flops. The 20 ns minimum (20 core cycles, 8 fabric
-cycles) holds for both resets, alone and together, and leaves 3 ns over the fabric case. The reset reaches the slices
-through registers, which delays it but does not shorten it. In ``scan_shift`` the functional resets are held high.
+A three-cycle synchronizer time is one cycle to sample, one to the second flop and the edge at which the logic acts.
+The synchronizers and the reset registers delay the start and the end of a reset by the same 3 to 4 cycles, and the
+slices' port register adds one cycle to both, so they shift a reset but do not shorten it, and the figures above do
+not change with them. The 20 ns minimum (20 core cycles, 8 fabric cycles) holds for both resets, alone and together,
+and leaves 3 ns over the fabric case. In ``scan_shift`` the functional resets are held high.
 
 Power
 -----
@@ -416,8 +524,8 @@ out.
 
 The limit of 3% static IR drop per rail is shared between the levels, because their drops add. A slice has 0.5%
 (3.2 mV at 0.63 V) and the top 2.5% (15.8 mV). No SRAM macro has characterized power, so each is taken as 3 mW. The 36
-macros draw 108 mW, and the eight of one slice draw 24 mW, about 1.75 W/mm\ :sup:`2` over its outline, so every IR
-figure is an estimate.
+macros draw 108 mW, and the eight of one slice draw 24 mW, about 1.3 W/mm\ :sup:`2` over its outline of about 102 by
+177 um, so every IR figure is an estimate.
 
 Modes
 -----
@@ -429,15 +537,104 @@ ports as *Anomaly detector interface*, section Top-level ports, gives. In ``scan
 stitched by the flow after synthesis, and hold between neighbouring scan flops is fixed at the fast corner in
 ``scan_shift``.
 
+Each level has one SDC, arranged by clock and interface, with three modes. ``func`` and ``scan_shift`` are the sign-off
+modes. ``flow`` has the periods of ``func`` with ``scan_en`` left free, and the implementation stages time it, so that
+they see the paths of both modes at the functional period. In ``func``, ``scan_en`` is held at 0 by case analysis. In
+``scan_shift`` the case analysis sets the SE pin of every scan flop to 1 rather than ``scan_en``, because OpenSTA
+passes no clock edge through an ICG whose SE is held at 1, and the gated registers would be left untimed. The top's
+``scan_in`` and ``scan_out`` have budgets of 200 ps in every mode, because the chains are wired in ``func`` too, and
+``scan_en`` has 200 ps in ``scan_shift`` and ``flow``.
+
+Technology set-up
+-----------------
+
+A script builds the run-time technology set-up from the installed kit at build time. It only removes or tightens.
+
+Cell lists
+~~~~~~~~~~
+
+Every cell of the kit that the lists below do not name is ``dont_use`` and is left out of the run-time Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 14
+
+   * - Role
+     - Cells
+     - Flavours
+   * - signal
+     - inverters, buffers and the NAND, NOR, AND, OR, XOR, XNOR, MAJ, AOI, OAI, AO and OA gates, without the xp and
+       x1p sizes
+     - LVT, RVT, SLVT
+   * - flops
+     - ``DFFHQNx1`` for mapping, ``SDFHx1`` to ``SDFHx4`` as scan flops
+     - LVT
+   * - clock
+     - ``BUFx4`` to ``BUFx24``, the ``CKINVDC`` inverters, ``ICGx1`` to ``ICGx8DC``
+     - LVT
+   * - hold
+     - ``HB1xp67`` to ``HB4xp67``, ``BUFx2``
+     - RVT
+   * - tie and physical
+     - ``TIEHIx1``, ``TIELOx1``, ``TAPCELL``, fillers and decaps
+     - LVT
+
+The xp and x1p sizes are left out because their pins crowd M1 and M2 and their drive is weak at SS. LVT flops launch
+about 20 ps sooner than RVT ones at SS, and with LVT flops and clock cells neither draws on the SLVT share, which is
+kept for the repair of critical logic. RVT delay cells give about a fifth more delay than LVT ones of the same area at
+FF, so fewer of them are needed at the SRAM inputs. ``clock_gate`` maps to ``ICGx1_ASAP7_75t_L``.
+
+Layer RC
+~~~~~~~~
+
+The pre-route stages estimate wires with per-layer R and C. The first set comes from the kit's OpenRCX rules. R is
+the rules' value for a wire of minimum width, and C is the total of a wire between neighbours at minimum spacing on
+both sides, with routed layers below and above it. Via resistances come from the platform. The platform gives M8 and
+M9 no resistance, and the run-time set-up gives them 8.45e-3 and 8.89e-3 kohm/um from the rules. Signal wires are
+estimated on M2 and M3 and clock wires on M5. This set is to be fitted to OpenRCX extraction of this block, so that
+delay from the fitted RC is within 5% of extracted delay on 95% of the worst thousand routed setup paths.
+
+Stage margins
+~~~~~~~~~~~~~
+
+The technology set-up gives each pre-route stage a setup margin, which the stage's timing repair subtracts from its
+slack (``repair_timing -setup_margin``). The margins are first estimates, to be fitted to the routed, extracted result,
+so that each stage's margined WNS is no more optimistic than the routed, extracted WNS and no more than 50 ps
+pessimistic. No stage applies them yet, because synthesis maps for the full period and no stage of the flow repairs
+timing so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 50
+
+   * - Stage
+     - Margin
+     - What the stage does not see
+   * - synthesis, floorplan
+     - 120 ps
+     - any wire, about 15% of an 800 ps logic path
+   * - placement
+     - 50 ps
+     - the clock tree's skew (about 30 ps), the 5% derate on its unshared part (about 15 ps), and detours of the
+       Steiner wires
+   * - clock tree
+     - 20 ps
+     - routing detours and coupling
+   * - global route
+     - 0 ps
+     - nothing that counts against it, since routed setup came out 20 to 45 ps better than at global route on ASAP7
+       blocks of 20,000 cells and more in the sign-off command's notes on closing
+
 Sizes and margins
 -----------------
 
 Cells
 ~~~~~
 
-The estimates are 25,000 cells a slice and 13,000 of the top's own, about 113,000 placed cells in all with the 36
-macros. The SLVT share is at most 35% of the cells of each level. A slice holds 3,932.5 um\ :sup:`2` of macros and the
-top 1,966.3 um\ :sup:`2` (two key macros and two log macros).
+The plan's estimates were 25,000 cells a slice and 13,000 of the top's own, about 113,000 placed cells in all with the
+36 macros. Trial synthesis puts the slice at about 1.6 times its estimate (see Coalescing depth), so the four slices
+alone hold about 161,000 cells. The SLVT share is at most 35% of the cells of each level. A slice holds 3,932.5
+um\ :sup:`2` of macros and the top 1,966.3 um\ :sup:`2` (two key macros and two log macros).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -480,19 +677,21 @@ SRAM hold
 The macro inputs need 50 ps of hold, 55 ps with the derate, against a flop's clock to output of 29 to 39 ps at FF,
 so every macro input needs about five hold buffers. A counter macro has 80 driven inputs (its write mask is constant)
 and a baseline macro 74, 616 a slice, which gives about 3,100 hold buffers a slice. The top's key and log macros have
-436 driven inputs and need about 2,200. These are estimates. The HB cells are in the hold-fix cell list, and the SRAM
-clock pins hang on the register tree so that the launching flops and the macros share most of their clock path.
+436 driven inputs and need about 2,200. These are estimates, and the slice floorplan allows area for 3,500 buffers.
+The HB cells are in the hold-fix cell list, and the SRAM clock pins hang on the register tree so that the launching
+flops and the macros share most of their clock path.
 
 Coalescing depth
 ~~~~~~~~~~~~~~~~
 
-``COALESCE_DEPTH``, a parameter of ``anomaly_slice`` with a default of 16, is the only sizing parameter, and the top
-instantiates the slice without an override. Depths from 8 to 32 are accepted after trial synthesis. Each entry holds an
-entry index, packet and byte amounts, a valid bit and its age, with a match compare and the join adders, so the area of
-the buffer grows linearly with the depth, and the depth moves the slice's area more than any other choice. The depth
-sets how many displaced updates a sweep can leave behind before a sample has to yield to a drain, so it changes how long
-a sweep keeps its cadence under a flood of distinct entries. It never changes the descriptor rate, because every update
-is taken in its own cycle.
+``COALESCE_DEPTH``, a parameter of ``anomaly_slice`` with a default of 8, is the only sizing parameter, and the top
+instantiates the slice without an override. Depths from 8 to 32 were accepted, to be chosen after trial synthesis. Each
+entry holds an entry index, packet and byte amounts, a valid bit and its age, with a match compare and the join adders,
+so the buffer grows with the depth, and the depth moves the slice's area more than any other choice. Trial synthesis at
+SS gave 47,272 slice cells at 16 and 40,207 at 8. The depth is 8, the accepted value nearest the estimate of 25,000
+cells, and the slice is still about 1.6 times that estimate. The depth sets how many displaced updates a sweep can
+leave behind before a sample has to yield to a drain, so it changes how long a sweep keeps its cadence under a flood of
+distinct entries. It never changes the descriptor rate, because every update is taken in its own cycle.
 
 Sweep length
 ~~~~~~~~~~~~
@@ -509,7 +708,10 @@ A window is 1,000,000 cycles. The sweep lengths below assume every prefix of the
    * - port free
      - about 1,030
      - 512 samples every second cycle, 1,024 cycles, and the fold pipeline
-   * - every entry changes its alarm bit
+   * - every entry of one slice changes its alarm bit, the other slices quiet
+     - about 1,540
+     - 512 records at one grant every third cycle
+   * - every entry of all four slices changes its alarm bit
      - about 2,100
      - 2,048 records from the four slices at one log write a cycle, so each slice gets one grant in four cycles
    * - line rate, 595 Mpps on distinct entries of one slice
