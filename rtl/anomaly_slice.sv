@@ -48,9 +48,6 @@ module anomaly_slice
     reset_n <= core_rst_n;
   end
 
-  logic                     update_valid;
-  logic [ENTRY_WIDTH-1:0]   update_entry;
-  logic [LENGTH_WIDTH-1:0]  update_length;
   logic                     sample_request;
   logic [ENTRY_WIDTH-1:0]   sample_entry;
   logic                     sample_grant;
@@ -112,11 +109,7 @@ module anomaly_slice
     .desc_valid    (desc_valid),
     .desc_prefix   (desc_prefix),
     .desc_class    (desc_class),
-    .desc_length   (desc_length),
     .mark_alarm    (mark_alarm),
-    .update_valid  (update_valid),
-    .update_entry  (update_entry),
-    .update_length (update_length),
     .sweep_write   (alarm_write),
     .sweep_prefix  (alarm_write_prefix),
     .sweep_class   (alarm_write_class),
@@ -137,9 +130,10 @@ module anomaly_slice
     .clk            (core_clk),
     .rst_n          (reset_n),
     .test_enable    (scan_en),
-    .update_valid   (update_valid),
-    .update_entry   (update_entry),
-    .update_length  (update_length),
+    .desc_valid     (desc_valid),
+    .desc_prefix    (desc_prefix),
+    .desc_class     (desc_class),
+    .desc_length    (desc_length),
     .sample_request (sample_request),
     .sample_entry   (sample_entry),
     .sample_grant   (sample_grant),

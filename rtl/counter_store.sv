@@ -7,9 +7,10 @@ module counter_store
   input  logic                     rst_n,
   input  logic                     test_enable,
 
-  input  logic                     update_valid,
-  input  logic [ENTRY_WIDTH-1:0]   update_entry,
-  input  logic [LENGTH_WIDTH-1:0]  update_length,
+  input  logic                     desc_valid,
+  input  logic [SET_WIDTH-1:0]     desc_prefix,
+  input  logic [CLASS_WIDTH-1:0]   desc_class,
+  input  logic [LENGTH_WIDTH-1:0]  desc_length,
 
   input  logic                     sample_request,
   input  logic [ENTRY_WIDTH-1:0]   sample_entry,
@@ -28,11 +29,29 @@ module counter_store
   localparam logic [1:0] OP_SAMPLE = 2'd1;
   localparam logic [1:0] OP_INIT = 2'd3;
 
+  logic                     update_valid;
+  logic [ENTRY_WIDTH-1:0]   update_entry;
+  logic [LENGTH_WIDTH-1:0]  update_length;
   logic                     op_valid;
   logic [1:0]               op_kind;
   logic [ENTRY_WIDTH-1:0]   op_entry;
   logic [PACKETS_WIDTH-1:0] op_packets;
   logic [BYTES_WIDTH-1:0]   op_bytes;
+
+  // Port registers of the update, apart from those of the alarm read, so that
+  // these can sit by the buffer and the alarm read's stay at the south edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_valid <= 1'b0;
+    end else begin
+      update_valid <= desc_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    update_entry <= {desc_class, desc_prefix};
+    update_length <= desc_length;
+  end
 
   counter_buffer #(
     .DEPTH (COALESCE_DEPTH)

@@ -7,12 +7,7 @@ module slice_lookup
   input  logic                    desc_valid,
   input  logic [SET_WIDTH-1:0]    desc_prefix,
   input  logic [CLASS_WIDTH-1:0]  desc_class,
-  input  logic [LENGTH_WIDTH-1:0] desc_length,
   output logic                    mark_alarm,
-
-  output logic                    update_valid,
-  output logic [ENTRY_WIDTH-1:0]  update_entry,
-  output logic [LENGTH_WIDTH-1:0] update_length,
 
   input  logic                    sweep_write,
   input  logic [SET_WIDTH-1:0]    sweep_prefix,
@@ -44,11 +39,7 @@ module slice_lookup
   always_ff @(posedge clk) begin
     desc_prefix_q <= desc_prefix;
     desc_class_q <= desc_class;
-    update_length <= desc_length;
   end
-
-  assign update_valid = desc_valid_q;
-  assign update_entry = {desc_class_q, desc_prefix_q};
 
   // alarm read for the mark, before any write of this cycle
   always_ff @(posedge clk) begin
