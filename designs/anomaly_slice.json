@@ -52,10 +52,21 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=marks",
+      "+test=shift10",
+      "+test=placement",
+      "+test=reset_traffic",
+      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset_handshake",
+      "+test=reset_handshake +fabric_phase_ns=1.1 +seed=3",
+      "+test=flood",
+      "+test=keywrite",
+      "+test=slots",
+      "+test=log"
     ]
   },
   "macros": [

@@ -77,3 +77,8 @@ reason = "handshake request and acknowledge, interrupt and the fabric reset stat
 scheme = "qualified"
 from = ["u_host_fabric.bundle_*", "u_host_core.response_*"]
 reason = "held by the four-phase handshake until the other side's synchronizer has passed the request or acknowledge"
+
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
