@@ -67,6 +67,10 @@ module counter_buffer
   logic [PACKETS_WIDTH-1:0] taken_packets;
   logic [BYTES_WIDTH-1:0]   taken_bytes;
   logic [ENTRY_WIDTH-1:0]   taken_tag;
+  logic [PACKETS_WIDTH-1:0] op_taken_packets;
+  logic [BYTES_WIDTH-1:0]   op_taken_bytes;
+  logic                     op_join;
+  logic [LENGTH_WIDTH-1:0]  op_length;
 
   // entry matches
   always_comb begin
@@ -145,37 +149,43 @@ module counter_buffer
     end
   end
 
-  // join add, one adder per entry so that the match only selects; an update
-  // that joins the entry taken by the op adds to the op's amount
-  logic [PACKETS_WIDTH-1:0] sum_packets [DEPTH];
-  logic [BYTES_WIDTH-1:0]   sum_bytes [DEPTH];
+  // join add: the matching entry is selected and one adder serves all
+  logic [PACKETS_WIDTH-1:0] matched_packets;
+  logic [BYTES_WIDTH-1:0]   matched_bytes;
+  logic [PACKETS_WIDTH:0]   join_packets_sum;
+  logic [BYTES_WIDTH:0]     join_bytes_sum;
+  logic [PACKETS_WIDTH-1:0] join_packets;
+  logic [BYTES_WIDTH-1:0]   join_bytes;
 
   always_comb begin
-    logic [PACKETS_WIDTH:0] packets_sum;
-    logic [BYTES_WIDTH:0]   bytes_sum;
+    matched_packets = '0;
+    matched_bytes = '0;
     for (int index = 0; index < DEPTH; index++) begin
-      packets_sum = {1'b0, entry_packets[index]} + 1'b1;
-      bytes_sum = {1'b0, entry_bytes[index]} + {{(BYTES_WIDTH - LENGTH_WIDTH + 1){1'b0}}, update_length};
-      sum_packets[index] = packets_sum[PACKETS_WIDTH] ? '1 : packets_sum[PACKETS_WIDTH-1:0];
-      sum_bytes[index] = bytes_sum[BYTES_WIDTH] ? '1 : bytes_sum[BYTES_WIDTH-1:0];
+      matched_packets = matched_packets | ({PACKETS_WIDTH{update_match[index]}} & entry_packets[index]);
+      matched_bytes = matched_bytes | ({BYTES_WIDTH{update_match[index]}} & entry_bytes[index]);
     end
   end
+
+  assign join_packets_sum = {1'b0, matched_packets} + 1'b1;
+  assign join_bytes_sum = {1'b0, matched_bytes} + {{(BYTES_WIDTH - LENGTH_WIDTH + 1){1'b0}}, update_length};
+  assign join_packets = join_packets_sum[PACKETS_WIDTH] ? '1 : join_packets_sum[PACKETS_WIDTH-1:0];
+  assign join_bytes = join_bytes_sum[BYTES_WIDTH] ? '1 : join_bytes_sum[BYTES_WIDTH-1:0];
+
+  // amount of the taken entry; an update that joins it is added a cycle later
+  logic join_taken;
 
   always_comb begin
     taken_packets = '0;
     taken_bytes = '0;
     taken_tag = '0;
     for (int index = 0; index < DEPTH; index++) begin
-      if (update_match[index]) begin
-        taken_packets = taken_packets | ({PACKETS_WIDTH{take[index]}} & sum_packets[index]);
-        taken_bytes = taken_bytes | ({BYTES_WIDTH{take[index]}} & sum_bytes[index]);
-      end else begin
-        taken_packets = taken_packets | ({PACKETS_WIDTH{take[index]}} & entry_packets[index]);
-        taken_bytes = taken_bytes | ({BYTES_WIDTH{take[index]}} & entry_bytes[index]);
-      end
+      taken_packets = taken_packets | ({PACKETS_WIDTH{take[index]}} & entry_packets[index]);
+      taken_bytes = taken_bytes | ({BYTES_WIDTH{take[index]}} & entry_bytes[index]);
       taken_tag = taken_tag | ({ENTRY_WIDTH{take[index]}} & entry_tag[index]);
     end
   end
+
+  assign join_taken = |(take & update_match);
 
   // entry storage
   always_ff @(posedge clk) begin
@@ -205,8 +215,8 @@ module counter_buffer
         packets <= PACKETS_WIDTH'(1);
         bytes <= BYTES_WIDTH'(update_length);
       end else begin
-        packets <= sum_packets[index];
-        bytes <= sum_bytes[index];
+        packets <= join_packets;
+        bytes <= join_bytes;
       end
     end
 
@@ -260,13 +270,19 @@ module counter_buffer
       op_kind <= OP_DRAIN;
       op_entry <= taken_tag;
     end
-    if (issue_update) begin
-      op_packets <= PACKETS_WIDTH'(1);
-      op_bytes <= BYTES_WIDTH'(update_length);
-    end else begin
-      op_packets <= taken_packets;
-      op_bytes <= taken_bytes;
-    end
+    op_taken_packets <= taken_packets;
+    op_taken_bytes <= taken_bytes;
+    op_join <= issue_update | join_taken;
+    op_length <= update_length;
   end
+
+  // amount of the op: the taken entry, the update, or both
+  logic [PACKETS_WIDTH:0] op_packets_sum;
+  logic [BYTES_WIDTH:0]   op_bytes_sum;
+
+  assign op_packets_sum = {1'b0, op_taken_packets} + (PACKETS_WIDTH + 1)'(op_join);
+  assign op_bytes_sum = {1'b0, op_taken_bytes} + {{(BYTES_WIDTH - LENGTH_WIDTH + 1){1'b0}}, {LENGTH_WIDTH{op_join}} & op_length};
+  assign op_packets = op_packets_sum[PACKETS_WIDTH] ? '1 : op_packets_sum[PACKETS_WIDTH-1:0];
+  assign op_bytes = op_bytes_sum[BYTES_WIDTH] ? '1 : op_bytes_sum[BYTES_WIDTH-1:0];
 
 endmodule
