@@ -10,8 +10,10 @@
 --
 -- Left out: the byte counter (the same adder and saturation with a wider
 -- operand), the sweeper's fold and its baseline macros, and host operations
--- other than the counter init. A sweep samples the three entries in order and
--- raises each request one cycle after the previous grant. A sweep or an init
+-- other than the counter init. A sweep samples the three entries in order. As
+-- in the RTL, the sequencer sees a grant when the op register holds it, the
+-- buffer ignores the request in that cycle, and the request moves on to the
+-- next entry at once. A sweep or an init
 -- starts only while neither runs, and no update arrives for a prefix from the
 -- cycle its init is requested until the init issues.
 --
@@ -256,6 +258,8 @@ ruleset update : 0..ENTRY_COUNT; start : 0..3 do
     update_miss : boolean;
     full : boolean;
     empty : boolean;
+    op_sample : boolean;
+    sample_wanted : boolean;
     claim : boolean;
     conflict : boolean;
     issue_sample : boolean;
@@ -288,7 +292,12 @@ ruleset update : 0..ENTRY_COUNT; start : 0..3 do
     else
       undefine update_entry;
     endif;
-    if sweep_request then
+    op_sample := false;
+    if op.valid then
+      op_sample := op.kind = K_SAMPLE;
+    endif;
+    sample_wanted := sweep_request & !op_sample;
+    if sample_wanted then
       sample_entry := sweep_next;
     else
       undefine sample_entry;
@@ -303,7 +312,7 @@ ruleset update : 0..ENTRY_COUNT; start : 0..3 do
         if update_valid then
           update_match[s] := slots[s].tag = update_entry;
         endif;
-        if sweep_request then
+        if sample_wanted then
           sample_match[s] := slots[s].tag = sample_entry;
         endif;
         if init_request then
@@ -324,10 +333,10 @@ ruleset update : 0..ENTRY_COUNT; start : 0..3 do
     update_miss := update_valid & !(update_match[0] | update_match[1]);
     full := slots[0].valid & slots[1].valid;
     empty := !slots[0].valid & !slots[1].valid;
-    claim := sweep_request | init_request;
+    claim := sample_wanted | init_request;
     conflict := claim & update_miss & full;
-    issue_sample := sweep_request & !conflict;
-    issue_init := init_request & !sweep_request & !conflict;
+    issue_sample := sample_wanted & !conflict;
+    issue_init := init_request & !sample_wanted & !conflict;
     issue_update := update_miss & !claim;
     issue_drain := conflict | (!claim & !update_miss & !empty);
     insert := update_miss & claim;
@@ -367,10 +376,10 @@ ruleset update : 0..ENTRY_COUNT; start : 0..3 do
     join_amount := saturate(match_amount + 1);
 
     -- a sample or init waits only for an update that misses a full buffer
-    if sweep_request & !issue_sample & !conflict then
+    if sample_wanted & !issue_sample & !conflict then
       error "sample waits without a conflicting update";
     endif;
-    if init_request & !issue_init & !sweep_request & !conflict then
+    if init_request & !issue_init & !sample_wanted & !conflict then
       error "init waits without a conflicting update";
     endif;
     if conflict & last_conflict then
@@ -604,11 +613,11 @@ ruleset update : 0..ENTRY_COUNT; start : 0..3 do
       undefine last_conflict_entry;
     endif;
 
-    -- sweep sequencer: one request at a time, raised the cycle after a grant
-    if issue_sample then
-      sweep_request := false;
+    -- sweep sequencer: one request at a time, moved on when the op register
+    -- holds its grant
+    if op_sample then
       sweep_next := sweep_next + 1;
-      sweep_raise := sweep_next < ENTRY_COUNT;
+      sweep_request := sweep_next < ENTRY_COUNT;
     elsif sweep_raise then
       sweep_request := true;
       sweep_raise := false;

@@ -50,7 +50,6 @@ module anomaly_slice
 
   logic                     sample_request;
   logic [ENTRY_WIDTH-1:0]   sample_entry;
-  logic                     sample_grant;
   logic                     sample_issue;
   logic [ENTRY_WIDTH-1:0]   issue_entry;
   logic                     sample_valid;
@@ -136,7 +135,6 @@ module anomaly_slice
     .desc_length    (desc_length),
     .sample_request (sample_request),
     .sample_entry   (sample_entry),
-    .sample_grant   (sample_grant),
     .sample_issue   (sample_issue),
     .issue_entry    (issue_entry),
     .sample_valid   (sample_valid),
@@ -193,7 +191,7 @@ module anomaly_slice
     .tracked          (tracked),
     .sample_request   (sample_request),
     .sample_entry     (sample_entry),
-    .sample_grant     (sample_grant),
+    .sample_issue     (sample_issue),
     .credit_available (credit_available),
     .fold_active      (fold_active | variance_pending),
     .record_active    (record_active),
@@ -270,7 +268,7 @@ module anomaly_slice
     .clk              (core_clk),
     .rst_n            (reset_n),
     .test_enable      (scan_en),
-    .sample_grant     (sample_grant),
+    .sample_issue     (sample_issue),
     .decision         (alarm_write),
     .push             (record_push),
     .push_entry       (record_entry),

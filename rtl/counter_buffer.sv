@@ -13,7 +13,6 @@ module counter_buffer
 
   input  logic                     sample_request,
   input  logic [ENTRY_WIDTH-1:0]   sample_entry,
-  output logic                     sample_grant,
 
   input  logic                     init_request,
   input  logic [SET_WIDTH-1:0]     init_prefix,
@@ -52,6 +51,7 @@ module counter_buffer
   logic                     update_miss;
   logic                     buffer_full;
   logic                     buffer_empty;
+  logic                     sample_wanted;
   logic                     claim;
   logic                     conflict;
   logic                     issue_sample;
@@ -119,14 +119,16 @@ module counter_buffer
   assign update_miss = update_valid & ~(|update_match);
   assign buffer_full = &entry_valid;
   assign buffer_empty = ~(|entry_valid);
-  assign claim = sample_request | init_request;
+  // The sweeper sees a grant only when the op register holds it, so its
+  // request is still up in that cycle and is ignored.
+  assign sample_wanted = sample_request & ~(op_valid & (op_kind == OP_SAMPLE));
+  assign claim = sample_wanted | init_request;
   assign conflict = claim & update_miss & buffer_full;
-  assign issue_sample = sample_request & ~conflict;
-  assign issue_init = init_request & ~sample_request & ~conflict;
+  assign issue_sample = sample_wanted & ~conflict;
+  assign issue_init = init_request & ~sample_wanted & ~conflict;
   assign issue_update = update_miss & ~claim;
   assign issue_drain = conflict | (~claim & ~update_miss & ~buffer_empty);
   assign insert = update_miss & claim;
-  assign sample_grant = issue_sample;
   assign init_grant = issue_init;
 
   always_comb begin

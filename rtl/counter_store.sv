@@ -14,7 +14,6 @@ module counter_store
 
   input  logic                     sample_request,
   input  logic [ENTRY_WIDTH-1:0]   sample_entry,
-  output logic                     sample_grant,
   output logic                     sample_issue,
   output logic [ENTRY_WIDTH-1:0]   issue_entry,
   output logic                     sample_valid,
@@ -64,7 +63,6 @@ module counter_store
     .update_length  (update_length),
     .sample_request (sample_request),
     .sample_entry   (sample_entry),
-    .sample_grant   (sample_grant),
     .init_request   (init_request),
     .init_prefix    (init_prefix),
     .init_grant     (init_grant),

@@ -5,7 +5,7 @@ module sweep_record
   input  logic                    rst_n,
   input  logic                    test_enable,
 
-  input  logic                    sample_grant,
+  input  logic                    sample_issue,
   input  logic                    decision,
   input  logic                    push,
   input  logic [RECORD_WIDTH-1:0] push_entry,
@@ -107,17 +107,19 @@ module sweep_record
     assign queue_data[index] = entry_q;
   end
 
-  // places reserved for entries in the fold pipeline
+  // places reserved for entries in the fold pipeline, counted from the op
+  // register of the counter store, which holds a sample in the cycle after its
+  // grant; the sample held there counts already
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserved <= '0;
     end else begin
-      reserved <= reserved + COUNT_WIDTH'(sample_grant) - COUNT_WIDTH'(decision);
+      reserved <= reserved + COUNT_WIDTH'(sample_issue) - COUNT_WIDTH'(decision);
     end
   end
 
   assign occupied = queued + COUNT_WIDTH'(record_valid);
-  assign credit_available = (reserved + occupied) < COUNT_WIDTH'(PLACES);
+  assign credit_available = (reserved + occupied + COUNT_WIDTH'(sample_issue)) < COUNT_WIDTH'(PLACES);
   assign record_active = (reserved != '0) | (occupied != '0);
 
   always_ff @(posedge clk) begin

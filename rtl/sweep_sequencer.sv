@@ -10,7 +10,7 @@ module sweep_sequencer
 
   output logic                   sample_request,
   output logic [ENTRY_WIDTH-1:0] sample_entry,
-  input  logic                   sample_grant,
+  input  logic                   sample_issue,
   input  logic                   credit_available,
   input  logic                   fold_active,
   input  logic                   record_active,
@@ -50,6 +50,7 @@ module sweep_sequencer
   logic                   next_valid;
   logic [SET_WIDTH-1:0]   next_prefix;
   logic                   last_class;
+  logic                   more;
   logic                   sweep_done;
 
   // tick port register, held tick and overrun
@@ -139,8 +140,12 @@ module sweep_sequencer
 
   // walk over tracked prefixes, four classes each, one request at a time
   // Priming waits two cycles, so the search runs on tracked bits that no
-  // operation changes any more.
+  // operation changes any more. A grant is seen a cycle late from the op
+  // register of the counter store, which ignores the request in that cycle, and
+  // the request for the next entry is raised at once, so samples stay two
+  // cycles apart.
   assign last_class = current_class == CLASS_WIDTH'(CLASS_COUNT - 1);
+  assign more = ~last_class | next_valid;
   assign sweep_done = (priming == 2'd0) & ~walking & ~sample_request & ~raise & ~fold_active & ~record_active;
 
   always_ff @(posedge clk) begin
@@ -161,14 +166,14 @@ module sweep_sequencer
         priming <= 2'd0;
         walking <= next_valid;
         raise <= next_valid;
-      end else if (sample_grant) begin
-        walking <= ~last_class | next_valid;
-        raise <= ~last_class | next_valid;
+      end else if (sample_issue) begin
+        walking <= more;
+        raise <= more & ~credit_available;
       end else if (sweep_active & sweep_done) begin
         sweep_active <= 1'b0;
       end
-      if (sample_grant) begin
-        sample_request <= 1'b0;
+      if (sample_issue) begin
+        sample_request <= more & credit_available;
       end else if (raise & credit_available) begin
         sample_request <= 1'b1;
         raise <= 1'b0;
@@ -180,10 +185,10 @@ module sweep_sequencer
     if (priming == 2'd1) begin
       current_prefix <= next_prefix;
       current_class <= '0;
-    end else if (sample_grant & last_class) begin
+    end else if (sample_issue & last_class) begin
       current_prefix <= next_prefix;
       current_class <= '0;
-    end else if (sample_grant) begin
+    end else if (sample_issue) begin
       current_class <= current_class + 1'b1;
     end
   end
