@@ -99,7 +99,8 @@ module sweep_fold
   logic [PACKETS_WIDTH-1:0]      packets_2;
   logic [BYTES_WIDTH-1:0]        bytes_2;
   logic                          above_3;
-  logic [MEAN_WIDTH-1:0]         magnitude_3;
+  logic [DEVIATION_WIDTH:0]      magnitude_3;
+  logic                          round_carry_3;
   logic [MEAN_WIDTH-1:0]         mean_step_3;
   logic [VARIANCE_WIDTH-1:0]     variance_3;
   logic [PACKETS_WIDTH-1:0]      packets_4;
@@ -144,20 +145,21 @@ module sweep_fold
     bytes_2 <= sample_bytes;
   end
 
-  // stage 3: deviation D = N - M with its magnitude and shifted step, and the
-  // variance word from the macro
+  // stage 3: deviation D = N - M with the bits of its magnitude that the
+  // rounding uses, the shifted step, and the variance word from the macro
+  // A negative D is kept inverted, which is |D| - 1, and the 1 is added back
+  // as a carry into bit 15, which it reaches only when D[14:0] is zero.
   logic [MEAN_WIDTH:0]        deviation;
-  logic [MEAN_WIDTH-1:0] deviation_negated;
   logic signed [MEAN_WIDTH:0] deviation_signed;
 
   assign deviation = {1'b0, packets_2, {MEAN_FRACTION{1'b0}}} - {1'b0, mean_2};
-  assign deviation_negated = mean_2 - {packets_2, {MEAN_FRACTION{1'b0}}};
   assign deviation_signed = deviation;
 
   always_ff @(posedge stage_clk[3]) begin
     alarm_3 <= alarm_1;
     above_3 <= ~deviation[MEAN_WIDTH] & (|deviation);
-    magnitude_3 <= deviation[MEAN_WIDTH] ? deviation_negated : deviation[MEAN_WIDTH-1:0];
+    magnitude_3 <= deviation[MEAN_WIDTH-1:15] ^ {(DEVIATION_WIDTH + 1){deviation[MEAN_WIDTH]}};
+    round_carry_3 <= deviation[MEAN_WIDTH] & (deviation[14:0] == '0);
     mean_step_3 <= MEAN_WIDTH'(deviation_signed >>> shift);
     variance_3 <= baseline_data[entry_2[ENTRY_WIDTH-1:SET_WIDTH]];
   end
@@ -176,11 +178,11 @@ module sweep_fold
   assign mean_write_data = {4'b0000, new_learn, new_mean};
 
   // stage 4: deviation rounded to 8 fraction bits, d8 = (|D| + 2^15) >> 16,
-  // saturated
+  // saturated, from bits 47:15 of |D|
   logic [DEVIATION_WIDTH:0]   rounded_sum;
   logic [DEVIATION_WIDTH-1:0] rounded;
 
-  assign rounded_sum = (DEVIATION_WIDTH + 1)'(({1'b0, magnitude_3} + 49'h8000) >> 16);
+  assign rounded_sum = (DEVIATION_WIDTH + 1)'(({1'b0, magnitude_3} + 34'd1 + 34'(round_carry_3)) >> 1);
   assign rounded = rounded_sum[DEVIATION_WIDTH] ? '1 : rounded_sum[DEVIATION_WIDTH-1:0];
 
   always_ff @(posedge stage_clk[4]) begin
