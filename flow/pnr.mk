@@ -104,12 +104,15 @@ $(PNR_TOP_DIR)/2_pdn.odb: $(PNR_TOP_DIR)/2_floorplan.odb pnr-force
 	    $(PNR_TOP_DIR)/2_pdn.odb $(PNR_TOP_DIR)/power_sources.toml)
 
 # global placement, then repair and detailed placement
-pnr_gplace = $(call pnr_settings,$(1)) && INPUT=$(BUILD)/$(1)/2_pdn.odb OUTPUT=$(BUILD)/$(1)/3_gplace.odb \
-  $(call pnr_openroad,$(1),3_1_gplace) flow/place/global_place.tcl
+pnr_gplace = $(call pnr_settings,$(1)) && INPUT=$(BUILD)/$(1)/2_pdn.odb OUTPUT=$(BUILD)/$(1)/3_1_gplace.odb \
+    $(call pnr_openroad,$(1),3_1_gplace) flow/place/global_place.tcl && \
+  $(call pnr_python,$(1),3_2_scan_chains) flow/place/scan_chains.py $(BUILD)/$(1)/3_1_gplace.odb \
+    $(BUILD)/$(1)/3_gplace.odb > $(BUILD)/$(1)/logs/3_2_scan_chains.log 2>&1
 pnr_place = $(call pnr_settings,$(1)) && INPUT=$(BUILD)/$(1)/3_gplace.odb OUTPUT=$(BUILD)/$(1)/3_place.odb \
-  REPORTS=$(BUILD)/$(1)/reports $(call pnr_openroad,$(1),3_2_place) flow/place/place.tcl
+  REPORTS=$(BUILD)/$(1)/reports $(call pnr_openroad,$(1),3_3_place) flow/place/place.tcl
 
 pnr_place_inputs = $(PNR_SDC_$(1)) $(PNR_CONSTRAINT_CHECK) $(pnr_tech_files) flow/floorplan/load.tcl \
+  flow/place/scan_chains.py flow/tech/cells.toml \
   flow/floorplan/$(1).cfg flow/place/$(1).cfg flow/pdn/check_supply.tcl \
   $(if $(filter $(PNR_TOP),$(1)),$(PNR_SLICE_LIBS))
 

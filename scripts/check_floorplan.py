@@ -30,7 +30,7 @@ def settings(level):
                 line = line.strip()
                 if line and not line.startswith("#"):
                     key, value = line.split("=", 1)
-                    values[key] = value
+                    values[key] = value.strip('"')
     with open(os.path.join(ROOT, "flow", "tech", "layers.tcl")) as handle:
         match = re.search(r"set signal_layers\(%s\)\s+(\S+)-(\S+)" % level, handle.read())
     if not match:
@@ -269,30 +269,72 @@ class Check:
             return
         if tied:
             self.fail(f"{tied} of {len(scan_flops)} scan flops have no chain")
+        def next_stop(net, end):
+            """The scan input or the chain's own scan_out that a net reaches through buffers and inverters."""
+            frontier, seen = [net], set()
+            while frontier:
+                net = frontier.pop(0)
+                if net.getId() in seen:
+                    continue
+                seen.add(net.getId())
+                if end.getNet() is not None and end.getNet().getId() == net.getId():
+                    return "end"
+                for iterm in net.getITerms():
+                    if iterm.isInputSignal() and iterm.getMTerm().getName() == "SI":
+                        return iterm.getInst()
+                for iterm in net.getITerms():
+                    inst = iterm.getInst()
+                    # a hardened block carries its own chain from scan_in[j] to scan_out[j]
+                    through = re.fullmatch(r"scan_in\[(\d+)\]", iterm.getMTerm().getName())
+                    if iterm.isInputSignal() and inst.getMaster().isBlock() and through:
+                        output = inst.findITerm(f"scan_out[{through.group(1)}]")
+                        if output is not None and output.getNet() is not None:
+                            frontier.append(output.getNet())
+                    if iterm.isInputSignal() and base_name(inst.getMaster()).startswith(("BUF", "INV", "HB")):
+                        output = [it for it in inst.getITerms() if it.isOutputSignal()][0]
+                        if output.getNet() is not None:
+                            frontier.append(output.getNet())
+            return None
+
+        def clock_port(inst):
+            net = inst.findITerm("CLK").getNet()
+            for _ in range(64):
+                if net is None:
+                    return None
+                if net.getBTerms():
+                    return net.getBTerms()[0].getName()
+                source = next((it for it in net.getITerms() if it.isOutputSignal()), None)
+                upstream = source.getInst().findITerm("CLK") or source.getInst().findITerm("A") if source else None
+                net = upstream.getNet() if upstream is not None else None
+            return None
+
         on_chain = set()
         for bterm in self.block.getBTerms():
             match = re.fullmatch(r"scan_in\[(\d+)\]", bterm.getName())
-            if not match or bterm.getNet() is None:
+            end = self.block.findBTerm(f"scan_out[{match.group(1)}]") if match else None
+            if end is None or bterm.getNet() is None:
                 continue
-            end = self.block.findBTerm(f"scan_out[{match.group(1)}]")
-            net, length, seen = bterm.getNet(), 0, set()
-            while net is not None and net.getId() not in seen:
-                seen.add(net.getId())
-                if end is not None and end.getNet() is not None and end.getNet().getId() == net.getId():
+            net, length, clocks = bterm.getNet(), 0, set()
+            while True:
+                stop = next_stop(net, end)
+                if stop is None:
+                    self.fail(f"chain {match.group(1)} breaks after {length} flops")
                     break
-                following = None
-                for iterm in net.getITerms():
-                    inst = iterm.getInst()
-                    if iterm.isInputSignal() and iterm.getMTerm().getName() == "SI":
-                        on_chain.add(inst.getName())
-                        length += 1
-                        following = inst.findITerm("QN") or inst.findITerm("Q")
-                    elif iterm.isInputSignal() and len(signal_pins(inst.getMaster())) == 2:
-                        following = [it for it in inst.getITerms() if it.isOutputSignal()][0]
-                net = following.getNet() if following is not None else None
-            else:
-                self.fail(f"chain {bterm.getName()} does not reach scan_out[{match.group(1)}]")
-            print(f"chain {match.group(1)}: {length} flops")
+                if stop == "end":
+                    print(f"chain {match.group(1)}: {length} flops on {' '.join(sorted(clocks)) or 'no clock of its own'}")
+                    if len(clocks) > 1:
+                        self.fail(f"chain {match.group(1)} mixes the clocks {' '.join(sorted(clocks))}")
+                    break
+                if stop.getName() in on_chain:
+                    self.fail(f"chain {match.group(1)} loops at {stop.getName()}")
+                    break
+                on_chain.add(stop.getName())
+                clocks.add(clock_port(stop))
+                length += 1
+                net = stop.findITerm("QN").getNet()
+                if net is None:
+                    self.fail(f"chain {match.group(1)} ends at {stop.getName()}, which drives nothing")
+                    break
         missed = len(scan_flops) - len(on_chain)
         if missed:
             self.fail(f"{missed} scan flops are on no chain from a scan_in port")
@@ -336,13 +378,22 @@ def self_test(block, level, values):
         inst.setLocation(block.getCoreArea().xMin(), block.getCoreArea().yMin())
         inst.setPlacementStatus("PLACED")
 
+    def broken_chain():
+        flops = [inst for inst in block.getInsts() if inst.findITerm("SI") is not None]
+        stitched = [inst for inst in flops if inst.findITerm("SI").getNet() is not None
+                    and not any(base_name(it.getInst().getMaster()).startswith("TIE")
+                                for it in inst.findITerm("SI").getNet().getITerms() if it.isOutputSignal())]
+        if not stitched:
+            return "not stitched"
+        stitched[len(stitched) // 2].findITerm("SI").disconnect()
+
     def higher_layer():
         block.setMaxRoutingLayer(block.getMaxRoutingLayer() + 1)
 
     def utilization_target():
         values["UTILIZATION"] = str(float(values["UTILIZATION"]) + 20)
 
-    changes = [row_in_halo, pin_north, turned_macro, plain_flop, higher_layer]
+    changes = [row_in_halo, pin_north, turned_macro, plain_flop, broken_chain, higher_layer]
     if level == SLICE:
         changes.append(utilization_target)
     baseline = Check(block, level, values).run()
@@ -352,7 +403,9 @@ def self_test(block, level, values):
     for change in changes:
         block = load(arguments.odb)
         values = settings(level)
-        change()
+        if change() == "not stitched":
+            print(f"self-test {change.__name__}: not run, the chains are not stitched in this database")
+            continue
         failures = Check(block, level, values).run()
         print(f"self-test {change.__name__}: {'caught' if failures else 'MISSED'}")
         for failure in failures:

@@ -94,6 +94,28 @@ if {$::env(LEVEL) eq "anomaly_slice"} {
 initialize_floorplan -die_area $die -core_area $core -site $::env(SITE)
 source $::env(MAKE_TRACKS)
 
+# scan inputs are left open for the chains, which are stitched after global placement
+proc tied {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set opened 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $::scan_flops [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  set scan_input [$inst findITerm SI]
+  if {[$scan_input getNet] ne "NULL" && [tied [$scan_input getNet]]} {
+    $scan_input disconnect
+    incr opened
+  }
+}
+puts "$opened scan inputs opened"
+
 # one tie cell for each load
 repair_tie_fanout -separation $::env(TIE_SEPARATION) [lindex [get_lib_pins */[lsearch -inline $::tie_cells TIELO*]/L] 0]
 repair_tie_fanout -separation $::env(TIE_SEPARATION) [lindex [get_lib_pins */[lsearch -inline $::tie_cells TIEHI*]/H] 0]

@@ -21,8 +21,10 @@ file mkdir $::env(REPORTS)
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
   > $::env(REPORTS)/3_place_paths.rpt
-report_worst_slack -max
 report_tns
+set slack [worst_slack -max]
+puts [format "worst slack %.1f ps, %.1f ps after the placement margin of %s ps" \
+  $slack [expr {$slack - $::setup_margin(place)}] $::setup_margin(place)]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 report_cell_usage
