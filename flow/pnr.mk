@@ -26,7 +26,7 @@ PNR_SLICE_LIBS := $(foreach corner,$(PNR_CORNERS),$(PNR_ABSTRACT_DIR)/$(PNR_SLIC
 # expanded when a recipe runs, so after the set-up has been built
 pnr_tech_files = $(PNR_TECH) $(wildcard $(dir $(PNR_TECH))*.tcl $(dir $(PNR_TECH))lib/*.lib) $(PNR_MAKE_TRACKS)
 
-pnr_env = env LEVEL=$(1) SLICE=$(PNR_SLICE) SLICE_VIEWS=$(PNR_ABSTRACT_DIR) SDC=$(PNR_SDC_$(1)) TECH=$(PNR_TECH) \
+pnr_env = env LEVEL=$(1) SLICE=$(PNR_SLICE) TOP=$(PNR_TOP) SLICE_VIEWS=$(PNR_ABSTRACT_DIR) SDC=$(PNR_SDC_$(1)) TECH=$(PNR_TECH) \
   MAKE_TRACKS=$(PNR_MAKE_TRACKS) CONSTRAINT_CHECK=$(PNR_CONSTRAINT_CHECK)
 
 # level settings, one file a stage
@@ -81,7 +81,7 @@ pnr_floorplan = $(call pnr_settings,$(1)) && \
 
 pnr_floorplan_inputs = $(BUILD)/$(1)/1_synth.v $(PNR_SDC_$(1)) $(PNR_CONSTRAINT_CHECK) $(pnr_tech_files) \
   flow/floorplan/load.tcl flow/floorplan/floorplan.tcl flow/floorplan/tapcell.tcl flow/floorplan/$(1).py \
-  flow/floorplan/edge_pins.py flow/floorplan/check_macros.py flow/floorplan/$(1).cfg
+  flow/floorplan/edge_pins.py flow/floorplan/check_macros.py flow/floorplan/$(1).cfg flow/floorplan/$(PNR_TOP).cfg
 
 $(PNR_SLICE_DIR)/2_floorplan.odb: $(PNR_TECH_TARGET) $(PNR_SYNTH_TARGET_$(PNR_SLICE)) pnr-force
 	$(call pnr_stage,$@,$(call pnr_floorplan_inputs,$(PNR_SLICE)),$(call pnr_floorplan,$(PNR_SLICE)))

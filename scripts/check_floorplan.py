@@ -258,11 +258,14 @@ class Check:
                     return iterm.getInst()
             return None
 
+        # before stitching a scan input is tied low or takes its own flop's output
         tied = 0
         for inst in scan_flops:
             net = inst.findITerm("SI").getNet()
             driver = source(net) if net else None
-            if net is None or (driver is not None and base_name(driver.getMaster()).startswith("TIE")):
+            if net is None or (driver is None and not net.getBTerms()) \
+                    or (driver is not None and (driver.getName() == inst.getName()
+                                                or base_name(driver.getMaster()).startswith("TIE"))):
                 tied += 1
         if tied == len(scan_flops):
             print(f"{len(scan_flops)} scan flops, chains not stitched yet")
@@ -380,9 +383,13 @@ def self_test(block, level, values):
 
     def broken_chain():
         flops = [inst for inst in block.getInsts() if inst.findITerm("SI") is not None]
-        stitched = [inst for inst in flops if inst.findITerm("SI").getNet() is not None
-                    and not any(base_name(it.getInst().getMaster()).startswith("TIE")
-                                for it in inst.findITerm("SI").getNet().getITerms() if it.isOutputSignal())]
+        def stitched_input(inst):
+            net = inst.findITerm("SI").getNet()
+            drivers = [it.getInst() for it in net.getITerms() if it.isOutputSignal()] if net else []
+            return drivers and drivers[0].getName() != inst.getName() \
+                and not base_name(drivers[0].getMaster()).startswith("TIE")
+
+        stitched = [inst for inst in flops if stitched_input(inst)]
         if not stitched:
             return "not stitched"
         stitched[len(stitched) // 2].findITerm("SI").disconnect()

@@ -1,9 +1,11 @@
 source [file dirname [info script]]/../floorplan/load.tcl
 
+# the constraints leave the clock's driving cell out for the views
+set sdc_views 1
 read_db $::env(INPUT)
 read_timing $::env(CORNER)
 
-# an ideal drive on the clock, or the driving cell's delay lands in every arc of the view
+# and an ideal drive on the clock whatever they say, or a driver's delay lands in every arc of the view
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     set_drive 0 [get_ports [get_full_name $source]]

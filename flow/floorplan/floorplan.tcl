@@ -53,28 +53,45 @@ proc on_grid {value step} {
 }
 
 # core size
-if {$::env(LEVEL) eq "anomaly_slice"} {
-  # two equal stacks of macros, flush with the north edge of the core, over the south band; the core
-  # stops short of the die in the north, because the last rail would stick out of it
+if {$::env(LEVEL) eq $::env(SLICE)} {
+  set hold_master [[ord::get_db] findMaster $::env(HOLD_BUFFER_CELL)]
+  set hold_area [expr {$::env(HOLD_BUFFERS) * [$hold_master getWidth] * [$hold_master getHeight] / double($dbu * $dbu)}]
+  set planned_area [expr {$cell_area + $hold_area + $macro_area}]
+  set core_area [expr {$planned_area / ($::env(UTILIZATION) / 100.0 - $::env(TAP_SHARE) / 100.0)}]
+
+  # the slice is as tall as the top's outline needs, with four slices side by side over the spine,
+  # and at least as tall as its two equal macro stacks over the south band
+  set handle [open [file join [file dirname [info script]] $::env(TOP).cfg]]
+  set top [dict create]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^(\w+)=(.*)$} $line -> key value]} {
+      dict set top $key $value
+    }
+  }
+  close $handle
+  set aspect [dict get $top ASPECT]
+  set beside [expr {3 * [dict get $top CHANNEL] + 2 * [dict get $top MARGIN]}]
+  set below [expr {$::env(PIN_MARGIN) + $::env(NORTH_MARGIN) + [dict get $top SPINE] + 2 * [dict get $top MARGIN]}]
+  set b [expr {$aspect * $below - $beside}]
+  set outline_height [expr {(-$b + sqrt($b * $b + 16 * $aspect * $core_area)) / (2 * $aspect)}]
   set stack 0.0
   foreach inst $macros {
     set stack [expr {$stack + [[$inst getMaster] getHeight] / double($dbu) / 2}]
   }
+
+  # macros flush with the north edge of the core; the core stops short of the die in the north,
+  # because the last rail would stick out of it
   set core_y0 $::env(PIN_MARGIN)
-  set core_height [snap_up [expr {$stack + $::env(SOUTH_BAND)}] $row_height]
+  set core_height [snap_up [expr {max($outline_height, $stack + $::env(SOUTH_BAND))}] $row_height]
   while {![on_grid [expr {$core_y0 + $core_height}] $pin_pitch]} {
     set core_height [expr {$core_height + $row_height}]
   }
-
-  set hold_master [[ord::get_db] findMaster $::env(HOLD_BUFFER_CELL)]
-  set hold_area [expr {$::env(HOLD_BUFFERS) * [$hold_master getWidth] * [$hold_master getHeight] / double($dbu * $dbu)}]
-  set planned_area [expr {$cell_area + $hold_area + $macro_area}]
-  set core_width [expr {$planned_area / ($::env(UTILIZATION) / 100.0 - $::env(TAP_SHARE) / 100.0) / $core_height}]
-  set core_width [snap_up $core_width $site_width]
+  set core_width [snap_up [expr {$core_area / $core_height}] $site_width]
 
   set die [list 0 0 $core_width [expr {$core_y0 + $core_height + $::env(NORTH_MARGIN)}]]
   set core [list 0 $core_y0 $core_width [expr {$core_y0 + $core_height}]]
-  puts [format "cells %.0f um2, hold allowance %.0f um2, macros %.0f um2" $cell_area $hold_area $macro_area]
+  puts [format "cells %.0f um2, hold allowance %.0f um2, macros %.0f um2, south band %.1f um" \
+    $cell_area $hold_area $macro_area [expr {$core_height - $stack}]]
 } else {
   # a row of slices along the north side over the spine, die at the given aspect ratio unless the row is wider
   set slice [[ord::get_db] findMaster $::env(SLICE)]
@@ -94,7 +111,8 @@ if {$::env(LEVEL) eq "anomaly_slice"} {
 initialize_floorplan -die_area $die -core_area $core -site $::env(SITE)
 source $::env(MAKE_TRACKS)
 
-# scan inputs are left open for the chains, which are stitched after global placement
+# each scan input takes its own flop's output until the chains are stitched by location after global
+# placement, so that no tie cell is placed for it and every scan input stays a constrained endpoint
 proc tied {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
@@ -103,18 +121,24 @@ proc tied {net} {
   }
   return 0
 }
-set opened 0
+set looped 0
 foreach inst [$block getInsts] {
   if {[lsearch -exact $::scan_flops [[$inst getMaster] getName]] < 0} {
     continue
   }
   set scan_input [$inst findITerm SI]
-  if {[$scan_input getNet] ne "NULL" && [tied [$scan_input getNet]]} {
-    $scan_input disconnect
-    incr opened
+  if {[$scan_input getNet] eq "NULL" || ![tied [$scan_input getNet]]} {
+    continue
   }
+  set output [$inst findITerm QN]
+  if {[$output getNet] eq "NULL"} {
+    $output connect [odb::dbNet_create $block [$inst getName]_qn]
+  }
+  $scan_input disconnect
+  $scan_input connect [$output getNet]
+  incr looped
 }
-puts "$opened scan inputs opened"
+puts "$looped scan inputs on their own flop until the chains are stitched"
 
 # one tie cell for each load
 repair_tie_fanout -separation $::env(TIE_SEPARATION) [lindex [get_lib_pins */[lsearch -inline $::tie_cells TIELO*]/L] 0]
