@@ -51,16 +51,28 @@ module slice_lookup
   end
 
   // alarm bits, indexed {prefix, class}
+  // Host operations wait for the sweep and the sweep for them, so the group
+  // write of an operation and the sweep's writes share one write port.
+  logic [SET_WIDTH-1:0]   write_prefix;
+  logic [CLASS_COUNT-1:0] write_mask;
+  logic [CLASS_COUNT-1:0] write_value;
+
+  always_comb begin
+    write_prefix = group_write ? group_prefix : sweep_prefix;
+    for (int class_index = 0; class_index < CLASS_COUNT; class_index++) begin
+      write_mask[class_index] = group_write | (sweep_write & (sweep_class == CLASS_WIDTH'(class_index)));
+      write_value[class_index] = group_write ? group_alarm[class_index] : sweep_alarm;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alarm <= '0;
     end else begin
       for (int prefix = 0; prefix < SET_COUNT; prefix++) begin
         for (int class_index = 0; class_index < CLASS_COUNT; class_index++) begin
-          if (group_write & (group_prefix == SET_WIDTH'(prefix))) begin
-            alarm[prefix*CLASS_COUNT+class_index] <= group_alarm[class_index];
-          end else if (sweep_write & (sweep_prefix == SET_WIDTH'(prefix)) & (sweep_class == CLASS_WIDTH'(class_index))) begin
-            alarm[prefix*CLASS_COUNT+class_index] <= sweep_alarm;
+          if ((write_prefix == SET_WIDTH'(prefix)) & write_mask[class_index]) begin
+            alarm[prefix*CLASS_COUNT+class_index] <= write_value[class_index];
           end
         end
       end
@@ -68,5 +80,11 @@ module slice_lookup
   end
 
   assign read_alarm = alarm[read_prefix*CLASS_COUNT+:CLASS_COUNT];
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(group_write & sweep_write));
+    end
+  end
 
 endmodule
