@@ -66,6 +66,8 @@ module sweep_baseline
       end
     end
 
+    // Address and data need not hold while the macro is idle, and the data
+    // only matters for a write. Host accesses never meet a sweep.
     always_ff @(posedge clk) begin
       if (read_mean) begin
         address_q <= {mean_read_entry[SET_WIDTH-1:0], 1'b0};
@@ -73,12 +75,16 @@ module sweep_baseline
         address_q <= {variance_read_prefix, 1'b1};
       end else if (write_mean) begin
         address_q <= {mean_write_prefix, 1'b0};
-        data_q <= mean_write_data;
-      end else if (write_pending) begin
+      end else if (pending_valid[class_index]) begin
         address_q <= {pending_prefix, 1'b1};
-        data_q <= pending_data;
-      end else if (host_access) begin
+      end else begin
         address_q <= access_address;
+      end
+      if (write_mean) begin
+        data_q <= mean_write_data;
+      end else if (pending_valid[class_index]) begin
+        data_q <= pending_data;
+      end else begin
         data_q <= access_data;
       end
     end
@@ -107,10 +113,12 @@ module sweep_baseline
       .read_data    (read_data[class_index])
     );
 
-    // a new variance word never finds the previous one still waiting
+    // a new variance word never finds the previous one still waiting, and a
+    // host access never meets an access of the sweep
     always_ff @(posedge clk) begin
       if (rst_n) begin
         assert (!(variance_write_valid & (variance_write_class == CLASS_WIDTH'(class_index)) & pending_valid[class_index] & ~write_pending));
+        assert (!(host_access & (read_mean | read_variance | write_mean | pending_valid[class_index])));
       end
     end
   end
