@@ -70,6 +70,7 @@ module anomaly_slice
   logic [SET_WIDTH-1:0]     alarm_read_prefix;
   logic [SET_WIDTH-1:0]     fold_read_prefix;
   logic [CLASS_COUNT-1:0]   read_alarm;
+  logic [CLASS_COUNT-1:0]   read_alarm_q;
   logic                     access_valid;
   logic                     access_write;
   logic [CLASS_COUNT-1:0]   access_classes;
@@ -117,7 +118,8 @@ module anomaly_slice
     .group_prefix  (group_prefix),
     .group_alarm   (group_alarm),
     .read_prefix   (alarm_read_prefix),
-    .read_alarm    (read_alarm)
+    .read_alarm    (read_alarm),
+    .read_alarm_q  (read_alarm_q)
   );
 
   assign alarm_read_prefix = operation_active ? group_prefix : fold_read_prefix;
@@ -217,7 +219,7 @@ module anomaly_slice
     .mean_read_valid       (mean_read_valid),
     .mean_read_entry       (mean_read_entry),
     .alarm_read_prefix     (fold_read_prefix),
-    .alarm_group           (read_alarm),
+    .alarm_group           (read_alarm_q),
     .baseline_data         (baseline_data),
     .variance_read_valid   (variance_read_valid),
     .variance_read_class   (variance_read_class),

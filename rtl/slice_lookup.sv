@@ -19,7 +19,8 @@ module slice_lookup
   input  logic [CLASS_COUNT-1:0]  group_alarm,
 
   input  logic [SET_WIDTH-1:0]    read_prefix,
-  output logic [CLASS_COUNT-1:0]  read_alarm
+  output logic [CLASS_COUNT-1:0]  read_alarm,
+  output logic [CLASS_COUNT-1:0]  read_alarm_q
 );
 
   logic                   desc_valid_q;
@@ -80,6 +81,12 @@ module slice_lookup
   end
 
   assign read_alarm = alarm[read_prefix*CLASS_COUNT+:CLASS_COUNT];
+
+  // the sweeper's copy is registered here, so its read does not cross the
+  // slice twice in one cycle
+  always_ff @(posedge clk) begin
+    read_alarm_q <= read_alarm;
+  end
 
   always_ff @(posedge clk) begin
     if (rst_n) begin

@@ -49,7 +49,12 @@ module sweep_fold
   localparam int STAGES = 9;
 
   logic [STAGES-1:0] valid;
+  // stage 1 holds no register and has no clock gate
+  /* verilator lint_off UNDRIVEN */
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [STAGES-1:0] stage_clk;
+  /* verilator lint_on UNUSEDSIGNAL */
+  /* verilator lint_on UNDRIVEN */
 
   // The op register of the counter store holds a granted sample for one cycle
   // and starts the baseline reads, so the arbiter stays off the macro ports.
@@ -66,20 +71,22 @@ module sweep_fold
   assign fold_active = sample_issue | (|valid);
 
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_gate
-    logic stage_enable;
+    if (stage != 1) begin : g_used
+      logic stage_enable;
 
-    if (stage == 0) begin : g_first
-      assign stage_enable = sample_issue;
-    end else begin : g_later
-      assign stage_enable = valid[stage-1];
+      if (stage == 0) begin : g_first
+        assign stage_enable = sample_issue;
+      end else begin : g_later
+        assign stage_enable = valid[stage-1];
+      end
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (stage_enable),
+        .test_enable (test_enable),
+        .gated_clk   (stage_clk[stage])
+      );
     end
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (stage_enable),
-      .test_enable (test_enable),
-      .gated_clk   (stage_clk[stage])
-    );
   end
 
   // Samples are granted at least two cycles apart, so every stage register
@@ -90,10 +97,10 @@ module sweep_fold
   logic [ENTRY_WIDTH-1:0]        entry_4;
   logic [ENTRY_WIDTH-1:0]        entry_6;
   logic [ENTRY_WIDTH-1:0]        entry_8;
-  logic                          alarm_1;
-  logic                          alarm_3;
-  logic                          alarm_5;
-  logic                          alarm_7;
+  logic                          alarm_2;
+  logic                          alarm_4;
+  logic                          alarm_6;
+  logic                          alarm_8;
   logic [MEAN_WIDTH-1:0]         mean_2;
   logic [LEARN_WIDTH-1:0]        learn_2;
   logic [PACKETS_WIDTH-1:0]      packets_2;
@@ -122,13 +129,9 @@ module sweep_fold
   logic                          flag_8;
   logic [VARIANCE_WIDTH-1:0]     variance_step_8;
 
-  // stages 0 and 1: alarm read, then the variance read a cycle after the mean
+  // stage 0: alarm read, and the variance read a cycle after the mean
   always_ff @(posedge stage_clk[0]) begin
     entry_0 <= issue_entry;
-  end
-
-  always_ff @(posedge stage_clk[1]) begin
-    alarm_1 <= alarm_group[entry_0[ENTRY_WIDTH-1:SET_WIDTH]];
   end
 
   assign alarm_read_prefix = entry_0[SET_WIDTH-1:0];
@@ -136,9 +139,11 @@ module sweep_fold
   assign variance_read_class = entry_0[ENTRY_WIDTH-1:SET_WIDTH];
   assign variance_read_prefix = entry_0[SET_WIDTH-1:0];
 
-  // stage 2: mean word from the macro and the sample from the counter store
+  // stage 2: mean word from the macro, the sample from the counter store and
+  // the alarm bit, which the lookup registers
   always_ff @(posedge stage_clk[2]) begin
     entry_2 <= entry_0;
+    alarm_2 <= alarm_group[entry_0[ENTRY_WIDTH-1:SET_WIDTH]];
     mean_2 <= baseline_data[entry_0[ENTRY_WIDTH-1:SET_WIDTH]][MEAN_WIDTH-1:0];
     learn_2 <= baseline_data[entry_0[ENTRY_WIDTH-1:SET_WIDTH]][MEAN_WIDTH+LEARN_WIDTH-1:MEAN_WIDTH];
     packets_2 <= sample_packets;
@@ -156,7 +161,6 @@ module sweep_fold
   assign deviation_signed = deviation;
 
   always_ff @(posedge stage_clk[3]) begin
-    alarm_3 <= alarm_1;
     above_3 <= ~deviation[MEAN_WIDTH] & (|deviation);
     magnitude_3 <= deviation[MEAN_WIDTH-1:15] ^ {(DEVIATION_WIDTH + 1){deviation[MEAN_WIDTH]}};
     round_carry_3 <= deviation[MEAN_WIDTH] & (deviation[14:0] == '0);
@@ -187,6 +191,7 @@ module sweep_fold
 
   always_ff @(posedge stage_clk[4]) begin
     entry_4 <= entry_2;
+    alarm_4 <= alarm_2;
     packets_4 <= packets_2;
     bytes_4 <= bytes_2;
     mean_high_4 <= new_mean[MEAN_WIDTH-1:MEAN_FRACTION];
@@ -213,13 +218,13 @@ module sweep_fold
   );
 
   always_ff @(posedge stage_clk[5]) begin
-    alarm_5 <= alarm_3;
     above_5 <= above_3;
     variance_5 <= variance_3;
   end
 
   always_ff @(posedge stage_clk[6]) begin
     entry_6 <= entry_4;
+    alarm_6 <= alarm_4;
     packets_6 <= packets_4;
     bytes_6 <= bytes_4;
     mean_high_6 <= mean_high_4;
@@ -227,7 +232,6 @@ module sweep_fold
   end
 
   always_ff @(posedge stage_clk[7]) begin
-    alarm_7 <= alarm_5;
     above_7 <= above_5;
     variance_7 <= variance_5;
   end
@@ -241,6 +245,7 @@ module sweep_fold
 
   always_ff @(posedge stage_clk[8]) begin
     entry_8 <= entry_6;
+    alarm_8 <= alarm_6;
     packets_8 <= packets_6;
     bytes_8 <= bytes_6;
     mean_high_8 <= mean_high_6;
@@ -259,7 +264,7 @@ module sweep_fold
   assign alarm_write_class = entry_8[ENTRY_WIDTH-1:SET_WIDTH];
   assign alarm_write_value = flag_8;
 
-  assign record_push = valid[8] & (flag_8 != alarm_7);
+  assign record_push = valid[8] & (flag_8 != alarm_8);
   assign record_entry = {flag_8, entry_8, packets_8, bytes_8, mean_high_8};
 
   // the counter store delivers a sample two cycles after its grant, and never
