@@ -64,10 +64,6 @@ def is_flop(master):
     return base_name(master).startswith(("DFF", "SDF"))
 
 
-def signal_pins(master):
-    return [mterm for mterm in master.getMTerms() if mterm.getSigType() not in ("POWER", "GROUND")]
-
-
 def pin_centre_x(inst):
     boxes = [iterm.getBBox() for iterm in inst.getITerms() if iterm.getMTerm().getSigType() not in ("POWER", "GROUND")]
     return sum((box.xMin() + box.xMax()) / 2 for box in boxes) / len(boxes)

@@ -125,8 +125,8 @@ test.sort(key=lambda bterm: order[bterm.getName()])
 
 west_end = log_west - edge_pins.span(len(host_in), south_pitch)
 edge_pins.place(block, host_in, south_layer, "south", west_end, south_pitch, length)
-edge_pins.place(block, scan_in, south_layer, "south",
-                west_end - south_pitch - edge_pins.span(len(scan_in), south_pitch) - south_pitch, south_pitch, length)
+scan_in_start = west_end - 2 * south_pitch - edge_pins.span(len(scan_in), south_pitch)
+edge_pins.place(block, scan_in, south_layer, "south", scan_in_start, south_pitch, length)
 spread(test, "south", south_layer, logs[0].getBBox().xMax() + halo, logs[1].getBBox().xMin() - halo)
 east_end = edge_pins.place(block, host_out, south_layer, "south", log_east, south_pitch, length)
 edge_pins.place(block, scan_out, south_layer, "south", east_end + 2 * south_pitch, south_pitch, length)

@@ -9,7 +9,7 @@ design = Design(tech)
 design.readDb(sys.argv[1])
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
-layer = settings.get("BUMP_LAYER", "M9")
+layer = "M9"
 pad = float(settings["BUMP_PAD"])
 
 
