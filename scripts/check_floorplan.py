@@ -10,13 +10,12 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SLICE = "anomaly_slice"
 TOP = "anomaly_detector"
 
-# Cells that come with the hold buffers, the repair and the tree after placement move the slice by a
-# few points: the core is sized for 54% with about 1.7 points of hold buffers that are not placed
-# yet, ties and taps are estimated to within a point, and placement repair adds up to two points on
-# a netlist that meets timing.
+# the cells that come after placement move the slice by a few points: the core is sized for 54% with
+# about 1.7 points of hold buffers that are not placed yet, ties and taps are estimated to within a
+# point, and placement repair adds up to two points on a netlist that meets timing
 UTILIZATION_TOLERANCE = 4.0
 
-# the top's outline, 1.6 to 1 in the plan
+# the specification's outline of the top and its limit on the channels
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.1
 CHANNEL_LIMIT = 12.0
