@@ -205,9 +205,21 @@ module counter_store
     );
   end
 
+  // The assertions hold from the first reset on, since the state before it is
+  // arbitrary. The flag has no other load, so synthesis drops it.
+  /* verilator lint_off PROCASSINIT */
+  logic checking = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // never a read and a write of one macro address at one edge
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n & checking) begin
       for (int class_index = 0; class_index < CLASS_COUNT; class_index++) begin
         assert (!(read_enable[class_index] & write_enable[class_index] & (op_prefix == write_prefix)));
       end

@@ -88,8 +88,20 @@ module slice_lookup
     read_alarm_q <= read_alarm;
   end
 
+  // The assertions hold from the first reset on, since the state before it is
+  // arbitrary. The flag has no other load, so synthesis drops it.
+  /* verilator lint_off PROCASSINIT */
+  logic checking = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n & checking) begin
       assert (!(group_write & sweep_write));
     end
   end

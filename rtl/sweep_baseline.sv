@@ -35,6 +35,18 @@ module sweep_baseline
 
   assign variance_pending = |pending_valid;
 
+  // The assertions hold from the first reset on, since the state before it is
+  // arbitrary. The flag has no other load, so synthesis drops it.
+  /* verilator lint_off PROCASSINIT */
+  logic checking = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   for (genvar class_index = 0; class_index < CLASS_COUNT; class_index++) begin : g_macro
     logic                      read_mean;
     logic                      read_variance;
@@ -116,7 +128,7 @@ module sweep_baseline
     // a new variance word never finds the previous one still waiting, and a
     // host access never meets an access of the sweep
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n & checking) begin
         assert (!(variance_write_valid & (variance_write_class == CLASS_WIDTH'(class_index)) & pending_valid[class_index] & ~write_pending));
         assert (!(host_access & (read_mean | read_variance | write_mean | pending_valid[class_index])));
       end

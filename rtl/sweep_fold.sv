@@ -267,10 +267,22 @@ module sweep_fold
   assign record_push = valid[8] & (flag_8 != alarm_8);
   assign record_entry = {flag_8, entry_8, packets_8, bytes_8, mean_high_8};
 
+  // The assertions hold from the first reset on, since the state before it is
+  // arbitrary. The flag has no other load, so synthesis drops it.
+  /* verilator lint_off PROCASSINIT */
+  logic checking = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // the counter store delivers a sample two cycles after its grant, and never
   // grants in two cycles in a row
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n & checking) begin
       assert (sample_valid == valid[1]);
       assert (!(sample_issue & valid[0]));
     end

@@ -122,8 +122,20 @@ module sweep_record
   assign credit_available = (reserved + occupied + COUNT_WIDTH'(sample_issue)) < COUNT_WIDTH'(PLACES);
   assign record_active = (reserved != '0) | (occupied != '0);
 
+  // The assertions hold from the first reset on, since the state before it is
+  // arbitrary. The flag has no other load, so synthesis drops it.
+  /* verilator lint_off PROCASSINIT */
+  logic checking = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n & checking) begin
       assert (!(queue_write & (queued == COUNT_WIDTH'(QUEUE_DEPTH))));
     end
   end
