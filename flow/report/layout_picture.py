@@ -1,8 +1,13 @@
-# klayout -zz -r flow/report/layout_picture.py -rd def=LAYOUT.def -rd lefs="A.lef B.lef" -rd png=OUT.png -rd width=1200
+# klayout -zz -r flow/report/layout_picture.py -rd def=LAYOUT.def -rd lefs="A.lef B.lef" -rd png=OUT.png
+#   [-rd width=1200] [-rd layers="OUTLINE M4 M5"]
+import os
+
 import pya
 
-def_file = def_path = globals()["def"]
-lef_files = lefs.split()
+# the reader resolves lef paths from the def's folder, so give them whole
+def_file = os.path.abspath(globals()["def"])
+lef_files = [os.path.abspath(name) for name in lefs.split()]
+shown_layers = globals().get("layers", "OUTLINE M1 M2 M3 M4 M5 M6 M7").split()
 width_pixels = int(globals().get("width", "1200"))
 
 # lef and def through the reader's own options, so cells keep their outlines
@@ -35,6 +40,8 @@ for properties in view.each_layer():
     info = layout.get_info(properties.layer_index()) if properties.layer_index() >= 0 else None
     label = info.name if info is not None and info.name else name
     key = next((k for k in palette if label.upper().startswith(k)), None)
+    if key not in shown_layers:
+        key = None
     properties.visible = key is not None
     if key is not None:
         properties.fill_color = int(palette[key][1:], 16)
