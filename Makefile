@@ -27,3 +27,21 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/$(SLICE) $(BUILD)/$(TOP) $(BUILD)/tech
+
+# layout pictures of the placed levels, for runs/
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(KIT_LEF)/fakeregfile_128x64.lef $(KIT_LEF)/fakeram_256x64.lef $(BUILD)/$(SLICE)/abstract/$(SLICE).lef
+PICTURE_STAGE ?= 3_place
+
+.PHONY: pictures
+pictures: $(BUILD)/$(SLICE)/$(PICTURE_STAGE).odb $(BUILD)/$(TOP)/$(PICTURE_STAGE).odb
+	for level in $(SLICE) $(TOP); do \
+	  INPUT=$(BUILD)/$$level/$(PICTURE_STAGE).odb OUTPUT=$(BUILD)/$$level/$(PICTURE_STAGE).def \
+	    openroad -exit -no_init flow/report/write_def.tcl > $(BUILD)/$$level/logs/picture_def.log 2>&1 || exit 1; \
+	done
+	klayout -zz -r flow/report/layout_picture.py -rd def=$(BUILD)/$(SLICE)/$(PICTURE_STAGE).def \
+	  -rd lefs="$(PICTURE_LEFS)" -rd png=runs/$(SLICE)_$(PICTURE_STAGE).png -rd width=500 -rd layers="OUTLINE M4 M6"
+	klayout -zz -r flow/report/layout_picture.py -rd def=$(BUILD)/$(TOP)/$(PICTURE_STAGE).def \
+	  -rd lefs="$(PICTURE_LEFS)" -rd png=runs/$(TOP)_$(PICTURE_STAGE).png -rd width=1000 -rd layers="OUTLINE M4 M7"

@@ -1,0 +1,2 @@
+read_db $::env(INPUT)
+write_def $::env(OUTPUT)
