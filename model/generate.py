@@ -23,6 +23,7 @@ OP_STATE = 0x0A
 OP_CONFIG = 0x0B
 OP_WAIT = 0x0C
 OP_SEND_KEYS = 0x0D
+OP_ENTRY = 0x0E
 OP_END = 0xFF
 
 COMMAND = "python3 -m model.generate"
@@ -100,6 +101,13 @@ class Scenario:
         for klass in range(dt.CLASSES):
             self.word(slice_index, klass, prefix, 0)
             self.word(slice_index, klass, prefix, 1)
+
+    def write_word(self, slice_index, klass, prefix, word, value):
+        self.model.write(dt.ENTRY_DATA_LO, value & 0xFFFFFFFF)
+        self.model.write(dt.ENTRY_DATA_HI, value >> 32)
+        index = (klass << 8) | (prefix << 1) | word
+        self.model.write(dt.ENTRY_CMD, (dt.ENTRY_WRITE_WORD << 12) | (slice_index << 10) | index)
+        self.emit(OP_ENTRY, (slice_index << 74) | (index << 64) | value)
 
     def state(self, slice_index, prefix):
         value = self.model.slices[slice_index].state(prefix)
@@ -229,6 +237,105 @@ def shift_ten():
     return sc
 
 
+CLASS_TRAFFIC = ((6, 0x02), (6, 0x10), (17, 0x00), (1, 0x00))
+
+
+def threshold_cases(rng, k2, floor, above_bits, below_counts, below_deviations):
+    """Fold inputs whose flag turns on a single bit of the threshold or of q.
+
+    An 'above' case has a threshold of 2^b plus less than one packet squared,
+    with one packet against a zero mean, so q is far below it and losing any
+    part of 2^b raises the flag. A 'below' case has a threshold of exactly
+    q - 1, so adding anything to it drops the flag. Each case is
+    (mean, variance, packets, expected flag).
+    """
+    cases = []
+    for bit in above_bits:
+        variance = -(-(1 << bit) // k2)
+        threshold = k2 * max(variance, floor << 16)
+        assert (1 << bit) <= threshold and threshold - (1 << bit) < (1 << 16) < threshold
+        cases.append((0, variance, 1, False))
+    for packets in below_counts:
+        q = (packets << 8) ** 2
+        assert (q - 1) % k2 == 0
+        cases.append((0, (q - 1) // k2, packets, True))
+    for d8 in below_deviations:
+        assert (d8 * d8 - 1) % k2 == 0
+        packets = (d8 >> 8) + 1
+        deviation = (d8 << 16) + rng.randrange(-(1 << 15), 1 << 15)
+        cases.append(((packets << 24) - deviation, (d8 * d8 - 1) // k2, packets, True))
+    for mean, variance, packets, flag in cases:
+        result = ar.fold(packets, mean, variance, 0, k2, 4, floor)
+        assert result.flag == flag and variance >= floor << 16
+    return cases
+
+
+def fold_bits():
+    """Threshold and square boundaries, continuing from the shift10 scenario."""
+    base = shift_ten()
+    sc = Scenario("fold_bits")
+    sc.model = base.model
+    rng = random.Random(72)
+
+    # sixteen keys, so sixty-four entries
+    keys = []
+    for way, target in ((0, 5), (1, 6), (2, 7), (3, 8)):
+        keys.append((sc.model.keys[way * SETS + target], way * SETS + target))
+    for way in range(4):
+        for target in (20 + way, 40 + way, 100 + way):
+            prefix = prefix_in_set(rng, sc.model, target, [k for k, _ in keys])
+            keys.append((prefix, way * SETS + target))
+    entries = [(slot, klass) for _, slot in keys for klass in range(dt.CLASSES)]
+
+    k2_dense = 255
+    k2_sparse = 181
+    windows = [
+        (k2_dense, 0, threshold_cases(
+            rng, k2_dense, 0, range(20, 72), (1, 16, 86, 101),
+            [255 * rng.randrange(40, 160) + rng.choice((-1, 1)) for _ in range(8)])),
+        (k2_sparse, 1, threshold_cases(
+            rng, k2_sparse, 1, range(24, 72), (70, 111, 251),
+            [181 * rng.randrange(50, 200) + rng.choice((-1, 1)) for _ in range(8)])),
+    ]
+
+    # the variance floor and the larger of V and the floor, with k2 = 1
+    floor = 16385
+    floor_fixed = floor << 16
+    near = 32800 ** 2
+    floor_cases = [
+        (0, 0, 128, False),
+        ((129 << 24) - (32769 << 16), 0, 129, True),
+        ((129 << 24) - (32800 << 16), near, 129, False),
+        ((129 << 24) - (32800 << 16), near - 1, 129, True),
+        ((129 << 24) - (32769 << 16), floor_fixed - 1, 129, True),
+        ((129 << 24) - (32769 << 16), floor_fixed + 1, 129, False),
+    ]
+    for mean, variance, packets, flag in floor_cases:
+        assert ar.fold(packets, mean, variance, 0, 1, 4, floor).flag == flag
+    windows.insert(1, (1, floor, floor_cases))
+
+    for k2, floor, cases in windows:
+        sc.note("threshold cases, k2 %d, floor %d" % (k2, floor))
+        sc.config(k2=k2, shift=4, floor=floor, learn=0)
+        for prefix, slot in keys:
+            sc.key(prefix, slot)
+        for (slot, klass), (mean, variance, _, _) in zip(entries, cases):
+            way, target = divmod(slot, SETS)
+            if variance:
+                sc.write_word(way, klass, target, 1, variance)
+            if mean:
+                sc.write_word(way, klass, target, 0, ar.mean_word(0, mean))
+        for (slot, klass), (_, _, packets, _) in zip(entries, cases):
+            protocol, flags = CLASS_TRAFFIC[klass]
+            sc.send(sc.model.keys[slot], protocol, flags, rng.randrange(40, 1500), packets, 1)
+        sc.tick()
+        for (slot, klass), (_, _, _, flag) in zip(entries, cases):
+            way, target = divmod(slot, SETS)
+            assert sc.model.slices[way].alarm[target][klass] == int(flag)
+        sc.check_log()
+    return sc
+
+
 def placement():
     sc = Scenario("placement")
     rng = random.Random(512)
@@ -250,6 +357,7 @@ def placement():
 SCENARIOS = {
     "marks_counts": marks_and_counts,
     "shift10": shift_ten,
+    "fold_bits": fold_bits,
     "placement": placement,
 }
 
