@@ -344,7 +344,7 @@ def placement():
     for group, value in enumerate(displacements):
         if value:
             sc.disp(group, value)
-    sc.config(k2=9, shift=4, floor=1, learn=16)
+    sc.config(k2=9, shift=4, floor=1, learn=0)
     for prefix in prefixes:
         sc.key(prefix, slots[prefix])
     sc.send_keys(17, 0, 64)
