@@ -1,0 +1,66 @@
+Runs
+====
+
+Every run was made on this machine with the project's own flow at 8 threads. Timing is at the SS corner with 5%
+derates and 10% on the typical-only SRAM views, so every figure that involves a macro path is an estimate. WNS is
+before the stage margin unless the column says otherwise. Placement figures come from placement parasitics with
+ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-1
+     - 4e58cc2
+     - slice
+     - synthesis, ``COALESCE_DEPTH`` 16
+     - +171 (func)
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 6,348 cells
+     - :doc:`trial_synthesis`
+   * - synth-2
+     - deb2953
+     - slice
+     - synthesis, ``COALESCE_DEPTH`` 8
+     - +216 (func)
+     - 0
+     - -9.9 (ideal clocks)
+     - not routed
+     - not run
+     - 5,408 cells
+     - :doc:`trial_synthesis`
+   * - place-1
+     - 688f592
+     - slice
+     - detailed placement
+     - +73.1 (func), +8.7 (flow mode), -41.3 after the 50 ps margin
+     - 0
+     - not timed
+     - 0 (global route, 17.0% usage)
+     - not run
+     - 8,333 placed, 52% utilization
+     - :doc:`trial_placement`
+   * - place-1
+     - 688f592
+     - top
+     - detailed placement
+     - +26.0 (func and flow mode), -24.0 after the 50 ps margin
+     - 0
+     - not timed
+     - 0 (global route, 8.0% usage)
+     - not run
+     - 69,614 placed with the slices, 76% utilization
+     - :doc:`trial_placement`
