@@ -864,8 +864,9 @@ Records
 slice sees ``record_ready`` one cycle late, so ``record_valid`` in the cycle after the one in which the log took a
 record still shows that record, and the log ignores it. The next record of the slice can be offered from the second
 cycle after the take. Behind its output register the slice queues up to five records. A sample is granted only when a
-place is free for the record that its entry may produce, so up to five entries can be in the fold while a record
-waits, and the sweep stalls only when every place is taken.
+place is free for the record that its entry may produce, so while a record waits in the output register up to five
+samples can be in flight, one in the counter store's op register and four in the fold. The sweep stalls only when
+every place is taken.
 
 Sweeps
 ~~~~~~

@@ -224,9 +224,11 @@ Slice
    * - Unit
      - Function
    * - lookup
-     - port registers, 512 alarm flops, mark register
+     - descriptor port registers for the mark, 512 alarm flops with one write port, mark register, the sweeper's
+       alarm read register
    * - counter store
-     - coalescing buffer, op arbiter, read-modify-write pipeline with forwarding, four counter macros
+     - descriptor port registers of its own, coalescing buffer, op arbiter, read-modify-write pipeline with
+       forwarding, four counter macros
    * - sweeper
      - window sequencer, fold datapath, four baseline macros, alarm writes, record output
    * - slice control
@@ -240,13 +242,23 @@ section Entry commands and entry words.
 Lookup
 ~~~~~~
 
-The port registers take ``desc_*`` at edge 5. In the next cycle the 512 alarm flops are read at ``{p, c}`` and the
-``mark_alarm`` register takes the bit AND the registered ``desc_valid``, so ``mark_alarm`` is low when no descriptor
-was valid. An alarm write by the sweeper takes effect at the end of its cycle, so a read of the same cycle sees the old
-bit.
+The lookup's port registers take ``desc_valid``, ``desc_prefix`` and ``desc_class`` at edge 5. In the next cycle the
+512 alarm flops are read at ``{p, c}`` and the ``mark_alarm`` register takes the bit AND the registered
+``desc_valid``, so ``mark_alarm`` is low when no descriptor was valid.
+
+The alarm flops have one write port, with one prefix decode and a class mask. The sweeper writes the bit of one entry
+through it, and an initialization or an untrack writes the four bits of a prefix. The two never meet, because host
+operations wait for the sweep and the sweep waits for them. A write takes effect at the end of its cycle, so a read of
+the same cycle sees the old bit. The sweeper reads the four bits of a prefix through a register beside the alarm
+flops, so that its read does not cross the slice twice in one cycle. Host operations use the same read without the
+register.
 
 Counter store
 ~~~~~~~~~~~~~
+
+The counter store takes ``desc_valid``, ``desc_prefix``, ``desc_class`` and ``desc_length`` into port registers of its
+own at edge 5. They are kept apart from the lookup's, so that they can be placed beside the coalescing buffer in the
+logic column while the lookup's stay at the south edge.
 
 The counter store issues one op per cycle, and the read port of the counter macros is its only contended resource.
 The ops are an update from a descriptor, a sample by the sweeper, a drain from the coalescing buffer and an entry
@@ -260,6 +272,15 @@ initialization from slice control. The arbiter applies these rules:
 - A drain takes a slot that nothing else wants.
 - Every drain takes the oldest entry.
 - An update that joins an entry which is drained or sampled in the same cycle is added to that op's amount.
+- A sample request is ignored in the cycle in which the op register holds a sample, because the sweeper sees the
+  grant only then.
+
+Each buffer entry holds an entry index, a packet amount, a byte amount and a valid bit, and a triangle of age bits
+orders the entries. An update's match selects its entry first, and one shared adder adds one packet and the length
+to it, so the buffer loop runs from an entry through the match select and a single 40-bit add back to the entry. The
+entry that an op takes goes to the op register unchanged, with a join flag and the update's length when the update
+joins that entry or takes the slot itself. The two are added in the op stage, so no adder sits between the arbiter and
+the op register.
 
 Each op reads the counter word, adds its amount and writes the result. For an op whose op register is loaded at edge
 *s*, the pipeline runs as follows.
@@ -271,9 +292,11 @@ Each op reads the counter word, adds its amount and writes the result. For an op
    * - Edge
      - Stage
    * - *s*
-     - op register, which drives the macro read address and ``ren_in``
+     - op register, which drives the macro read address and ``ren_in`` and holds the taken amount, the join flag and
+       the length
    * - *s* + 1
-     - macro read, execute registers and the registered forwarding select
+     - macro read, execute registers with the op's amount after the op stage's add, and the registered forwarding
+       select
    * - *s* + 2
      - write register, after the forwarding select and the saturating add
    * - *s* + 3
@@ -281,10 +304,16 @@ Each op reads the counter word, adds its amount and writes the result. For an op
 
 Forwarding covers the two ops ahead of an op (*n* - 1 in the execute stage and *n* - 2 in the write stage), so
 back-to-back ops on one entry see each other. An op whose entry is one of those two keeps ``ren_in`` low, because
-forwarding supplies the value, so no counter macro is read and written at one address at one edge. A sample reads the
-counter, adds the buffered and in-flight amounts of its entry, removes them and writes zero. The window of an entry
-therefore closes in the cycle in which its sample issues. An initialization is one op that covers the four classes of
-its prefix. It removes their buffered amounts, reads no macro and writes zero into all four.
+forwarding supplies the value, so no counter macro is read and written at one address at one edge. The forwarding
+select is one-hot over the four macros' read data, the write register (op *n* - 1) and a retired copy of the write
+register (op *n* - 2). It is registered at *s* + 1 from the read enables and the two entry compares, so the macro read
+data passes through one AND-OR level before the add.
+
+A sample reads the counter, adds the buffered and in-flight amounts of its entry, removes them and writes zero. The
+window of an entry therefore closes in the cycle in which its sample issues. The write register keeps the sum of a
+sample, and the sweeper takes the counts from it at *s* + 3. Only the data to the macro is cleared, and forwarding
+from a sample or an initialization selects no source, which gives zero. An initialization is one op that covers the
+four classes of its prefix. It removes their buffered amounts, reads no macro and writes zero into all four.
 
 Sweeper
 ~~~~~~~
@@ -294,6 +323,48 @@ skips every prefix whose tracked bit is clear, and for each tracked prefix sampl
 every second cycle, so each baseline macro sees one entry every eighth cycle, which leaves time for the two reads and
 two writes of the entry on its single port. Each sample's counts enter the fold datapath with the entry's mean and
 variance words.
+
+The next tracked prefix above the current one is found by a tree in two stages. The 128 candidates reduce in pairs to
+eight groups of 16, which are registered, and the groups reduce to the prefix in the second cycle, so the next prefix
+is ready two cycles after the current one changes. At the start of a sweep the sequencer waits two cycles, so that the
+search runs on tracked bits that no host operation changes any more. The sequencer and the record queue see a grant
+when the counter store's op register holds the sample, one cycle after the arbiter's decision. The arbiter ignores
+the request in that cycle, and the sequencer raises the request for the next entry at once when a record place is
+free, so samples issue every second cycle and the sweep lengths of section Sweep length hold.
+
+The fold starts from the op register, which holds a granted sample and its entry for exactly one cycle, so the grant
+does not fan out into the sweeper's datapath. Because samples issue at least two cycles apart, every stage register
+holds its entry through the following cycle, and a field that a stage does not use is carried only in every second
+stage. For a sample held in the op register from edge *s*, the fold runs as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60
+
+   * - Edge
+     - Fold stage
+   * - *s*
+     - op register of the counter store, which requests the read of the mean word
+   * - *s* + 1
+     - stage 0, the entry, which requests the read of the variance word
+   * - *s* + 2
+     - the four alarm bits of the prefix, in the register beside the alarm flops
+   * - *s* + 3
+     - stage 2, the mean word, the sample's counts from the counter store's write register and the entry's alarm bit
+   * - *s* + 4
+     - stage 3, ``D``, the magnitude bits and the rounding carry, the step ``D >>> shift`` and the variance word.
+       The new mean word is written back from this stage.
+   * - *s* + 5
+     - stage 4, ``d8``
+   * - *s* + 6 to *s* + 8
+     - stages 5 to 7, the two products
+   * - *s* + 9
+     - stage 8, the flag and the step ``(q - V) >>> shift``
+   * - *s* + 10
+     - alarm bit written, record taken into the output register or the queue, ``V'`` taken into its write register
+
+Each baseline macro has one port register, which loads the next access in every cycle. The sweep's reads have fixed
+cycles and come first, and a new variance word waits in a register of its own for a free cycle.
 
 For each entry, ``n`` is the packet count (24 bits) and ``b`` the byte count (40 bits) of the sample. The mean word
 holds ``M`` (48 bits, 24.24 unsigned) and ``L`` (12 bits), and the variance word holds ``V`` (64 bits, 48.16 unsigned).
@@ -316,13 +387,23 @@ between ``V`` and ``q``, so neither leaves its field. After an initialization th
 but cannot flag in its first ``LEARN`` sweeps, because its baseline starts at zero. An initialization that keeps the
 baselines keeps ``L`` as the mean word holds it. The mean keeps 24 fraction bits so
 that a shift of 10 still moves it with a few packets a window, while the squarer takes the deviation rounded to 8
-fraction bits. The two products (``d8 * d8`` and ``k2 * max(V, Fv)``) are pipelined over three stages.
+fraction bits.
 
-When ``alarm'`` differs from the alarm bit, the sweeper writes the new bit and forms the record
-``{alarm', class, p, n, b, M'[47:24]}``. The record goes to the output register, or to a queue of five records behind
-it. A sample is granted only when a place is free for its record, counting the places reserved for entries still in
-the fold, so up to five entries are in the fold while a record waits and no record is ever lost. The sweep stalls only
-when every place is taken.
+The magnitude of ``D`` comes from its ones' complement. A negative ``D`` is inverted, which gives ``|D| - 1``, and the
+1 is added back as a carry into bit 15 of the rounding, which it reaches only when bits 14:0 of ``D`` are zero. Only
+bits 47:15 of the magnitude and that carry are registered, and ``d8`` is exactly the value of the formula above. The
+two products (``d8 * d8`` and ``k2 * max(V, Fv)``) are built from AND rows, reduced in carry-save form with 3:2
+compressors, and pipelined over three stages. The square has one row for each bit of ``d8``, with every cross term
+once and doubled by its place. It adds eight groups of four rows in its first stage, two halves of four groups in the
+second and the two halves in the third. The threshold takes ``max(V, Fv)`` in its first stage, reduces its eight rows
+to a sum and a carry word in the second, and adds them in the third.
+
+The sweeper writes ``alarm'`` into the alarm bit of every entry that it folds. When ``alarm'`` differs from the old
+bit, it also forms the record ``{alarm', class, p, n, b, M'[47:24]}``. The record goes to the output register, or to a
+queue of five records behind it. A sample is granted only when one of these six places is free for its record,
+counting the places reserved for samples in the op register and in the fold. While a record waits in the output
+register, five samples can be in flight (one in the op register and four in the fold), and no record is lost. The
+sweep stalls only when every place is taken.
 
 A tick that arrives during a sweep, or that finds another tick already held, is an overrun and gives a
 ``status_overrun`` pulse. A tick is held one deep, so a second tick during one sweep is lost. A tick that arrives
@@ -349,6 +430,33 @@ only when a read word or read state finishes.
 ``core_rst_n`` is registered once at the slice port and drives the slice's reset tree from there, so the slice
 enters and leaves reset one cycle after the top's core units.
 
+Slice assertions
+~~~~~~~~~~~~~~~~
+
+The slice RTL carries these assertions, which every simulation of it checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 58
+
+   * - Unit
+     - Assertion
+   * - counter store
+     - no counter macro is read and written at one address at one edge
+   * - lookup
+     - a group write and a sweep write of the alarm flops never come in the same cycle
+   * - fold
+     - a sample's counts arrive two cycles after its grant, and no two samples are granted in consecutive cycles
+   * - baseline port
+     - a new variance word never finds the previous one still waiting, and a host access never meets an access of the
+       sweep
+   * - record queue
+     - no record is written into a full queue
+
+They are checked only from the first reset on, because the slice can run for a few cycles on arbitrary state before
+the top's reset reaches it. The flag that enables them rises in the first reset cycle and has no other load, so
+synthesis removes it.
+
 Macro models
 ------------
 
@@ -364,44 +472,60 @@ word from its holding register, and the log and baseline ports use read data onl
 Floorplan
 ---------
 
-The die is a wide rectangle. The four slices stand in a row along the north side with channels of at most 12 um between
-them, and the channels hold no standard cells because rows that narrow get no taps. A spine along the south side holds
-the top's logic. The key macros and the lookup sit at the west end of the spine beside the descriptor inputs, the event
-log and the host interface sit in the middle beside the AHB pins, and the output registers sit at the east end beside
-the drop stage.
+The die is a wide rectangle of 1.6 to 1. The four slices stand in a row along the north side with channels of at most
+12 um between them, and the channels hold no standard cells because rows that narrow get no taps. A spine along the
+south side holds the top's logic. The key macros and the lookup sit at the west end of the spine beside the descriptor
+inputs, the event log and the host interface sit in the middle beside the AHB pins, and the output registers sit at the
+east end beside the drop stage. Every macro has a keep-out of 2.16 um, the halo to which the taps cut the rows. The
+figures of this section come from the floorplan run on the trial synthesis of 2026-12-25 at commit 688f592
+(``COALESCE_DEPTH`` = 8). They rest on the typical-only macro views, so they are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 40
+   :widths: 10 10 10 44
 
    * - Level
      - Pin side
+     - Layer
      - Ports
    * - top
      - west
+     - M4
      - ``in_valid``, ``in_desc``
    * - top
      - east
+     - M4
      - ``out_valid``, ``out_desc``, ``out_alarm``, ``out_tracked``
    * - top
      - south
+     - M5
      - ``ahb_*``, ``window_tick``, clocks, resets, ``scan_*``
    * - slice
      - south
+     - M5
      - every port, facing the spine
+
+The slice's 340 pins are centred on its south edge at a pitch of 0.192 um, in the order of the data flow (``desc_*``,
+``mark_*``, ``host_*``, ``record_*``, ``status_*``, ``window_tick``, ``scan_*``), with ``core_clk`` and
+``core_rst_n`` in the middle. At the top, the 65 descriptor inputs are spread at 0.144 um over the west edge between
+the key macros and the slice row, and the 67 outputs at 0.672 um over the east edge of the spine. On the south edge,
+at a pitch of 0.384 um, the AHB inputs sit west of the log macros with the scan inputs beyond them, and the AHB
+outputs east of the log macros with the scan outputs beyond them. ``window_tick``, the clocks, the resets and
+``scan_en`` are spread between the two log macros.
+
+Slice
+~~~~~
 
 Inside a slice, a logic column runs north from the port edge. The counter macros stand on both sides of its south
 half and the baseline macros on both sides of its north half. Macros west of the column are mirrored (MY), so that all
 eight pin edges face the column. The update pipeline and the coalescing buffer sit between the counter pins and the
 sweeper between the baseline pins. Only the port registers and the alarm flops sit along the south edge, in a band
-of 24.8 um below the macro stacks. Each side stacks two counter macros (33.6 um each) and two baseline macros
-(42.0 um each), 151.2 um in all, flush with the north edge of the core, which with the band sets a core height of
-176.6 um on the row grid and a slice height of 177.4 um.
+below the macro stacks. Each side stacks two baseline macros (42.0 um each) over two counter macros (33.6 um each),
+151.2 um in all, flush with the north edge of the core.
 
-The slice width follows from the utilization of 54%, counted over the slice core with standard cells, taps and
-macros. The floorplan takes the cell area of the synthesized netlist, adds an allowance for hold buffers and the
-macros, and sizes the core so that these fill 53% of it and the taps about 1%. The figures below come from the trial
-synthesis at ``COALESCE_DEPTH`` = 8 and rest on the typical-only macro views, so they are estimates.
+The slice core is sized for 54% utilization, counted over the core with standard cells, taps and macros. The floorplan
+takes the standard cell area of the synthesized netlist, adds an allowance for hold buffers and the macros, and sizes
+the core so that these fill 53% of it and the taps about 1%.
 
 .. list-table::
    :header-rows: 1
@@ -413,18 +537,44 @@ synthesis at ``COALESCE_DEPTH`` = 8 and rest on the typical-only macro views, so
      - 1,123.6
    * - 4 baseline macros, 16.72 x 42.0 um
      - 2,809.0
-   * - about 40,200 standard cells of the trial synthesis
-     - 5,400
+   * - 31,341 standard cells of the trial synthesis
+     - 4,372.7
    * - hold allowance, 3,500 BUFx2 at 0.073 um\ :sup:`2`
-     - 255
+     - 255.2
    * - total without taps
-     - 9,588
+     - 8,560.4
 
-At 53% this gives a core of about 18,100 um\ :sup:`2`, 102 by 176.6 um, against 78 um of width for the plan's
-estimate of 25,000 cells. The row of four slices with three channels of 12 um is then about 445 um wide. The spine is
-48 um high because it holds the log macros (42.0 um), and with a margin of 2.16 um on every side the die is 229.8 um
-high. The row is wider than 1.6 times that height, so the row sets the die width, and the die comes to about 450 by
-230 um, about 1.95 to 1. This is wider than the target of about 1.6 to 1, which the slice of the estimate met.
+At 53% this gives a core area *A* of 16,152 um\ :sup:`2`. The height of the slice is chosen so that the top gets its
+outline of 1.6 to 1. The top's die width is four slice widths (*A* / *h*), three channels of 12 um and two margins of
+2.16 um. Its height is the slice core height *h*, the 48 um spine, the slice's south and north margins (0.54 and
+0.27 um) and two margins of 2.16 um. Setting the width to 1.6 times the height gives::
+
+   1.6 (h + 53.13) = 4 A / h + 40.32
+   1.6 h^2 + 44.69 h - 4 A = 0                        h = 187.5 um
+
+The core must also be at least 176.0 um high, the 151.2 um macro stacks over a south band of 24.8 um, so here the
+outline sets the height. The height is rounded up to the row grid, with the north edge of the core on the M4 track
+pitch so that the macro pins sit on their tracks. The core is then 189.54 um high and 85.266 um wide, the slice
+outline is 85.27 by 190.35 um, and the south band is 38.3 um high. Cells and macros fill 51.4% of the core at the
+floorplan, and 52% with the taps after placement, before any hold buffer.
+
+Top
+~~~
+
+The top's core height is the slice height plus the 48 um spine, rounded up to the row grid (238.41 um), and the die
+adds 2.16 um on every side, so it is 242.73 um high. Its width is 1.6 times that height, 388.37 um, because the row of
+slices (377.1 um) is narrower, which leaves about 3.5 um between each end of the row and the core edge. The die is
+therefore 388.4 by 242.7 um (1.60 to 1).
+
+The slices stand in the same orientation (R0) against the north edge of the core, on a pitch of 97.248 um, which is
+the slice width plus 12 um rounded down to the M5 track, so the channels are 11.98 um wide. The spine below them is
+48.06 um high. The two key macros stand at the west end of the spine, key macro 0 mirrored (MY) in the south-west
+corner of the core and key macro 1 (R0) 21.6 um east of it. The two log macros stand side by side in the middle of the
+spine, log macro 0 mirrored and log macro 1 (R0) 16.2 um apart about the centre of the die. In both pairs the pin
+edges face the logic between the two macros.
+
+Routing layers
+~~~~~~~~~~~~~~
 
 M1 holds the cell pins and rails. Slices route signals on M2 to M6 and the top on M2 to M7, the clock trees use M4 to
 M6 and M4 to M7, and M8 and M9 carry power only.
@@ -516,16 +666,59 @@ and leaves 3 ns over the fabric case. In ``scan_shift`` the functional resets ar
 Power
 -----
 
-The slice's grid uses M1 and M2 rails and M5 and M6 straps, which also cross the macros to reach their M4 supply
-pins, and the slice's supply pins are on M6. The top adds M7 straps over the whole die and a mesh on M8 and M9 that
-carries power only. The mesh is fed from bumps at most 50 um apart, and each bump is given as several source points on
-the M9 straps under its pad. The run-time copy of the kit gives M8 and M9 their resistance, which the platform leaves
-out.
+The slice's grid uses M1 and M2 rails and M5 and M6 straps. The M5 straps also cross the macros and meet their M4
+supply pins there, and the M6 straps are the slice's supply pins. The top repeats the rails and the M5 and M6 straps in
+the spine, adds M7 straps over the whole die, over the slices too, and a mesh on M8 and M9 that carries power only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 14 12 30
+
+   * - Level
+     - Layer
+     - Width
+     - Pitch
+     - Use
+   * - slice
+     - M1, M2
+     - 0.018 um
+     - row
+     - rails
+   * - slice
+     - M5
+     - 0.12 um
+     - 2.16 um
+     - straps over the core and the macros
+   * - slice
+     - M6
+     - 0.288 um
+     - 4.32 um
+     - straps, supply pins
+   * - top
+     - M5, M6
+     - 0.12, 0.288 um
+     - 5.4 um
+     - straps in the spine, with M1 and M2 rails
+   * - top
+     - M7
+     - 0.544 um
+     - 10.8 um
+     - straps over the whole die
+   * - top
+     - M8, M9
+     - 1.6 um
+     - 50 um
+     - two straps of a rail, 8 um apart, under each row and column of its bumps
+
+The mesh is fed from 35 bumps of each rail, 70 in all, on a grid of 50 um for each rail. The grids of the two rails
+are offset by half a pitch in both directions and centred on the die. Each bump is given as three source points on
+each of the two M9 straps under its 16 um pad, 210 points a rail. The run-time copy of the kit gives M8 and M9 their
+resistance, which the platform leaves out.
 
 The limit of 3% static IR drop per rail is shared between the levels, because their drops add. A slice has 0.5%
 (3.2 mV at 0.63 V) and the top 2.5% (15.8 mV). No SRAM macro has characterized power, so each is taken as 3 mW. The 36
-macros draw 108 mW, and the eight of one slice draw 24 mW, about 1.3 W/mm\ :sup:`2` over its outline of about 102 by
-177 um, so every IR figure is an estimate.
+macros draw 108 mW, and the eight of one slice draw 24 mW, about 1.5 W/mm\ :sup:`2` over its outline of 85.3 by
+190.4 um, so every IR figure is an estimate.
 
 Modes
 -----
@@ -533,9 +726,36 @@ Modes
 The modes are ``func`` and ``scan_shift``. Scan is full scan, and chains never mix the two clocks. Each slice has four
 ``core_clk`` chains, and the top has four ``core_clk`` chains and one ``fabric_clk`` chain, 21 in all, numbered at the
 ports as *Anomaly detector interface*, section Top-level ports, gives. In ``scan_shift`` both clocks run at 100 MHz,
-``scan_en`` is high and every clock gate is open through its test enable. In ``func``, ``scan_en`` is low. Chains are
-stitched by the flow after synthesis, and hold between neighbouring scan flops is fixed at the fast corner in
-``scan_shift``.
+``scan_en`` is high and every clock gate is open through its test enable. In ``func``, ``scan_en`` is low. Hold
+between neighbouring scan flops is fixed at the fast corner in ``scan_shift``.
+
+Synthesis maps every flop to a scan flop, and until the chains are stitched each scan input takes its own flop's
+output, so that it stays a constrained endpoint and no tie cell is placed for it. The flow stitches the chains by
+location after global placement. It orders the scan flops of each clock along a serpentine over vertical strips of the
+core (10 um wide in a slice, 20 um in the top) and cuts the order into chains of equal length, and no chain ends on
+the first stage of a synchronizer. The placement run on the trial synthesis of 2026-12-25 at commit 688f592 gave
+these chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 14 14
+
+   * - Chains
+     - Clock
+     - Flops each
+     - Flops in all
+   * - 4 in each slice
+     - ``core_clk``
+     - 1,121 to 1,123
+     - 4,490
+   * - 4 in the top
+     - ``core_clk``
+     - 1,013 to 1,015
+     - 4,058
+   * - 1 in the top
+     - ``fabric_clk``
+     - 88
+     - 88
 
 Each level has one SDC, arranged by clock and interface, with three modes. ``func`` and ``scan_shift`` are the sign-off
 modes. ``flow`` has the periods of ``func`` with ``scan_en`` left free, and the implementation stages time it, so that
@@ -632,8 +852,9 @@ Cells
 ~~~~~
 
 The plan's estimates were 25,000 cells a slice and 13,000 of the top's own, about 113,000 placed cells in all with the
-36 macros. Trial synthesis puts the slice at about 1.6 times its estimate (see Coalescing depth), so the four slices
-alone hold about 161,000 cells. The SLVT share is at most 35% of the cells of each level. A slice holds 3,932.5
+36 macros. The trial synthesis of section Coalescing depth puts a slice at 31,349 cells, 1.25 times its estimate, and
+the top's own logic at 15,807, 1.22 times, so the design holds about 141,200 cells with the macros, before taps, ties
+and hold buffers. The SLVT share is at most 35% of the cells of each level. A slice holds 3,932.5
 um\ :sup:`2` of macros and the top 1,966.3 um\ :sup:`2` (two key macros and two log macros).
 
 Port budgets
@@ -686,12 +907,43 @@ Coalescing depth
 
 ``COALESCE_DEPTH``, a parameter of ``anomaly_slice`` with a default of 8, is the only sizing parameter, and the top
 instantiates the slice without an override. Depths from 8 to 32 were accepted, to be chosen after trial synthesis. Each
-entry holds an entry index, packet and byte amounts, a valid bit and its age, with a match compare and the join adders,
-so the buffer grows with the depth, and the depth moves the slice's area more than any other choice. Trial synthesis at
-SS gave 47,272 slice cells at 16 and 40,207 at 8. The depth is 8, the accepted value nearest the estimate of 25,000
-cells, and the slice is still about 1.6 times that estimate. The depth sets how many displaced updates a sweep can
-leave behind before a sample has to yield to a drain, so it changes how long a sweep keeps its cadence under a flood of
-distinct entries. It never changes the descriptor rate, because every update is taken in its own cycle.
+entry holds an entry index, packet and byte amounts and a valid bit, with a match compare and its age bits, so the
+buffer grows with the depth, and the depth moves the slice's area more than any other choice. The depth sets how many
+displaced updates a sweep can leave behind before a sample has to yield to a drain, so it changes how long a sweep
+keeps its cadence under a flood of distinct entries. It never changes the descriptor rate, because every update is
+taken in its own cycle.
+
+Trial synthesis at SS gave 47,272 slice cells at a depth of 16 and 40,207 at 8, when every buffer entry still had
+adders of its own. The depth was set to 8, the accepted value nearest the estimate of 25,000 cells. The slice's
+structure was then reworked for timing and area at the same depth, as the sections Lookup, Counter store and Sweeper
+describe, and the trial synthesis of 2026-12-25 at commit 688f592 gave the figures below. The cell counts include the
+macros, and the top's also the four slice instances.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 16 10 10 14
+
+   * - Level
+     - Cells
+     - Standard cell area
+     - Flops
+     - SLVT
+     - Estimate
+   * - slice
+     - 31,349
+     - 4,372.7 um\ :sup:`2`
+     - 4,490
+     - 28.9%
+     - 25,000 cells
+   * - top's own logic
+     - 15,807
+     - 2,611.7 um\ :sup:`2`
+     - 4,146
+     - 19.5%
+     - 13,000 cells
+
+The slice is 1.25 times its estimate at the smallest accepted depth, so no depth inside the accepted range brings it
+to the estimate, and the floorplan is sized from the synthesized area instead.
 
 Sweep length
 ~~~~~~~~~~~~
