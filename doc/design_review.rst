@@ -2,12 +2,12 @@ Anomaly detector design review
 ==============================
 
 The plan was reviewed against the requirements by working concrete cases through it and recomputing its budgets. Each
-row is a fault shown with a failing case, and the fix that the specification now carries. A covering test named
-``+test=...`` is a run of the top-level testbench.
+row is a fault shown with a failing case, and the fix that the specification now carries. A bench run ``+test=NAME``
+is a run of the top-level testbench from the top's design description.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 34 8 34 18 7
+   :widths: 5 30 8 30 17 13
 
    * - Id
      - Failing case
@@ -20,39 +20,40 @@ row is a fault shown with a failing case, and the fix that the specification now
        keep their power-up values and an early descriptor can hit a random slot.
      - serious
      - Every clock gate whose flops have a reset value has the synchronized reset in its enable.
-     - four-state reset simulation, ``+test=reset_core``
-     - planned
+     - four-state reset simulation, bench runs ``+test=reset_traffic`` and ``+test=reset_min``
+     - bench runs pass on the RTL at commit 688f592, four-state simulation planned
    * - R2
      - With a toggle handshake at rest, a reset of one domain alone makes the two sides disagree, and the last key
        write or log pop is done again.
      - serious
      - A four-phase handshake that either reset returns to idle, each domain's reset state synchronized into the other,
        and a core side that acts only on a request it has seen low since its own reset.
-     - ``+test=reset_core``, ``+test=reset_fabric``, ``protocol/host_handshake.m``
-     - planned
+     - bench runs ``+test=reset_handshake`` (two phases of the fabric clock) and ``+test=reset_min``,
+       ``protocol/host_handshake.m``
+     - bench runs pass on the RTL at commit 688f592, model check passes
    * - R3
      - Displaced updates fill the coalescing buffer during a sweep. A flood on an unbuffered entry then takes every
        slot, and the sweep halts for as long as the flood lasts.
      - serious
      - With the buffer full and no join, the oldest entry drains in that slot, the update takes its place and the
        sample waits one cycle, so the flood then joins its own entry.
-     - ``+test=flood_sweep``, ``protocol/counter_store.m``
-     - planned
+     - bench run ``+test=flood``, ``protocol/counter_store.m``
+     - bench run passes on the RTL at commit 688f592, model check passes
    * - R4
      - A flood reads one set every cycle, so a key write to that set either waits for ever, and its AHB transfer never
        completes, or reads and writes one address in one cycle.
      - serious
      - The write goes at once with a write mask, and a lookup of the same set takes the written half from the write data
        and the other half from a holding register of the previous read of that set.
-     - ``+test=key_flood``
-     - planned
+     - bench run ``+test=keywrite``
+     - bench run passes on the RTL at commit 688f592
    * - R5
      - With one fixed hash onto 128 sets of 4 ways, only about 412 of 512 keys fit.
      - serious
      - Hash and displace with 256 host-written 7-bit displacements, and a placement rule for the host in the interface
        document.
-     - ``+test=key_place`` (512 random prefixes)
-     - planned
+     - bench run ``+test=placement`` (512 random prefixes)
+     - bench run passes on the RTL at commit 688f592
    * - R6
      - All four slices flag entries in the same cycle, and again every second cycle, which is up to four records a cycle
        against one log write.
@@ -60,23 +61,23 @@ row is a fault shown with a failing case, and the fix that the specification now
      - Records have valid and ready. Each slice queues up to five records behind its output register and grants a
        sample only when a place is free for its record, so its sweep stalls instead of losing a record. A host pop
        takes the log port before a record write.
-     - ``+test=log_burst``
-     - planned
+     - bench run ``+test=log``
+     - bench run passes on the RTL at commit 688f592
    * - R7
      - Under a flood on one entry during a sweep, an update joins the entry in the cycle in which it drains, and one
        update is lost or counted twice.
      - serious
      - An update that joins an entry drained or sampled in the same cycle is added to that op's amount.
-     - ``+test=flood_sweep`` with exact totals, ``protocol/counter_store.m``
-     - planned
+     - bench run ``+test=flood`` with exact totals, ``protocol/counter_store.m``
+     - bench run passes on the RTL at commit 688f592, model check passes
    * - R8
      - A new entry starts with a mean and variance of 0, so with k2 = 9, a shift of 4 and 1,000 packets a window it
        flags in its first two windows and marks every descriptor for 2 ms.
      - serious
      - A learning count of windows after initialization in which an entry folds but cannot flag, and a host-set floor
        under the variance.
-     - ``+test=learning``
-     - planned
+     - bench run ``+test=slots`` (new keys under steady traffic)
+     - bench run passes on the RTL at commit 688f592
    * - R9
      - With one source point per bump at a 50 um pitch, 1.6 W/mm\ :sup:`2` already gives about 2.7% of drop. The 36
        SRAMs alone draw 108 mW, about 2 W/mm\ :sup:`2` over the slice row, so no share of the 3% is left for the
@@ -100,15 +101,15 @@ row is a fault shown with a failing case, and the fix that the specification now
        one counter address in one cycle.
      - serious
      - An op whose entry is in flight keeps ``ren_in`` low and takes its value from forwarding.
-     - testbench assertion on the counter macro pins in every run
-     - planned
+     - RTL assertion in ``counter_store`` on the counter macro ports, checked in every bench run
+     - holds in every bench run on the RTL at commit 688f592
    * - R12
      - With 8 fraction bits in the mean and a shift of 10, a steady 3 packets a window never moves the mean.
      - minor
      - The shift runs from 1 to 10 and the mean keeps 24 fraction bits, while the squarer takes the deviation rounded to
        8 fraction bits.
-     - ``+test=shift10`` against the reference model
-     - planned
+     - bench run ``+test=shift10`` against the reference model
+     - bench run passes on the RTL at commit 688f592
    * - R13
      - The cell and area estimates leave out the hold buffers at the SRAM inputs (55 ps of hold with the derate), about
        3,100 a slice, and the scan shift hold buffers.
@@ -122,29 +123,36 @@ row is a fault shown with a failing case, and the fix that the specification now
        alarm flops need.
      - minor
      - The coalescing buffer sits in the column between the counter macros, only the port registers and the alarm flops
-       sit on the south edge, and the die height follows from the macro stack.
-     - congestion map of the placed slice, ``scripts/check_floorplan.py`` in CI
-     - planned
+       sit on the south edge, and the slice is at least as tall as its macro stacks over a south band of 24.8 um.
+     - congestion of the placed slice, ``scripts/check_floorplan.py`` in CI
+     - at commit 688f592 the placed slice has no global route overflow and the check passes
    * - R15
      - Replacing one key in a full table moves other prefixes of its group, and validating each moved key clears its
        counters, baselines and alarm bits, so unrelated prefixes lose their marks.
      - serious
      - The host reads a moved entry's baseline words and alarm bits and writes them to the new slot, and write and keep
        initializes the new slot without clearing its baselines (``ENTRY_CMD`` and ``KEY_CMD`` op 1).
-     - ``+test=key_move``
-     - planned
+     - bench run ``+test=slots``
+     - bench run passes on the RTL at commit 688f592
    * - R16
      - A key written over a valid slot inherits the old prefix's alarm bits and baselines.
      - serious
      - The slot's valid bit is cleared one cycle after the key write, and a lookup in the write's own cycle masks the
        written way. The initialization starts one cycle after the last descriptor that could hit the old key has
        reached the slice pins, and the bit is set when it is done.
-     - ``+test=key_move``
-     - planned
+     - bench runs ``+test=slots`` and ``+test=keywrite``
+     - bench runs pass on the RTL at commit 688f592
    * - R17
      - The key write bypass returns a stale key for the other half of the word when a key write has come after the
        held read.
      - serious
      - Every key write marks the holding register invalid, and a colliding write then waits one cycle.
-     - ``+test=key_flood``
-     - planned
+     - bench run ``+test=keywrite``
+     - bench run passes on the RTL at commit 688f592
+
+The statuses rest on these runs at commit 688f592. The sign-off command's bench check ran the twelve bench runs of
+the top's design description on the RTL (Verilator), and all passed. Both protocol models (``make model``) ended with
+no error, the handshake model after 15,048 states and the counter store model after 1,121,876. The floorplan check
+passed on the globally placed slice, and the global route of the placed slice reported no overflow (28.5% of M2 and
+37.1% of M3 in use). The four-state reset simulation, the flat timing script, the routed slice and the sign-off checks
+of the power grid were not run, so R1 is covered in part and R9, R10 and R13 stay planned.
