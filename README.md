@@ -1,0 +1,88 @@
+# Anomaly detector
+
+The per-destination traffic baseline and anomaly detector of a scrubbing ASIC, for one 400GbE port, on the ASAP7 kit
+at 1.0 GHz. Every 64-bit descriptor from the parser is looked up in a 512-key table of tracked destination prefixes,
+counted in one of four hardened slices, and leaves the east edge ten cycles later marked with the alarm bit of its
+prefix and class. At each window tick every slice folds its counters into exponentially weighted baselines, flags
+counts whose squared deviation exceeds k-squared times the variance, and logs every change of alarm state for the
+host, which reads it over AHB-Lite on its own clock.
+
+![Placed top level: four slices in a row on the north side, the spine on the south side](runs/anomaly_detector_3_place.png)
+
+The design has two levels: the top `anomaly_detector` with its own logic and four copies of the hardened
+`anomaly_slice`. The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
+[doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
+
+**Status: trial netlist placed at both levels; not signed off.** No level has been through the clock tree, routing,
+GDS or a whole `signoff run` yet.
+
+## Targets and measured results
+
+Figures are from the runs in [runs/runs.rst](runs/runs.rst) at commit 688f592 unless a row says otherwise. Timing is
+at SS (0.63 V, 100 C) with 5% OCV and 10% on the typical-only SRAM views, from placement parasitics and ideal clocks,
+so it is an estimate until the routed, extracted run exists.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| core clock | 1.0 GHz, setup uncertainty 30 ps | WNS +73.1 ps (slice, func), +26.0 ps (top, func), TNS 0 | place-1 |
+| placed WNS within 5% of the period | at or above -50 ps after the stage margin | -41.3 ps (slice), -24.0 ps (top), after the 50 ps placement margin | place-1 |
+| fabric clock | 400 MHz, asynchronous, 75 ps uncertainty | over 700 ps of slack | place-1 |
+| throughput | one descriptor per cycle | 1.0000 descriptors a cycle over a 50,515-cycle window | bench `+test=workload` |
+| descriptor latency | fixed, at most 12 cycles | 10 cycles, checked on every descriptor of every run | bench, all runs |
+| slice cells | estimate 25,000 (limit 50,000) | 31,349 synthesized, 31,030 placed | synth at place-1 |
+| top cells, own logic | estimate 13,000 (limit 26,000) | 15,807 synthesized, 16,417 placed | synth at place-1 |
+| SLVT share | at most 35% of cells | 28.9% (slice), 19.5% (top), synthesized | place-1 |
+| outline | wide rectangle, about 1.6:1 | 388.37 x 242.73 um, 1.60:1 | place-1 |
+| slice utilization | 54% | 52% after placement, before the clock tree and hold buffers | place-1 |
+| channels between slices | at most 12 um | 11.98 um | place-1 |
+| routing layers | slice M1-M6, top M1-M7, M8-M9 power | set in the flow; global route overflow 0 at both levels | place-1 |
+| core skew across the hierarchy | at most 100 ps | not measured (no clock tree yet) | |
+| static IR drop | 3% per rail (0.5% slice, 2.5% top) | not measured | |
+| layer RC correlation | within 5% on 95% of the worst 1,000 paths | not measured (no routed database yet) | |
+| stage margin correlation | no more optimistic than routed, at most 50 ps pessimistic | not measured | |
+| mutants | 85% of 30 and 70% of 20 control | passed at both levels | CI, `signoff --only mutants` |
+
+## What is closed and what is open
+
+Closed at this commit:
+- Specification, interface document and review table (R1 to R17), with the rules of the two Murphi models
+  (`make model`).
+- Python reference model with unit tests and generated vectors (`model/`, `tests/cases/`).
+- Full-size RTL of both levels: 36 SRAM macros, `COALESCE_DEPTH` 8.
+- The self-checking testbench: twelve runs, passing on the RTL, with mutants passing at both levels.
+- SDC by level and mode, the technology set-up (cell lists, first layer RC, stage margins), and synthesis.
+- Floorplan, power grid, placement, scan stitching and the slice abstract at both levels, under make.
+- CI through global placement of the slice, with the early sign-off checks of both levels.
+
+Open:
+- Clock trees, routing, GDS and the whole `signoff run` at both levels. Hold has not been timed at FF on a placed
+  database.
+- Flat timing across the hierarchy, clock skew, utilization after routing, the SLVT share of the final netlists, the
+  scan shift simulation, the four-state reset simulation and coverage in CI.
+- The fit of the layer RC to OpenRCX extraction and both correlation results.
+- The slice and top are 1.25 and 1.22 times their cell estimates, so the slice outline was sized from the netlist
+  (85.27 x 190.35 um) and the die from it.
+- No whole `signoff run` has been made, so `signoff/pending` does not exist yet; the checks that CI runs pass.
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS` is signed off. The
+flow also needs OpenROAD, Yosys with `read_slang`, Verilator, KLayout and the ASAP7 platform of OpenROAD-flow-scripts
+at `$FLOW_HOME`. `make model` needs Debian's rumur.
+
+## Build and test
+
+The test command is `bash .ci/run`, which installs what it uses and runs `make ci`: the bench and mutants at both
+levels, the flow through global placement of the slice, the floorplan and scan check, and `signoff run --early` at
+both levels. It ends with a line `N passed, N failed`.
+
+| Command | Result |
+|---|---|
+| `make synth-slice`, `make synth-top` | mapped netlists with scan flops and clock gates |
+| `make place-slice`, `make place-top` | placed databases, with every earlier stage |
+| `make abstract-slice` | the slice's LEF and Liberty views for the top |
+| `make pictures` | layout pictures of both placed levels in `runs/` |
+| `make function` | `signoff run --only lock,design,bench,mutants` at both levels |
+| `make model` | both Murphi models |
+
+Stages rerun only when the content of their inputs changes. `NUM_THREADS` pins the thread count (default 4).
