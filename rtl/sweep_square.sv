@@ -11,8 +11,12 @@ module sweep_square
   logic [63:0] row [DEVIATION_WIDTH];
   logic [63:0] row_sum [8];
   logic [63:0] row_carry [8];
-  logic [63:0] group_sum [8];
-  logic [63:0] half_sum [2];
+
+  // packed on purpose: yosys 0.69 reads an unpacked array written by a clocked
+  // process as a memory, and its threaded opt_clean can drop the write ports of
+  // such a memory, which zeroed the square of one slice in the flattened top
+  logic [7:0][63:0] group_sum;
+  logic [1:0][63:0] half_sum;
 
   function automatic logic [63:0] carry_of(logic [63:0] first, logic [63:0] second, logic [63:0] third);
     return ((first & second) | (first & third) | (second & third)) << 1;
