@@ -1,0 +1,144 @@
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/check_latency.tcl
+source [file dirname [info script]]/../pdn/check_supply.tcl
+
+read_db $::env(INPUT)
+read_corners {SS FF}
+set block [ord::get_db_block]
+
+# the tree builder would give the SRAMs a macro tree of their own, clocked well ahead of their
+# registers, so their clock pins leave the clock net until the register tree stands
+set macro_clocks {}
+foreach macro $::macro_cells {
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $macro" *]] {
+    if {![get_property $pin is_clock]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lappend macro_clocks $iterm
+    $iterm disconnect
+  }
+}
+puts "[llength $macro_clocks] macro clock pins off the clock net"
+
+# register tree; the builder stops with CTS-0118 on its dummy loads, so it goes without them
+file mkdir $::env(REPORTS)
+clock_tree_synthesis -buf_list $::clock_buffers -root_buf $::env(CTS_ROOT_BUFFER) \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+proc input_term {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal]} {
+      return $term
+    }
+  }
+}
+
+proc output_term {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+}
+
+# a leaf on the ungated tree has only buffers between it and the clock port
+proc ungated {inst} {
+  while {1} {
+    set net [[input_term $inst] getNet]
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [lsearch -exact $::clock_buffers [[[$driver getInst] getMaster] getName]] < 0} {
+      return 0
+    }
+    set inst [$driver getInst]
+  }
+}
+
+# and it clocks flops, not clock gates, whose branches start earlier
+set flops [concat $::scan_flops $::synthesis_flops]
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $::clock_buffers [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  set output [output_term $inst]
+  set sinks 0
+  foreach term [[$output getNet] getITerms] {
+    if {[lsearch -exact $flops [[[$term getInst] getMaster] getName]] >= 0} {
+      incr sinks
+    }
+  }
+  if {$sinks && [ungated $inst]} {
+    lappend leaves $output
+  }
+}
+puts "[llength $leaves] ungated leaf buffers"
+
+# each SRAM clock pin goes to the nearest ungated leaf that has no SRAM pin yet
+set taken {}
+foreach iterm $macro_clocks {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    if {[lsearch -exact $taken $leaf] >= 0} {
+      continue
+    }
+    lassign [$leaf getAvgXY] found leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no ungated leaf buffer left for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  lappend taken $best
+  $iterm connect [$best getNet]
+  puts [format "%s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [[$best getNet] getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+set_placement_padding -global -left $::env(DETAIL_PADDING) -right $::env(DETAIL_PADDING)
+detailed_placement
+
+# the port budgets now count from the registers' mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+report_clock_skew -setup -scenes SS
+report_clock_skew -hold -scenes FF
+report_clock_latency -scenes SS
+check_latency $::env(CLOCK) SS $::env(CLOCK_LATENCY_TARGET)
+report_corners "after the tree"
+
+# setup at SS with the stage margin, then hold at FF with the listed hold cells
+repair_timing -setup -setup_margin $::setup_margin(cts) -verbose
+repair_hold $::env(HOLD_MARGIN) $::setup_margin(cts)
+
+detailed_placement
+check_placement -verbose
+global_connect
+check_supply
+
+estimate_parasitics -placement
+report_corners "after repair"
+puts [format "setup WNS %.1f ps at SS after the clock tree margin of %s ps" \
+  [expr {[corner_slack SS max] - $::setup_margin(cts)}] $::setup_margin(cts)]
+report_clock_skew -setup -scenes SS
+report_clock_skew -hold -scenes FF
+report_clock_latency -scenes SS > $::env(REPORTS)/4_cts_latency_SS.rpt
+report_clock_latency -scenes FF > $::env(REPORTS)/4_cts_latency_FF.rpt
+check_latency $::env(CLOCK) SS $::env(CLOCK_LATENCY_TARGET)
+report_checks -path_delay max -scenes SS -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+  > $::env(REPORTS)/4_cts_setup.rpt
+report_checks -path_delay min -scenes FF -group_path_count 10 -format full_clock_expanded \
+  > $::env(REPORTS)/4_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+report_cell_usage
+write_db $::env(OUTPUT)
