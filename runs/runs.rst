@@ -64,3 +64,25 @@ ideal clocks.
      - not run
      - 69,614 placed with the slices, 76% utilization
      - :doc:`trial_placement`
+   * - place-2
+     - 2d09021
+     - slice
+     - detailed placement
+     - +64.3 (func), +29.0 (flow mode), -21.0 after the 50 ps margin
+     - 0
+     - not timed
+     - 0 (global route, 16.9% usage)
+     - not run
+     - 8,319 placed, 52% utilization
+     - :doc:`trial_placement`
+   * - place-2
+     - 2d09021
+     - top
+     - detailed placement
+     - +18.5 (func), -111.1 (flow mode, ``scan_en`` tree), -31.5 func after the 50 ps margin
+     - 0 (func)
+     - not timed
+     - 0 (global route, 8.3% usage)
+     - not run
+     - 69,487 placed with the slices, 77% utilization
+     - :doc:`trial_placement`

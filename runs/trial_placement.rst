@@ -1,10 +1,11 @@
 Trial placement of both levels
 ==============================
 
-Run place-1 took both levels from the netlists of commit 688f592 through floorplan, power grid, global placement,
-scan stitching, repair_design and detailed placement (``make place-top NUM_THREADS=8``). The top read the slice
-through the abstract written from the placed slice, so the top's slice paths are estimates. Both levels meet the
-placement target of a WNS within 5% of the period at SS.
+Runs place-1 (commit 688f592) and place-2 (commit 2d09021, the squarer's sums packed) took both levels from their
+netlists through floorplan, power grid, global placement, scan stitching, repair_design and detailed placement
+(``make place-top``, 8 and 6 threads). The top read the slice through the abstract written from the placed slice, so
+the top's slice paths are estimates. Both levels meet the placement target of a WNS within 5% of the period at SS in
+func mode. The figures below are place-2's; place-1's are in the table of runs.
 
 Floorplan
 ---------
@@ -20,23 +21,23 @@ and would have given a die near 1.95:1 at this cell count.
      - Slice
      - Top
    * - die (um)
-     - 85.27 x 190.35
-     - 388.37 x 242.73 (1.60:1)
+     - 86.08 x 188.19
+     - 384.91 x 240.57 (1.60:1)
    * - core (um)
-     - 85.27 x 189.54
-     - 384.05 x 238.41
+     - 86.08 x 187.38
+     - 380.59 x 236.25
    * - utilization after placement
      - 52% (cells, taps and macros)
-     - 76% (the slices counted as macros)
+     - 77% (the slices counted as macros)
    * - channels between slices
      -
-     - 11.98 um
+     - 11.99 um
    * - scan chains
      - 4 of 1,120 to 1,122 flops
      - 4 core chains of 1,013 to 1,015 flops, 1 fabric chain of 88
    * - run time at 8 threads
-     - 129 s global placement, 48 s detailed placement
-     - 61 s global placement, 85 s detailed placement
+     - 86 s global placement, 42 s detailed placement (6 threads)
+     - 40 s global placement, 59 s detailed placement (6 threads)
 
 Timing and congestion
 ---------------------
@@ -51,46 +52,49 @@ Timing and congestion
      - TNS (ps)
      - Global route usage, overflow
    * - slice
-     - +73.1
-     - +8.7
-     - -41.3
+     - +64.3
+     - +29.0
+     - +14.3 (func), -21.0 (flow)
      - 0
-     - 17.0%, 0
+     - 16.9%, 0
    * - top
-     - +26.0
-     - +26.0
-     - -24.0
-     - 0
-     - 8.0%, 0
+     - +18.5
+     - -111.1
+     - -31.5 (func), -161.1 (flow)
+     - 0 in func
+     - 8.3%, 0
 
-The flow mode leaves ``scan_en`` free so that shift paths get hold repair, and its worst slice paths run from the
-``scan_en`` input (500 ps input delay) to the SE pins of the record queue. In func mode ``scan_en`` is held at 0, and
-the worst slice endpoints are the coalescing buffer entries:
+The flow mode leaves ``scan_en`` free so that shift paths get hold repair, but it also times ``scan_en`` at the
+functional period. Its worst paths are the ``scan_en`` tree to over 5,000 SE pins: 1,007 ps of buffers from the
+top's port to the displacement flops, 111 ps short. ``scan_en`` only changes in scan shift, which is timed at 10 ns,
+so this miss says nothing about the functional clock; the flow mode must time ``scan_en`` at the shift period before
+the clock tree stage repairs setup on it. In func mode ``scan_en`` is held at 0, and the worst slice endpoints are the
+coalescing buffer entries:
 
 .. code-block:: text
 
-   Startpoint: u_counter.update_entry[5]_reg
-   Endpoint: u_counter.u_buffer.g_entry[4].bytes[2]_reg
-       14.24  175.57   87.97  146.74 ^ _33260_/Y (INVx1_ASAP7_75t_L)
-       19.84  158.67  105.50  403.58 v _34415_/Y (OR3x1_ASAP7_75t_SL)
-       61.28  139.14   72.65  810.95 ^ place2051/Y (BUFx6f_ASAP7_75t_L)
-                                868.03   data arrival time
-                                 73.12   slack (MET)
+   Startpoint: u_counter.update_entry[2]_reg
+   Endpoint: u_counter.u_buffer.g_entry[6].bytes[31]_reg
+     9   11.36  102.77   60.38  125.36 v _33185_/Y (INVx1_ASAP7_75t_L)
+    11   16.54  132.47   99.16  392.43 v _34381_/Y (OR3x1_ASAP7_75t_SL)
+     8   11.00  138.36   85.92  865.71 ^ _36455_/Y (AND3x1_ASAP7_75t_L)
+                                882.48   data arrival time
+                                 64.32   slack (MET)
 
-The path is the tag match of the update against the eight entries, the join select and the shared adder. Its
-weakest stage is an INVx1 driving ten loads with a 176 ps slew, which the clock tree stage's repair can size.
+The path is the tag match of the update against the eight entries, the join select and the shared adder. Its weakest
+stages are single-drive gates with eight to eleven loads and slews over 100 ps, which timing repair can size.
 
 The worst top endpoints are the key macros' write enable and the bypass registers of the key table:
 
 .. code-block:: text
 
    Endpoint                                          Required  Actual   Slack
-   u_key_table.g_macro[0].u_key.u_macro/wen_in        920.00   894.03   25.97 (MET)
-   u_key_table.bypass[0]_reg/D                        947.77   915.64   32.13 (MET)
-   u_key_table.bypass_way[0]_reg/D                    946.21   911.68   34.52 (MET)
+   u_key_table.g_macro[0].u_key.u_macro/wen_in        920.00   901.52   18.48 (MET)
+   u_key_table.bypass[0]_reg/D                        947.84   918.83   29.00 (MET)
+   u_key_table.g_macro[1].u_key.u_macro/wen_in        920.00   888.91   31.08 (MET)
 
 That is the key-write decision, which compares the lookup's set with the write's set in the same cycle (the write
-goes at once unless the holding register cannot serve the other half). The fabric domain has over 700 ps of slack.
+goes at once unless the holding register cannot serve the other half). The fabric domain and the bounded crossings have over 670 ps of slack.
 
 Pictures
 --------

@@ -18,29 +18,29 @@ GDS or a whole `signoff run` yet.
 
 ## Targets and measured results
 
-Figures are from the runs in [runs/runs.rst](runs/runs.rst) at commit 688f592 unless a row says otherwise. Timing is
+Figures are from run place-2 of [runs/runs.rst](runs/runs.rst) at commit 2d09021, and from the CI run of the checks at commit 37d6e6f (the bench and mutants, whose sources are the same but for the squarer's packed sums). Timing is
 at SS (0.63 V, 100 C) with 5% OCV and 10% on the typical-only SRAM views, from placement parasitics and ideal clocks,
 so it is an estimate until the routed, extracted run exists.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock | 1.0 GHz, setup uncertainty 30 ps | WNS +73.1 ps (slice, func), +26.0 ps (top, func), TNS 0 | place-1 |
-| placed WNS within 5% of the period | at or above -50 ps after the stage margin | -41.3 ps (slice), -24.0 ps (top), after the 50 ps placement margin | place-1 |
-| fabric clock | 400 MHz, asynchronous, 75 ps uncertainty | over 700 ps of slack | place-1 |
-| throughput | one descriptor per cycle | 1.0000 descriptors a cycle over a 50,515-cycle window | bench `+test=workload` |
+| core clock | 1.0 GHz, setup uncertainty 30 ps | WNS +64.3 ps (slice, func), +18.5 ps (top, func), TNS 0 | place-2 |
+| placed WNS within 5% of the period | at or above -50 ps in func | +14.3 ps (slice), -31.5 ps (top), after the 50 ps placement margin | place-2 |
+| fabric clock | 400 MHz, asynchronous, 75 ps uncertainty | over 670 ps of slack, crossings included | place-2 |
+| throughput | one descriptor per cycle | 1.0 descriptors a cycle over a 50,515-cycle window | bench `+test=workload`, CI at 37d6e6f |
 | descriptor latency | fixed, at most 12 cycles | 10 cycles, checked on every descriptor of every run | bench, all runs |
-| slice cells | estimate 25,000 (limit 50,000) | 31,349 synthesized, 31,030 placed | synth at place-1 |
-| top cells, own logic | estimate 13,000 (limit 26,000) | 15,807 synthesized, 16,417 placed | synth at place-1 |
-| SLVT share | at most 35% of cells | 28.9% (slice), 19.5% (top), synthesized | place-1 |
-| outline | wide rectangle, about 1.6:1 | 388.37 x 242.73 um, 1.60:1 | place-1 |
-| slice utilization | 54% | 52% after placement, before the clock tree and hold buffers | place-1 |
-| channels between slices | at most 12 um | 11.98 um | place-1 |
-| routing layers | slice M1-M6, top M1-M7, M8-M9 power | set in the flow; global route overflow 0 at both levels | place-1 |
+| slice cells | estimate 25,000 (limit 50,000) | 31,271 synthesized, 30,927 placed | place-2 |
+| top cells, own logic | estimate 13,000 (limit 26,000) | 15,807 synthesized, 16,420 placed | place-2 |
+| SLVT share | at most 35% of cells | 28.5% (slice), 19.5% (top), synthesized | place-2 |
+| outline | wide rectangle, about 1.6:1 | 384.91 x 240.57 um, 1.60:1 | place-2 |
+| slice utilization | 54% | 52% after placement, before the clock tree and hold buffers | place-2 |
+| channels between slices | at most 12 um | 11.99 um | place-2 |
+| routing layers | slice M1-M6, top M1-M7, M8-M9 power | set in the flow; global route overflow 0 at both levels | place-2 |
 | core skew across the hierarchy | at most 100 ps | not measured (no clock tree yet) | |
 | static IR drop | 3% per rail (0.5% slice, 2.5% top) | not measured | |
 | layer RC correlation | within 5% on 95% of the worst 1,000 paths | not measured (no routed database yet) | |
 | stage margin correlation | no more optimistic than routed, at most 50 ps pessimistic | not measured | |
-| mutants | 85% of 30 and 70% of 20 control | passed at both levels | CI, `signoff --only mutants` |
+| mutants | 85% of 30 and 70% of 20 in control logic | slice 27 of 30 and 18 of 20, top 27 of 30 and 19 of 20 | CI at 37d6e6f |
 
 ## What is closed and what is open
 
@@ -61,7 +61,13 @@ Open:
   scan shift simulation, the four-state reset simulation and coverage in CI.
 - The fit of the layer RC to OpenRCX extraction and both correlation results.
 - The slice and top are 1.25 and 1.22 times their cell estimates, so the slice outline was sized from the netlist
-  (85.27 x 190.35 um) and the die from it.
+  (86.08 x 188.19 um) and the die from it.
+- The flow mode times `scan_en` at the functional period, so the placed top reads -111 ps on the `scan_en` tree in
+  that mode. `scan_en` only changes in scan shift (10 ns), so this is a constraint of the flow mode to correct before
+  the clock tree stage, not a functional miss.
+- Yosys 0.69's threaded clean-up can remove the write ports of an inferred memory (seen with twelve in the flattened
+  top). The squarer's sums are packed vectors for that reason, and the top still infers four memories, which the
+  checks read correctly in every run so far.
 - No whole `signoff run` has been made, so `signoff/pending` does not exist yet; the checks that CI runs pass.
 
 ## Tools
