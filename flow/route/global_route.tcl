@@ -1,0 +1,51 @@
+source [file dirname [info script]]/../cts/corners.tcl
+source [file dirname [info script]]/../pdn/check_supply.tcl
+
+set ::clock_tree_built 1
+read_db $::env(INPUT)
+read_corners {SS FF}
+
+# lower layers keep more room for pin access
+foreach layer [split $::env(GROUTE_ADJUSTMENTS) ,] {
+  lassign [split $layer :] name adjustment
+  set_global_routing_layer_adjustment $name $adjustment
+}
+
+file mkdir $::env(REPORTS)
+pin_access
+global_route -congestion_report_file $::env(REPORTS)/5_1_groute_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners "global route"
+
+# setup at SS and hold at FF with global-route parasitics, then the moved cells' nets again
+repair_design
+repair_timing -setup -setup_margin $::setup_margin(grt) -verbose
+repair_hold $::env(HOLD_MARGIN) $::setup_margin(grt)
+global_route -start_incremental
+set_placement_padding -global -left $::env(DETAIL_PADDING) -right $::env(DETAIL_PADDING)
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_1_groute_repair_congestion.rpt
+
+# the set-up lists no diode cell, so an antenna violation stops the flow here
+set antennas [check_antennas]
+if {$antennas} {
+  error "$antennas nets break the antenna rules"
+}
+
+check_placement -verbose
+global_connect
+check_supply
+
+estimate_parasitics -global_routing
+report_corners "after repair"
+puts [format "setup WNS %.1f ps at SS after the global route margin of %s ps" \
+  [expr {[corner_slack SS max] - $::setup_margin(grt)}] $::setup_margin(grt)]
+report_clock_skew -setup -scenes SS
+report_clock_skew -hold -scenes FF
+report_checks -path_delay max -scenes SS -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \
+  > $::env(REPORTS)/5_1_groute_setup.rpt
+report_checks -path_delay min -scenes FF -group_path_count 10 -format full_clock_expanded \
+  > $::env(REPORTS)/5_1_groute_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+write_db $::env(OUTPUT)
