@@ -12,6 +12,7 @@ all: place
 
 -include flow/synth.mk
 -include flow/pnr.mk
+-include flow/checks.mk
 
 # protocol model checks, outside CI
 model:

@@ -40,6 +40,10 @@ signoff_step() {
 
 step tools command -v openroad yosys verilator sta python3 signoff
 
+step model-tests python3 -m unittest model.test_model
+step reset-x make --no-print-directory reset-x
+step reset-x-self-test make --no-print-directory reset-x-self-test
+
 step slice-function signoff_step slice-function signoff/anomaly_slice.toml -j "$threads" \
   --only lock,design,bench,mutants --out "$build/ci/slice-function"
 step top-function signoff_step top-function signoff/anomaly_detector.toml -j "$threads" \
@@ -48,6 +52,8 @@ step top-function signoff_step top-function signoff/anomaly_detector.toml -j "$t
 step slice-gplace make --no-print-directory gplace-slice NUM_THREADS="$threads"
 step slice-floorplan-check openroad -exit -no_init -python scripts/check_floorplan.py \
   --level anomaly_slice --odb "$build/anomaly_slice/3_gplace.odb"
+step slice-floorplan-self-test openroad -exit -no_init -python scripts/check_floorplan.py \
+  --level anomaly_slice --odb "$build/anomaly_slice/3_gplace.odb" --self-test
 step slice-early signoff_step slice-early signoff/anomaly_slice.toml -j "$threads" \
   --early "$build/anomaly_slice/3_gplace.odb" --out "$build/ci/slice-early"
 

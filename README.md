@@ -52,13 +52,16 @@ Closed at this commit:
 - The self-checking testbench: twelve runs, passing on the RTL, with mutants passing at both levels.
 - SDC by level and mode, the technology set-up (cell lists, first layer RC, stage margins), and synthesis.
 - Floorplan, power grid, placement, scan stitching and the slice abstract at both levels, under make.
+- The four-state reset simulation in Icarus (`make reset-x`): no control output of the top or of any slice is unknown
+  after both resets at their minimum length, and its self-test fails on a copy whose displacement clock gates lack the
+  reset in their enable.
 - CI through global placement of the slice, with the early sign-off checks of both levels.
 
 Open:
 - Clock trees, routing, GDS and the whole `signoff run` at both levels. Hold has not been timed at FF on a placed
   database.
 - Flat timing across the hierarchy, clock skew, utilization after routing, the SLVT share of the final netlists, the
-  scan shift simulation, the four-state reset simulation and coverage in CI.
+  scan shift simulation and coverage in CI.
 - The fit of the layer RC to OpenRCX extraction and both correlation results.
 - The slice and top are 1.25 and 1.22 times their cell estimates, so the slice outline was sized from the netlist
   (86.08 x 188.19 um) and the die from it.
@@ -78,9 +81,10 @@ at `$FLOW_HOME`. `make model` needs Debian's rumur.
 
 ## Build and test
 
-The test command is `bash .ci/run`, which installs what it uses and runs `make ci`: the bench and mutants at both
-levels, the flow through global placement of the slice, the floorplan and scan check, and `signoff run --early` at
-both levels. It ends with a line `N passed, N failed`.
+The test command is `bash .ci/run`, which installs what it uses and runs `make ci`: the reference model's unit
+tests, the four-state reset simulation and its self-test, the bench and mutants at both levels, the flow through
+global placement of the slice, the floorplan and scan check with its self-test, and `signoff run --early` at both
+levels. It ends with a line `N passed, N failed`; the run at commit 5c25bcf took 11 minutes at 8 threads.
 
 | Command | Result |
 |---|---|
@@ -90,5 +94,6 @@ both levels. It ends with a line `N passed, N failed`.
 | `make pictures` | layout pictures of both placed levels in `runs/` |
 | `make function` | `signoff run --only lock,design,bench,mutants` at both levels |
 | `make model` | both Murphi models |
+| `make reset-x` | the four-state reset simulation (`make reset-x-self-test` shows it failing on a bad copy) |
 
 Stages rerun only when the content of their inputs changes. `NUM_THREADS` pins the thread count (default 4).
