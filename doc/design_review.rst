@@ -21,7 +21,7 @@ is a run of the top-level testbench from the top's design description.
      - serious
      - Every clock gate whose flops have a reset value has the synchronized reset in its enable.
      - four-state reset simulation, bench runs ``+test=reset_traffic`` and ``+test=reset_min``
-     - bench runs pass on the RTL at commit 688f592, four-state simulation planned
+     - bench runs pass on the RTL at commit 688f592; the four-state simulation (``make reset-x``) passes at commit 30e9d21
    * - R2
      - With a toggle handshake at rest, a reset of one domain alone makes the two sides disagree, and the last key
        write or log pop is done again.
@@ -154,5 +154,6 @@ The statuses rest on these runs at commit 688f592. The sign-off command's bench 
 the top's design description on the RTL (Verilator), and all passed. Both protocol models (``make model``) ended with
 no error, the handshake model after 15,048 states and the counter store model after 1,121,876. The floorplan check
 passed on the globally placed slice, and the global route of the placed slice reported no overflow (28.5% of M2 and
-37.1% of M3 in use). The four-state reset simulation, the flat timing script, the routed slice and the sign-off checks
-of the power grid were not run, so R1 is covered in part and R9, R10 and R13 stay planned.
+37.1% of M3 in use). The four-state reset simulation ran at commit 30e9d21 with every control output of the top and
+of the four slices known after both resets at 20 ns. The flat timing script, the routed slice and the sign-off checks
+of the power grid were not run, so R9, R10 and R13 stay planned.
