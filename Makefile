@@ -13,6 +13,7 @@ all: place
 -include flow/synth.mk
 -include flow/pnr.mk
 -include flow/checks.mk
+-include flow/scan.mk
 
 # protocol model checks, outside CI
 model:

@@ -45,6 +45,23 @@ def output_net(inst):
     return iterm.getNet()
 
 
+def remove_tie_off(net):
+    """Remove the cells that drove a scan output before stitching: the rtl ties it low, which synthesis
+    leaves as a tie cell and a buffer that would still drive the net once the port has moved."""
+    removed = 0
+    while net is not None and not net.getBTerms() and not any(iterm.isInputSignal() for iterm in net.getITerms()):
+        source = driver(net)
+        odb.dbNet.destroy(net)
+        if source is None:
+            break
+        inst = source.getInst()
+        inputs = [iterm.getNet() for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet() is not None]
+        odb.dbInst.destroy(inst)
+        removed += 1
+        net = inputs[0] if len(inputs) == 1 else None
+    return removed
+
+
 def port_net(name):
     bterm = block.findBTerm(name)
     if bterm is None:
@@ -96,9 +113,11 @@ for clock, indices in chains.items():
             iterm.connect(previous)
             previous = output_net(inst)
         scan_out = port_net(f"scan_out[{index}]")
+        tie_off = scan_out.getNet()
         scan_out.disconnect()
         scan_out.connect(previous)
-        print(f"chain {index} on {clock}: {len(chain)} flops")
+        dropped = remove_tie_off(tie_off)
+        print(f"chain {index} on {clock}: {len(chain)} flops, {dropped} tie-off cells removed")
 
 # tie cells left without a load
 removed = 0
