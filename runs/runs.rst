@@ -86,3 +86,14 @@ ideal clocks.
      - not run
      - 69,487 placed with the slices, 77% utilization
      - :doc:`trial_placement`
+   * - place-3
+     - a500428
+     - both
+     - detailed placement, then the scan shift simulation
+     - the same as place-2 (slice +29.0, top -111.1 in the flow mode)
+     - 0 (func)
+     - not timed
+     - 0
+     - not run
+     - the same as place-2, less 7 tie-off cells a level
+     - :doc:`scan_flush`

@@ -55,13 +55,18 @@ Closed at this commit:
 - The four-state reset simulation in Icarus (`make reset-x`): no control output of the top or of any slice is unknown
   after both resets at their minimum length, and its self-test fails on a copy whose displacement clock gates lack the
   reset in their enable.
+- The scan shift simulation (`make scan-flush`): all 21 chains of the placed top, the 16 slice chains through the
+  slices' placed netlists, shift a walking one and a random sequence at 10 ns with the lengths and inversions that the
+  databases give (slice chains of 1,121 to 1,123 flops, top core chains of 1,013 to 1,015, fabric chain of 88), at
+  commit a500428; its self-test fails on a swapped and an open SI. It found the scan outputs still driven
+  by their RTL tie-offs after stitching, which the stitching script now removes.
 - CI through global placement of the slice, with the early sign-off checks of both levels.
 
 Open:
 - Clock trees, routing, GDS and the whole `signoff run` at both levels. Hold has not been timed at FF on a placed
   database.
-- Flat timing across the hierarchy, clock skew, utilization after routing, the SLVT share of the final netlists, the
-  scan shift simulation and coverage in CI.
+- Flat timing across the hierarchy, clock skew, utilization after routing, the SLVT share of the final netlists and
+  coverage in CI.
 - The fit of the layer RC to OpenRCX extraction and both correlation results.
 - The slice and top are 1.25 and 1.22 times their cell estimates, so the slice outline was sized from the netlist
   (86.08 x 188.19 um) and the die from it.
@@ -94,6 +99,7 @@ levels. It ends with a line `N passed, N failed`; the run at commit 5c25bcf took
 | `make pictures` | layout pictures of both placed levels in `runs/` |
 | `make function` | `signoff run --only lock,design,bench,mutants` at both levels |
 | `make model` | both Murphi models |
+| `make scan-flush` | the scan shift simulation of both placed levels (`make scan-flush-self-test` on broken copies) |
 | `make reset-x` | the four-state reset simulation (`make reset-x-self-test` shows it failing on a bad copy) |
 
 Stages rerun only when the content of their inputs changes. `NUM_THREADS` pins the thread count (default 4).
