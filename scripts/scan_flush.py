@@ -13,7 +13,7 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-HELPERS = os.path.join(ROOT, "tests", "scan_flush")
+SUPPORT_DIR = os.path.join(ROOT, "tests", "scan_flush")
 SLICE = "anomaly_slice"
 TOP = "anomaly_detector"
 SHIFT_PERIOD_NS = 10
@@ -68,7 +68,7 @@ for tool in ("openroad", "iverilog", "vvp"):
         sys.exit(f"FAIL: {tool} is not on PATH")
 kit = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "verilog", "stdcell")
 kit_files = [os.path.join(kit, name) for name in KIT_MODELS]
-own_models = [os.path.join(HELPERS, "cells.v")] + sorted(
+own_models = [os.path.join(SUPPORT_DIR, "cells.v")] + sorted(
     os.path.join(ROOT, "rtl", "macros", name) for name in os.listdir(os.path.join(ROOT, "rtl", "macros")))
 for path in kit_files + own_models + [slice_db, top_db]:
     if not os.path.isfile(path):
@@ -89,7 +89,7 @@ def trace(level, database, *extra):
         if os.path.exists(path):
             os.remove(path)
     command = ["openroad", "-exit", "-no_init", "-threads", str(arguments.threads), "-python",
-               os.path.join(HELPERS, "trace_chains.py"), database, chains, netlist, *extra]
+               os.path.join(SUPPORT_DIR, "trace_chains.py"), database, chains, netlist, *extra]
     passed = run(command, os.path.join(folder, "trace.log"))
     with open(os.path.join(folder, "trace.log")) as handle:
         for line in handle:
