@@ -12,6 +12,7 @@ all: place
 
 -include flow/synth.mk
 -include flow/pnr.mk
+-include flow/route.mk
 -include flow/checks.mk
 -include flow/scan.mk
 

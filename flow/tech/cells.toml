@@ -60,6 +60,6 @@ cells = ["HB1xp67", "HB2xp67", "HB3xp67", "HB4xp67", "BUFx2"]
 
 # physical only, no Liberty view
 [physical]
-flavours = ["LVT"]
+flavours = ["LVT", "RVT", "SLVT"]
 tap = ["TAPCELL"]
 fill = ["FILLERxp5", "FILLER", "DECAPx1", "DECAPx2", "DECAPx4", "DECAPx6", "DECAPx10"]
