@@ -97,3 +97,14 @@ ideal clocks.
      - not run
      - the same as place-2, less 7 tie-off cells a level
      - :doc:`scan_flush`
+   * - route-1
+     - f3faf1f
+     - slice
+     - detailed route, stopped at filler placement
+     - +0.2 at global route (SS)
+     - 0
+     - +9.1 at global route (FF)
+     - 0
+     - 2 router markers (M4 spacing at the baseline macro stacks)
+     - 3,486 hold cells added
+     - :doc:`first_route`
