@@ -13,8 +13,9 @@ The design has two levels: the top `anomaly_detector` with its own logic and fou
 `anomaly_slice`. The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
 
-**Status: trial netlist placed at both levels; not signed off.** No level has been through the clock tree, routing,
-GDS or a whole `signoff run` yet.
+**Status: trial netlist placed at both levels; not signed off.** The slice has been through a first clock tree and
+detailed route (run route-1, two router markers, stopped at filler placement); no level has a GDS or a whole
+`signoff run` yet.
 
 ## Targets and measured results
 
@@ -63,8 +64,9 @@ Closed at this commit:
 - CI through global placement of the slice, with the early sign-off checks of both levels.
 
 Open:
-- Clock trees, routing, GDS and the whole `signoff run` at both levels. Hold has not been timed at FF on a placed
-  database.
+- The slice's route: two M4 spacing markers where the stacked baseline macros abut, and filler placement, which the
+  fill cells of every flavour should now pass ([runs/first_route.rst](runs/first_route.rst)). The top's clock tree and
+  route, GDS, extraction and the whole `signoff run` at both levels.
 - Flat timing across the hierarchy, clock skew, utilization after routing, the SLVT share of the final netlists and
   coverage in CI.
 - The fit of the layer RC to OpenRCX extraction and both correlation results.
@@ -96,6 +98,7 @@ threads.
 |---|---|
 | `make synth-slice`, `make synth-top` | mapped netlists with scan flops and clock gates |
 | `make place-slice`, `make place-top` | placed databases, with every earlier stage |
+| `make cts-slice`, `make groute-slice`, `make route-slice` | the slice's clock tree, global route and detailed route |
 | `make abstract-slice` | the slice's LEF and Liberty views for the top |
 | `make pictures` | layout pictures of both placed levels in `runs/` |
 | `make function` | `signoff run --only lock,design,bench,mutants` at both levels |
