@@ -37,7 +37,7 @@ so it is an estimate until the routed, extracted run exists.
 | slice utilization | 54% | 52% after placement, before the clock tree and hold buffers | place-2 |
 | channels between slices | at most 12 um | 11.99 um | place-2 |
 | routing layers | slice M1-M6, top M1-M7, M8-M9 power | set in the flow; global route overflow 0 at both levels | place-2 |
-| core skew across the hierarchy | at most 100 ps | not measured (no clock tree yet) | |
+| core skew across the hierarchy | at most 100 ps | 96 ps at SS inside the slice alone after its tree; across the hierarchy not measured | route-1 |
 | static IR drop | 3% per rail (0.5% slice, 2.5% top) | not measured | |
 | layer RC correlation | within 5% on 95% of the worst 1,000 paths | not measured (no routed database yet) | |
 | stage margin correlation | no more optimistic than routed, at most 50 ps pessimistic | not measured | |
