@@ -117,7 +117,8 @@ is a run of the top-level testbench from the top's design description.
      - The slice core allows for them, the HB cells are hold-fix cells, and the SRAM clock pins hang on the register
        tree.
      - utilization of the routed slice, cell count of the trial synthesis
-     - planned
+     - in part: the slice's first clock tree (run route-1) added 3,486 hold cells against an allowance of 3,500; the
+       routed utilization waits for filler placement
    * - R14
      - Macro stacks of 151 um leave a south band of about 15 um in a slice, against about 23 um that the buffer and the
        alarm flops need.
@@ -156,4 +157,4 @@ no error, the handshake model after 15,048 states and the counter store model af
 passed on the globally placed slice, and the global route of the placed slice reported no overflow (28.5% of M2 and
 37.1% of M3 in use). The four-state reset simulation ran at commit 30e9d21 with every control output of the top and
 of the four slices known after both resets at 20 ns. The flat timing script, the routed slice and the sign-off checks
-of the power grid were not run, so R9, R10 and R13 stay planned.
+of the power grid were not run, so R9 and R10 stay planned, and R13 rests on the hold cells of run route-1 alone.
