@@ -91,7 +91,7 @@ at `$FLOW_HOME`. `make model` needs Debian's rumur.
 The test command is `bash .ci/run`, which installs what it uses and runs `make ci`: the reference model's unit
 tests, the four-state reset simulation and its self-test, the bench and mutants at both levels, the flow through
 global placement of the slice, the floorplan and scan check with its self-test, and `signoff run --early` at both
-levels. It ends with a line `N passed, N failed`; the run at commit 9e97c81 passed all 12 steps in 12 minutes at 8
+levels. It ends with a line `N passed, N failed`; the run at commit 24165bd passed all 12 steps in 11 minutes at 8
 threads.
 
 | Command | Result |
