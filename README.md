@@ -76,8 +76,8 @@ Open:
   that mode. `scan_en` only changes in scan shift (10 ns), so this is a constraint of the flow mode to correct before
   the clock tree stage, not a functional miss.
 - Yosys 0.69's threaded clean-up can remove the write ports of an inferred memory (seen with twelve in the flattened
-  top). The squarer's sums are packed vectors for that reason, and the top still infers four memories, which the
-  checks read correctly in every run so far.
+  top). The squarer's sums are packed vectors for that reason. The top still infers four memories; the bench and
+  mutants checks, which read the RTL through Yosys, passed in the CI runs at 9e97c81 and 24165bd.
 - No whole `signoff run` has been made, so `signoff/pending` does not exist yet; the checks that CI runs pass.
 
 ## Tools
