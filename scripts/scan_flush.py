@@ -105,11 +105,14 @@ def trace(level, database, *extra):
 
 
 def model_netlist(source, target):
-    """Map every flavour to the kit's RVT model of the same cell, since the flavours share their functions."""
+    """Map every flavour to the kit's RVT model of the same cell, since the flavours share their functions, and every
+    drive of the scan flop and the clock gate to the one model of each in cells.v."""
     cell = re.compile(r"^ (\w+)_ASAP7_75t_(?:L|SL|R) ")
+    drive = re.compile(r"^ (SDFH|ICG)x\w+_ASAP7_75t_R ")
     with open(source) as reader, open(target, "w") as writer:
         for line in reader:
-            writer.write(cell.sub(r" \1_ASAP7_75t_R ", line))
+            line = cell.sub(r" \1_ASAP7_75t_R ", line)
+            writer.write(drive.sub(r" \1x1_ASAP7_75t_R ", line))
     return target
 
 
