@@ -28,6 +28,12 @@ function:
 ci:
 	bash scripts/ci.sh
 
+# the whole build to GDS, sign-off at both levels and the project's own checks
+SIGNOFF_PROJECT_TARGETS ?=
+export SIGNOFF_PROJECT_TARGETS SIGNOFF_CORES
+signoff:
+	bash scripts/signoff.sh
+
 clean:
 	rm -rf $(BUILD)/$(SLICE) $(BUILD)/$(TOP) $(BUILD)/tech
 

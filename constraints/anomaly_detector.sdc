@@ -88,8 +88,15 @@ set_input_delay {*}$fabric_arrival -max 200 [get_ports {scan_in[20]}]
 set_input_delay {*}$fabric_arrival -min 0 [get_ports {scan_in[20]}]
 set_output_delay {*}$fabric_arrival -max 200 [get_ports {scan_out[20]}]
 set_output_delay {*}$fabric_arrival -min 0 [get_ports {scan_out[20]}]
-if {$sdc_mode ne "func"} {
+if {$sdc_mode eq "scan_shift"} {
   set_input_delay {*}$core_arrival -max 200 [get_ports scan_en]
+  set_input_delay {*}$core_arrival -min 0 [get_ports scan_en]
+} elseif {$sdc_mode eq "flow"} {
+  # the flow times func with scan_en free, at the core period; scan_en itself
+  # changes only between shift cycles, which come at the 10 ns shift period, so
+  # here it keeps the 9.8 ns that scan_shift mode gives it and its tree is not
+  # sized for a functional cycle
+  set_input_delay {*}$core_arrival -max [expr {200 - 9000}] [get_ports scan_en]
   set_input_delay {*}$core_arrival -min 0 [get_ports scan_en]
 }
 

@@ -52,3 +52,10 @@ set_input_delay {*}$core_arrival -max 500 [all_inputs -no_clocks]
 set_input_delay {*}$core_arrival -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$core_arrival -max 500 [all_outputs]
 set_output_delay {*}$core_arrival -min 0 [all_outputs]
+if {$sdc_mode eq "flow"} {
+  # the flow times func with scan_en free, at the core period; scan_en itself
+  # changes only between shift cycles, which come at the 10 ns shift period, so
+  # here it keeps the 9.5 ns that scan_shift mode gives it and its tree is not
+  # sized for a functional cycle
+  set_input_delay {*}$core_arrival -max [expr {500 - 9000}] [get_ports scan_en]
+}

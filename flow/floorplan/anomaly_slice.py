@@ -32,12 +32,15 @@ counters = by_index(settings["COUNTER_MACRO"])
 if len(baselines) != 4 or len(counters) != 4:
     raise SystemExit(f"expected four macros of each kind, found {len(baselines)} and {len(counters)}")
 
+# a gap between stacked macros leaves the router room at the pins on their facing edges, which
+# otherwise sit against the next macro's obstruction on the same layer
+gap = um(settings["MACRO_GAP"])
 stacks = {"west": baselines[:2] + counters[:2], "east": baselines[2:] + counters[2:]}
 for side, stack in stacks.items():
-    top = core.yMax()
+    top = core.yMax() + gap
     for inst in stack:
         master = inst.getMaster()
-        top -= master.getHeight()
+        top -= master.getHeight() + gap
         if side == "west":
             inst.setOrient("MY")
             inst.setLocation(core.xMin(), top)

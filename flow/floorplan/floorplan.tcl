@@ -78,6 +78,8 @@ if {$::env(LEVEL) eq $::env(SLICE)} {
   foreach inst $macros {
     set stack [expr {$stack + [[$inst getMaster] getHeight] / double($dbu) / 2}]
   }
+  # and the gaps between the stacked macros
+  set stack [expr {$stack + ([llength $macros] / 2 - 1) * $::env(MACRO_GAP)}]
 
   # macros flush with the north edge of the core; the core stops short of the die in the north,
   # because the last rail would stick out of it
