@@ -18,8 +18,9 @@ PNR_SDC_$(PNR_TOP) ?= constraints/$(PNR_TOP).sdc
 PNR_SYNTH_TARGET_$(PNR_SLICE) ?= synth-slice
 PNR_SYNTH_TARGET_$(PNR_TOP) ?= synth-top
 
-# the slice as the top reads it
-PNR_ABSTRACT_SOURCE ?= 3_place
+# the slice as the top reads it, from its routed and extracted database; an earlier stage
+# (PNR_ABSTRACT_SOURCE=3_place) lets the top start sooner, with an estimated clock latency
+PNR_ABSTRACT_SOURCE ?= 6_final
 PNR_SLICE_LEF := $(PNR_ABSTRACT_DIR)/$(PNR_SLICE).lef
 PNR_SLICE_LIBS := $(foreach corner,$(PNR_CORNERS),$(PNR_ABSTRACT_DIR)/$(PNR_SLICE)_$(corner).lib)
 
@@ -112,7 +113,7 @@ pnr_place = $(call pnr_settings,$(1)) && INPUT=$(BUILD)/$(1)/3_gplace.odb OUTPUT
   REPORTS=$(BUILD)/$(1)/reports $(call pnr_openroad,$(1),3_3_place) flow/place/place.tcl
 
 pnr_place_inputs = $(PNR_SDC_$(1)) $(PNR_CONSTRAINT_CHECK) $(pnr_tech_files) flow/floorplan/load.tcl \
-  flow/place/scan_chains.py flow/tech/cells.toml \
+  flow/place/scan_chains.py flow/tech/cells.toml flow/report/stage_metrics.tcl \
   flow/floorplan/$(1).cfg flow/place/$(1).cfg flow/pdn/check_supply.tcl \
   $(if $(filter $(PNR_TOP),$(1)),$(PNR_SLICE_LIBS))
 
@@ -138,4 +139,5 @@ pnr_abstract = $(call pnr_settings,$(PNR_SLICE)) && \
 
 $(PNR_SLICE_LEF): $(PNR_SLICE_DIR)/$(PNR_ABSTRACT_SOURCE).odb pnr-force
 	$(call pnr_stage,$@,$(PNR_SLICE_DIR)/$(PNR_ABSTRACT_SOURCE).odb $(PNR_SDC_$(PNR_SLICE)) $(pnr_tech_files) \
+	  $(wildcard $(PNR_SLICE_DIR)/$(PNR_ABSTRACT_SOURCE).spef) \
 	  flow/abstract/timing_model.tcl flow/abstract/lef.tcl flow/floorplan/load.tcl,$(pnr_abstract))

@@ -1,43 +1,65 @@
-# clock tree and routing of the slice, after flow/pnr.mk's placement
+# clock tree, routing and the final views of both levels, after flow/pnr.mk's placement
 
 # the router's result depends on the thread count, so these stages always run with six
 ROUTE_THREADS := 6
-
-ROUTE_SLICE_DIR := $(PNR_SLICE_DIR)
 
 route_settings = $(call pnr_settings,$(1)) && set -a && . ./flow/cts/$(1).cfg && . ./flow/route/$(1).cfg && set +a
 route_openroad = $(call pnr_env,$(1)) $(call pnr_time,$(1),$(2)) openroad -exit -no_init -threads $(ROUTE_THREADS) \
   -log $(BUILD)/$(1)/logs/$(2).log
 
-route_inputs = $(PNR_SDC_$(1)) $(pnr_tech_files) flow/cts/corners.tcl flow/pdn/check_supply.tcl \
-  flow/floorplan/$(1).cfg flow/place/$(1).cfg flow/cts/$(1).cfg flow/route/$(1).cfg
+route_inputs = $(PNR_SDC_$(1)) $(pnr_tech_files) flow/cts/corners.tcl flow/pdn/check_supply.tcl flow/report/stage_metrics.tcl \
+  flow/floorplan/$(1).cfg flow/place/$(1).cfg flow/cts/$(1).cfg flow/route/$(1).cfg \
+  $(if $(filter $(PNR_TOP),$(1)),$(PNR_SLICE_LIBS))
 
-.PHONY: cts-slice groute-slice route-slice
+# $(call route_stage,level,script,input stage,output stage,log name)
+route_stage = $(call route_settings,$(1)) && INPUT=$(BUILD)/$(1)/$(3).odb OUTPUT=$(BUILD)/$(1)/$(4).odb \
+  REPORTS=$(BUILD)/$(1)/reports $(call route_openroad,$(1),$(5)) $(2)
 
-cts-slice: $(ROUTE_SLICE_DIR)/4_cts.odb
-groute-slice: $(ROUTE_SLICE_DIR)/5_1_groute.odb
-route-slice: $(ROUTE_SLICE_DIR)/5_route.odb
+# layout of the final database: the kit's cells, then the slice's own GDS at the top
+FINAL_LEFS = $(shell sed -n 's/^set tech_lef //p' $(PNR_TECH)) \
+  $(shell sed -n '/^set cell_lefs {/,/^}/p;/^set macro_lefs {/,/^}/p' $(PNR_TECH) | grep -v '[{}]')
+FINAL_GDS := $(wildcard $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_[LRS]*_220121a.gds)
+FINAL_LYT := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+final_extra_lefs = $(if $(filter $(PNR_TOP),$(1)),$(PNR_SLICE_LEF))
+final_extra_gds = $(if $(filter $(PNR_TOP),$(1)),$(PNR_SLICE_DIR)/6_final.gds)
+route_gds = $(call pnr_time,$(1),6_gds) klayout -zz -r flow/final/stream_gds.py -rd lyt_file=$(FINAL_LYT) \
+  -rd def_file=$(BUILD)/$(1)/6_final.def -rd lefs="$(abspath $(FINAL_LEFS) $(call final_extra_lefs,$(1)))" \
+  -rd gds="$(FINAL_GDS) $(call final_extra_gds,$(1))" -rd top=$(1) -rd out=$(BUILD)/$(1)/6_final.gds \
+  -rd empty='fake.*' > $(BUILD)/$(1)/logs/6_gds.log 2>&1
+
+define route_level
+$(2)_DIR := $(BUILD)/$(1)
+.PHONY: cts-$(2) groute-$(2) route-$(2) final-$(2) gds-$(2)
+cts-$(2): $(BUILD)/$(1)/4_cts.odb
+groute-$(2): $(BUILD)/$(1)/5_1_groute.odb
+route-$(2): $(BUILD)/$(1)/5_route.odb
+final-$(2): $(BUILD)/$(1)/6_final.odb
+gds-$(2): $(BUILD)/$(1)/6_final.gds
 
 # clock tree, then setup and hold repair with the tree's latencies
-route_cts = $(call route_settings,$(1)) && INPUT=$(BUILD)/$(1)/3_place.odb OUTPUT=$(BUILD)/$(1)/4_cts.odb \
-  REPORTS=$(BUILD)/$(1)/reports $(call route_openroad,$(1),4_cts) flow/cts/cts.tcl
-
-$(ROUTE_SLICE_DIR)/4_cts.odb: $(ROUTE_SLICE_DIR)/3_place.odb pnr-force
-	$(call pnr_stage,$@,$(ROUTE_SLICE_DIR)/3_place.odb flow/cts/cts.tcl flow/cts/check_latency.tcl \
-	  $(call route_inputs,$(PNR_SLICE)),$(call route_cts,$(PNR_SLICE)))
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/3_place.odb pnr-force
+	$$(call pnr_stage,$$@,$(BUILD)/$(1)/3_place.odb flow/cts/cts.tcl flow/cts/check_latency.tcl \
+	  $$(call route_inputs,$(1)),$$(call route_stage,$(1),flow/cts/cts.tcl,3_place,4_cts,4_cts))
 
 # global route, antennas and timing with its parasitics
-route_groute = $(call route_settings,$(1)) && INPUT=$(BUILD)/$(1)/4_cts.odb OUTPUT=$(BUILD)/$(1)/5_1_groute.odb \
-  REPORTS=$(BUILD)/$(1)/reports $(call route_openroad,$(1),5_1_groute) flow/route/global_route.tcl
-
-$(ROUTE_SLICE_DIR)/5_1_groute.odb: $(ROUTE_SLICE_DIR)/4_cts.odb pnr-force
-	$(call pnr_stage,$@,$(ROUTE_SLICE_DIR)/4_cts.odb flow/route/global_route.tcl \
-	  $(call route_inputs,$(PNR_SLICE)),$(call route_groute,$(PNR_SLICE)))
+$(BUILD)/$(1)/5_1_groute.odb: $(BUILD)/$(1)/4_cts.odb pnr-force
+	$$(call pnr_stage,$$@,$(BUILD)/$(1)/4_cts.odb flow/route/global_route.tcl \
+	  $$(call route_inputs,$(1)),$$(call route_stage,$(1),flow/route/global_route.tcl,4_cts,5_1_groute,5_1_groute))
 
 # detailed route and fill
-route_droute = $(call route_settings,$(1)) && INPUT=$(BUILD)/$(1)/5_1_groute.odb OUTPUT=$(BUILD)/$(1)/5_route.odb \
-  REPORTS=$(BUILD)/$(1)/reports $(call route_openroad,$(1),5_2_route) flow/route/detail_route.tcl
+$(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_1_groute.odb pnr-force
+	$$(call pnr_stage,$$@,$(BUILD)/$(1)/5_1_groute.odb flow/route/detail_route.tcl \
+	  $$(call route_inputs,$(1)),$$(call route_stage,$(1),flow/route/detail_route.tcl,5_1_groute,5_route,5_2_route))
 
-$(ROUTE_SLICE_DIR)/5_route.odb: $(ROUTE_SLICE_DIR)/5_1_groute.odb pnr-force
-	$(call pnr_stage,$@,$(ROUTE_SLICE_DIR)/5_1_groute.odb flow/route/detail_route.tcl \
-	  $(call route_inputs,$(PNR_SLICE)),$(call route_droute,$(PNR_SLICE)))
+# final database, netlist, DEF and extraction, with the routed timing
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/5_route.odb pnr-force
+	$$(call pnr_stage,$$@,$(BUILD)/$(1)/5_route.odb flow/final/final.tcl \
+	  $$(call route_inputs,$(1)),$$(call route_stage,$(1),flow/final/final.tcl,5_route,6_final,6_final))
+
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb $(call final_extra_gds,$(1)) pnr-force
+	$$(call pnr_stage,$$@,$(BUILD)/$(1)/6_final.odb flow/final/stream_gds.py $(FINAL_LYT) $(FINAL_GDS) \
+	  $(call final_extra_gds,$(1)) $(call final_extra_lefs,$(1)),$$(call route_gds,$(1)))
+endef
+
+$(eval $(call route_level,$(PNR_SLICE),slice))
+$(eval $(call route_level,$(PNR_TOP),top))

@@ -15,7 +15,14 @@ foreach clock [all_clocks] {
 if {[regexp {^[4-6]_} [file tail $::env(INPUT)]]} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+
+# the routed database comes with its extraction, earlier stages with estimates
+set spef [file rootname $::env(INPUT)].spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 # the top's tree supplies the source latency
 set_clock_latency -source 0 [all_clocks]

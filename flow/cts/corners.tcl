@@ -8,6 +8,9 @@ proc read_corners {corners} {
     foreach lib [concat $::lib_files($corner) $::macro_libs] {
       read_liberty -corner $corner $lib
     }
+    if {$::env(LEVEL) ne $::env(SLICE)} {
+      read_liberty -corner $corner [file join $::env(SLICE_VIEWS) $::env(SLICE)_$corner.lib]
+    }
   }
   read_sdc $::env(SDC)
   source [file join $::tech_dir layer_rc.tcl]

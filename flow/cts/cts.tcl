@@ -1,6 +1,7 @@
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/check_latency.tcl
 source [file dirname [info script]]/../pdn/check_supply.tcl
+source [file dirname [info script]]/../report/stage_metrics.tcl
 
 read_db $::env(INPUT)
 read_corners {SS FF}
@@ -127,6 +128,8 @@ check_supply
 
 estimate_parasitics -placement
 report_corners "after repair"
+write_stage_metrics 4_cts $::setup_margin(cts) [corner_slack SS max] [corner_tns SS max] \
+  [corner_slack FF min] [corner_tns FF min]
 puts [format "setup WNS %.1f ps at SS after the clock tree margin of %s ps" \
   [expr {[corner_slack SS max] - $::setup_margin(cts)}] $::setup_margin(cts)]
 report_clock_skew -setup -scenes SS

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../floorplan/load.tcl
 source [file dirname [info script]]/../pdn/check_supply.tcl
+source [file dirname [info script]]/../report/stage_metrics.tcl
 
 read_db $::env(INPUT)
 read_timing SS
@@ -25,6 +26,7 @@ report_tns
 set slack [worst_slack -max]
 puts [format "worst slack %.1f ps, %.1f ps after the placement margin of %s ps" \
   $slack [expr {$slack - $::setup_margin(place)}] $::setup_margin(place)]
+write_stage_metrics 3_place $::setup_margin(place) $slack [total_negative_slack -max]
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 report_cell_usage

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/../cts/corners.tcl
 source [file dirname [info script]]/../pdn/check_supply.tcl
+source [file dirname [info script]]/../report/stage_metrics.tcl
 
 set ::clock_tree_built 1
 read_db $::env(INPUT)
@@ -38,6 +39,8 @@ check_supply
 
 estimate_parasitics -global_routing
 report_corners "after repair"
+write_stage_metrics 5_1_groute $::setup_margin(grt) [corner_slack SS max] [corner_tns SS max] \
+  [corner_slack FF min] [corner_tns FF min]
 puts [format "setup WNS %.1f ps at SS after the global route margin of %s ps" \
   [expr {[corner_slack SS max] - $::setup_margin(grt)}] $::setup_margin(grt)]
 report_clock_skew -setup -scenes SS
