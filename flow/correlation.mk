@@ -1,0 +1,89 @@
+# layer RC fit and the two correlation checks, on routed and extracted databases
+
+RC_DIR ?= $(BUILD)/rc
+RC_TECH ?= $(BUILD)/tech/tech.tcl
+RC_LAYER_RC ?= flow/tech/layer_rc.tcl
+RC_THREADS ?= 3
+
+# levels whose routed databases the fit reads, and the level that the checks read
+RC_FIT_LEVELS ?= anomaly_slice
+RC_LEVEL ?= anomaly_slice
+RC_RUN ?= $(shell git describe --always --dirty)
+rc_database = $(or $(RC_DATABASE_$(1)),$(BUILD)/$(1)/6_final.odb)
+rc_spef = $(or $(RC_SPEF_$(1)),$(BUILD)/$(1)/6_final.spef)
+RC_REPORTS ?= $(BUILD)/$(RC_LEVEL)/reports
+
+.PHONY: extract-rc fit-rc correlate-rc correlate-margins
+.PHONY: fit-rc-self-test correlate-rc-self-test correlate-margins-self-test correlation-self-test
+
+# extraction of a routed database that the final stage has not extracted, such as an unfilled one
+extract-rc:
+	@mkdir -p $(RC_DIR)/$(RC_LEVEL)
+	TECH=$(RC_TECH) INPUT=$(call rc_database,$(RC_LEVEL)) OUTPUT=$(RC_DIR)/$(RC_LEVEL)/extracted.spef \
+	  openroad -exit -no_init -threads $(RC_THREADS) -log $(RC_DIR)/$(RC_LEVEL)/extract.log flow/rc/extract.tcl
+
+# per-layer lengths of every routed net, then least squares against their extraction
+fit-rc:
+	@mkdir -p $(foreach level,$(RC_FIT_LEVELS),$(RC_DIR)/$(level))
+	$(foreach level,$(RC_FIT_LEVELS),openroad -python -exit -no_init -threads 1 flow/rc/routed_wires.py \
+	  $(call rc_database,$(level)) --lengths $(RC_DIR)/$(level)/lengths.tsv > $(RC_DIR)/$(level)/lengths.log 2>&1 &&) true
+	python3 flow/rc/fit_layer_rc.py --run $(RC_RUN) --out $(RC_LAYER_RC) \
+	  --database $(foreach level,$(RC_FIT_LEVELS),$(call rc_database,$(level))) \
+	  --lengths $(foreach level,$(RC_FIT_LEVELS),$(RC_DIR)/$(level)/lengths.tsv) \
+	  --spef $(foreach level,$(RC_FIT_LEVELS),$(call rc_spef,$(level))) > $(RC_DIR)/fit.txt; \
+	  status=$$?; cat $(RC_DIR)/fit.txt; exit $$status
+
+correlate-rc:
+	python3 scripts/correlate_rc.py --level $(RC_LEVEL) --database $(call rc_database,$(RC_LEVEL)) \
+	  --spef $(call rc_spef,$(RC_LEVEL)) --layer-rc $(RC_LAYER_RC) --tech $(RC_TECH) \
+	  --work $(RC_DIR)/$(RC_LEVEL)/correlate --threads $(RC_THREADS)
+
+correlate-margins:
+	python3 scripts/correlate_margins.py --reports $(RC_REPORTS)
+
+# each check on a bad input, where it must fail for the stated reason
+RC_SELF_TEST := $(RC_DIR)/self-test
+
+fit-rc-self-test:
+	@mkdir -p $(RC_SELF_TEST)
+	head -n $$(( $$(wc -l < $(call rc_spef,$(RC_LEVEL))) / 2 )) $(call rc_spef,$(RC_LEVEL)) > $(RC_SELF_TEST)/half.spef
+	openroad -python -exit -no_init -threads 1 flow/rc/routed_wires.py $(call rc_database,$(RC_LEVEL)) \
+	  --lengths $(RC_SELF_TEST)/lengths.tsv > $(RC_SELF_TEST)/lengths.log 2>&1
+	! python3 flow/rc/fit_layer_rc.py --run self-test --out $(RC_SELF_TEST)/layer_rc.tcl \
+	  --database $(call rc_database,$(RC_LEVEL)) --lengths $(RC_SELF_TEST)/lengths.tsv \
+	  --spef $(RC_SELF_TEST)/half.spef > $(RC_SELF_TEST)/fit.log 2>&1
+	grep -E "ends inside a section|are not in" $(RC_SELF_TEST)/fit.log
+	@echo "fit-rc-self-test: the fit stops on an extraction cut in half"
+
+correlate-rc-self-test:
+	@mkdir -p $(RC_SELF_TEST)
+	awk '/^set_(layer|wire)_rc/ { for (i = 1; i < NF; i++) if ($$i == "-resistance" || $$i == "-capacitance") \
+	  $$(i + 1) = sprintf("%.5e", $$(i + 1) * 1.3) } { print }' $(RC_LAYER_RC) > $(RC_SELF_TEST)/layer_rc_x1.3.tcl
+	! python3 scripts/correlate_rc.py --level $(RC_LEVEL) --database $(call rc_database,$(RC_LEVEL)) \
+	  --spef $(call rc_spef,$(RC_LEVEL)) --layer-rc $(RC_SELF_TEST)/layer_rc_x1.3.tcl --tech $(RC_TECH) \
+	  --work $(RC_SELF_TEST)/correlate --threads $(RC_THREADS) > $(RC_SELF_TEST)/correlate_rc.log 2>&1
+	grep "FAIL: .*under 95%" $(RC_SELF_TEST)/correlate_rc.log
+	@echo "correlate-rc-self-test: the check fails on the layer RC scaled by 1.3"
+
+# the global route stage's WNS moved well past the routed WNS in each direction
+rc_shift = python3 -c 'import json, sys; metrics = json.load(open(sys.argv[1])); \
+  metrics["setup_wns_ps"] += float(sys.argv[2]); json.dump(metrics, open(sys.argv[3], "w"))'
+
+correlate-margins-self-test:
+	@mkdir -p $(RC_SELF_TEST)/optimistic $(RC_SELF_TEST)/pessimistic
+	for stage in 3_place 4_cts 5_1_groute 6_final; do \
+	  cp $(RC_REPORTS)/$${stage}_metrics.json $(RC_SELF_TEST)/optimistic/ && \
+	  cp $(RC_REPORTS)/$${stage}_metrics.json $(RC_SELF_TEST)/pessimistic/ || exit 1; \
+	done
+	$(rc_shift) $(RC_REPORTS)/5_1_groute_metrics.json 1000 $(RC_SELF_TEST)/optimistic/5_1_groute_metrics.json
+	$(rc_shift) $(RC_REPORTS)/5_1_groute_metrics.json -1000 $(RC_SELF_TEST)/pessimistic/5_1_groute_metrics.json
+	! python3 scripts/correlate_margins.py --reports $(RC_SELF_TEST)/optimistic > $(RC_SELF_TEST)/optimistic.log 2>&1
+	grep "FAIL: .*5_1_groute is .* more optimistic than routed" $(RC_SELF_TEST)/optimistic.log
+	! python3 scripts/correlate_margins.py --reports $(RC_SELF_TEST)/pessimistic > $(RC_SELF_TEST)/pessimistic.log 2>&1
+	grep "FAIL: .*5_1_groute is .* more pessimistic than routed, over 50 ps" $(RC_SELF_TEST)/pessimistic.log
+	rm $(RC_SELF_TEST)/pessimistic/6_final_metrics.json
+	! python3 scripts/correlate_margins.py --reports $(RC_SELF_TEST)/pessimistic > $(RC_SELF_TEST)/missing.log 2>&1
+	grep "FAIL: .*6_final_metrics.json is missing" $(RC_SELF_TEST)/missing.log
+	@echo "correlate-margins-self-test: the check fails on a shifted WNS either way and on a missing file"
+
+correlation-self-test: fit-rc-self-test correlate-rc-self-test correlate-margins-self-test

@@ -1,0 +1,124 @@
+#!/usr/bin/env python3
+"""Data path delay of the worst routed setup paths at SS, extracted against the fitted layer RC."""
+
+import argparse
+import os
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+# the specification's correlation limit
+DELAY_LIMIT_PCT = 5.0
+SHARE_LIMIT_PCT = 95.0
+PATH_COUNT = 1000
+
+
+def fail(message):
+    print("correlate_rc: FAIL: %s" % message)
+    sys.exit(1)
+
+
+def run(command, env, log):
+    with open(log, "w") as handle:
+        result = subprocess.run(command, env=dict(os.environ, **env), stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT)
+    if result.returncode:
+        fail("%s stopped with status %d, see %s" % (" ".join(command[:6]), result.returncode, log))
+
+
+def read_paths(path):
+    paths = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                endpoint, startpoint, slack, delay = fields[0], fields[1], float(fields[2]), float(fields[3])
+            except (IndexError, ValueError):
+                fail("%s:%d: cannot read %r" % (path, number, line.rstrip("\n")))
+            if len(fields) != 4 or endpoint in paths or delay <= 0:
+                fail("%s:%d: cannot read %r" % (path, number, line.rstrip("\n")))
+            paths[endpoint] = (startpoint, slack, delay)
+    return paths
+
+
+def read_unannotated(path):
+    lines = open(path).read().splitlines()
+    if not lines or not lines[0].startswith("Found "):
+        fail("%s has no annotation report" % path)
+    return sorted(line.strip() for line in lines if line.startswith(" "))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", default="anomaly_slice")
+    parser.add_argument("--database", help="routed database, build/LEVEL/6_final.odb by default")
+    parser.add_argument("--spef", help="its OpenRCX extraction, build/LEVEL/6_final.spef by default")
+    parser.add_argument("--layer-rc", default="flow/tech/layer_rc.tcl")
+    parser.add_argument("--tech", default="build/tech/tech.tcl")
+    parser.add_argument("--sdc", help="constraints/LEVEL.sdc by default")
+    parser.add_argument("--work", help="build/rc/LEVEL by default")
+    parser.add_argument("--threads", type=int, default=3)
+    args = parser.parse_args()
+    database = args.database or "build/%s/6_final.odb" % args.level
+    spef = args.spef or "build/%s/6_final.spef" % args.level
+    sdc = args.sdc or "constraints/%s.sdc" % args.level
+    work = args.work or "build/rc/%s" % args.level
+    for path in (database, spef, args.layer_rc, args.tech, sdc):
+        if not os.path.isfile(os.path.join(ROOT, path)):
+            fail("%s is missing" % path)
+    os.makedirs(os.path.join(ROOT, work), exist_ok=True)
+
+    openroad = ["openroad", "-exit", "-no_init", "-threads", str(args.threads)]
+    session = {"TECH": args.tech, "INPUT": database, "SDC": sdc}
+    files = {name: os.path.join(work, name) for name in ("extracted.txt", "endpoints.txt", "fitted.spef", "fitted.txt",
+                                                          "global_route.txt")}
+
+    # worst path to each endpoint with the extraction, then the same endpoints with the layer RC
+    run(openroad + ["flow/rc/path_delays.tcl"],
+        dict(session, SPEF=spef, COUNT=str(PATH_COUNT), OUTPUT=files["extracted.txt"],
+             UNANNOTATED=os.path.join(work, "extracted_unannotated.txt")), os.path.join(ROOT, work, "extracted.log"))
+    extracted = read_paths(os.path.join(ROOT, files["extracted.txt"]))
+    if len(extracted) != PATH_COUNT:
+        fail("%d setup paths with the extraction, not %d" % (len(extracted), PATH_COUNT))
+    with open(os.path.join(ROOT, files["endpoints.txt"]), "w") as handle:
+        handle.write("\n".join(extracted) + "\n")
+
+    run(["openroad", "-python", "-exit", "-no_init", "-threads", "1", "flow/rc/routed_wires.py", database,
+         "--spef", files["fitted.spef"], "--layer-rc", args.layer_rc], {}, os.path.join(ROOT, work, "fitted_spef.log"))
+    run(openroad + ["flow/rc/path_delays.tcl"],
+        dict(session, SPEF=files["fitted.spef"], ENDPOINTS=files["endpoints.txt"], OUTPUT=files["fitted.txt"],
+             UNANNOTATED=os.path.join(work, "fitted_unannotated.txt")), os.path.join(ROOT, work, "fitted.log"))
+    run(openroad + ["flow/rc/path_delays.tcl"],
+        dict(session, LAYER_RC=args.layer_rc, ENDPOINTS=files["endpoints.txt"], OUTPUT=files["global_route.txt"],
+             UNANNOTATED=os.path.join(work, "global_route_unannotated.txt")), os.path.join(ROOT, work, "global_route.log"))
+
+    unannotated = read_unannotated(os.path.join(ROOT, work, "extracted_unannotated.txt"))
+    for name in ("fitted", "global_route"):
+        other = read_unannotated(os.path.join(ROOT, work, name + "_unannotated.txt"))
+        if other != unannotated:
+            fail("%d drivers without parasitics with the %s RC, %d with the extraction" % (len(other), name.replace("_", " "), len(unannotated)))
+
+    print("correlate_rc: %s, %d worst setup paths at SS, extraction %s, layer RC %s" % (database, PATH_COUNT, spef, args.layer_rc))
+    print("%-22s %8s %10s %10s %10s" % ("layer RC on", "within", "mean", "lowest", "highest"))
+    failures = []
+    for name, label in (("fitted.txt", "routed wires"), ("global_route.txt", "global routes")):
+        estimated = read_paths(os.path.join(ROOT, files[name]))
+        missing = [endpoint for endpoint in extracted if endpoint not in estimated]
+        if missing:
+            fail("%d endpoints have no path on the %s, the first %s" % (len(missing), label, missing[0]))
+        errors = sorted(((estimated[endpoint][2] - path[2]) / path[2] * 100, endpoint) for endpoint, path in extracted.items())
+        within = 100.0 * sum(1 for error, endpoint in errors if abs(error) <= DELAY_LIMIT_PCT) / len(errors)
+        mean = sum(error for error, endpoint in errors) / len(errors)
+        print("%-22s %7.1f%% %+9.2f%% %+9.2f%% %+9.2f%%" % (label, within, mean, errors[0][0], errors[-1][0]))
+        worst = max(errors, key=lambda item: abs(item[0]))
+        print("%-22s worst %s, %.1f ps extracted, %+.2f%%" % ("", worst[1], extracted[worst[1]][2], worst[0]))
+        if within < SHARE_LIMIT_PCT:
+            failures.append("%.1f%% of the paths within %g%% on the %s, under %g%%" % (within, DELAY_LIMIT_PCT, label, SHARE_LIMIT_PCT))
+
+    if failures:
+        fail("; ".join(failures))
+    print("correlate_rc: PASS")
+
+
+if __name__ == "__main__":
+    main()
