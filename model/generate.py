@@ -292,10 +292,10 @@ def fold_bits():
     windows = [
         (k2_dense, 0, threshold_cases(
             rng, k2_dense, 0, range(20, 72), (1, 16, 86, 101),
-            [255 * rng.randrange(40, 160) + rng.choice((-1, 1)) for _ in range(8)])),
+            [255 * rng.randrange(40, 160) + rng.choice((-1, 1)) for _ in range(8)]), ()),
         (k2_sparse, 1, threshold_cases(
             rng, k2_sparse, 1, range(24, 72), (70, 111, 251),
-            [181 * rng.randrange(50, 200) + rng.choice((-1, 1)) for _ in range(8)])),
+            [181 * rng.randrange(50, 200) + rng.choice((-1, 1)) for _ in range(8)]), ()),
     ]
 
     # the variance floor and the larger of V and the floor, with k2 = 1
@@ -312,9 +312,21 @@ def fold_bits():
     ]
     for mean, variance, packets, flag in floor_cases:
         assert ar.fold(packets, mean, variance, 0, 1, 4, floor).flag == flag
-    windows.insert(1, (1, floor, floor_cases))
 
-    for k2, floor, cases in windows:
+    # an empty window against a mean near the top of its field saturates d8, which only the new variance shows
+    saturation_cases = [
+        (ar.MEAN_MASK, 0, 0, False),
+        ((1 << 48) - (1 << 15), 0, 0, False),
+        ((1 << 48) - (1 << 15) - 1, 0, 0, False),
+        (ar.MEAN_MASK, (1 << 64) - 1, 0, False),
+    ]
+    for mean, variance, packets, flag in saturation_cases:
+        result = ar.fold(packets, mean, variance, 0, 1, 4, floor)
+        assert result.flag == flag and result.d8 == ar.D8_MAX
+    read_back = range(len(floor_cases), len(floor_cases) + len(saturation_cases))
+    windows.insert(1, (1, floor, floor_cases + saturation_cases, read_back))
+
+    for k2, floor, cases, read_back in windows:
         sc.note("threshold cases, k2 %d, floor %d" % (k2, floor))
         sc.config(k2=k2, shift=4, floor=floor, learn=0)
         for prefix, slot in keys:
@@ -327,11 +339,17 @@ def fold_bits():
                 sc.write_word(way, klass, target, 0, ar.mean_word(0, mean))
         for (slot, klass), (_, _, packets, _) in zip(entries, cases):
             protocol, flags = CLASS_TRAFFIC[klass]
-            sc.send(sc.model.keys[slot], protocol, flags, rng.randrange(40, 1500), packets, 1)
+            if packets:
+                sc.send(sc.model.keys[slot], protocol, flags, rng.randrange(40, 1500), packets, 1)
         sc.tick()
         for (slot, klass), (_, _, _, flag) in zip(entries, cases):
             way, target = divmod(slot, SETS)
             assert sc.model.slices[way].alarm[target][klass] == int(flag)
+        for index in read_back:
+            slot, klass = entries[index]
+            way, target = divmod(slot, SETS)
+            sc.word(way, klass, target, 0)
+            sc.word(way, klass, target, 1)
         sc.check_log()
     return sc
 

@@ -65,6 +65,12 @@ class Fold(unittest.TestCase):
         self.assertEqual(ar.fold(0, (1 << 15) - 1, 0, 0, 9, 4, 1).d8, 0)
         self.assertEqual(ar.fold(1, (1 << 24) + (3 << 15), 0, 0, 9, 4, 1).d8, 2)
 
+    def test_d8_saturates(self):
+        self.assertEqual(ar.fold(0, ar.MEAN_MASK, 0, 0, 1, 4, 0).d8, ar.D8_MAX)
+        self.assertEqual(ar.fold(0, (1 << 48) - (1 << 15), 0, 0, 1, 4, 0).d8, ar.D8_MAX)
+        self.assertEqual(ar.fold(0, (1 << 48) - (1 << 15) - 1, 0, 0, 1, 4, 0).d8, ar.D8_MAX)
+        self.assertEqual(ar.fold(0, (1 << 48) - (3 << 15) - 1, 0, 0, 1, 4, 0).d8, ar.D8_MAX - 1)
+
     def test_shift_rounds_toward_minus_infinity(self):
         self.assertEqual(ar.fold(0, 1, 0, 0, 9, 4, 1).mean, 0)
         self.assertEqual(ar.fold(0, 17, 0, 0, 9, 4, 1).mean, 15)
