@@ -82,3 +82,18 @@ reason = "held by the four-phase handshake until the other side's synchronizer h
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+[[coverage.exclude]]
+module = "counter_buffer"
+text = ["join_packets_sum[PACKETS_WIDTH] ?", "join_bytes_sum[BYTES_WIDTH] ?", "op_packets_sum[PACKETS_WIDTH] ?", "op_bytes_sum[BYTES_WIDTH] ?"]
+reason = "a buffered amount saturates only after 2^24 updates join one entry before it drains (2^40 bytes take more than 2^24 descriptors even at 65,535 bytes each), over 16 ms at one descriptor a cycle and far beyond any bench run"
+
+[[coverage.exclude]]
+module = "top_host_core"
+text = ["default: begin"]
+reason = "the state register holds only its five named codes, because reset loads IDLE and every arm moves to a named state"
+
+[[coverage.exclude]]
+module = "top_host_fabric"
+text = ["default: begin"]
+reason = "the state register holds only its five named codes, because reset loads IDLE and every arm moves to a named state"

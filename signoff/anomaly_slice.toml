@@ -40,3 +40,13 @@ reason = "scan chains are stitched after placement; synthesis leaves every scan 
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+[[coverage.exclude]]
+module = "counter_buffer"
+text = ["join_packets_sum[PACKETS_WIDTH] ?", "join_bytes_sum[BYTES_WIDTH] ?", "op_packets_sum[PACKETS_WIDTH] ?", "op_bytes_sum[BYTES_WIDTH] ?"]
+reason = "a buffered amount saturates only after 2^24 updates join one entry before it drains (2^40 bytes take more than 2^24 descriptors even at 65,535 bytes each), over 16 ms at one descriptor a cycle and far beyond any bench run"
+
+[[coverage.exclude]]
+module = "sync_bit"
+text = ["if (!reset_n) begin"]
+reason = "every synchronizer of the design ties reset_n high, so that it shows the true state of its source at the end of any reset of its own domain; the top's run counts the branch as switched off by that constant, while the slice itself holds no synchronizer"
