@@ -104,8 +104,14 @@ foreach iterm $macro_clocks {
     [[$best getNet] getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# the tree builder stacks its delay buffers at one point, where the legalizer's default search
+# window can be full (DPL-0036 at the top), so a level can set a wider one
+set displacement {}
+if {[info exists ::env(CTS_DETAIL_DISPLACEMENT)]} {
+  set displacement [list -max_displacement $::env(CTS_DETAIL_DISPLACEMENT)]
+}
 set_placement_padding -global -left $::env(DETAIL_PADDING) -right $::env(DETAIL_PADDING)
-detailed_placement
+detailed_placement {*}$displacement
 
 # the port budgets now count from the registers' mean arrival
 set ::clock_tree_built 1
@@ -121,7 +127,7 @@ report_corners "after the tree"
 repair_timing -setup -setup_margin $::setup_margin(cts) -verbose
 repair_hold $::env(HOLD_MARGIN) $::setup_margin(cts)
 
-detailed_placement
+detailed_placement {*}$displacement
 check_placement -verbose
 global_connect
 check_supply
