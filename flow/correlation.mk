@@ -12,6 +12,7 @@ RC_RUN ?= $(shell git describe --always --dirty)
 rc_database = $(or $(RC_DATABASE_$(1)),$(BUILD)/$(1)/6_final.odb)
 rc_spef = $(or $(RC_SPEF_$(1)),$(BUILD)/$(1)/6_final.spef)
 RC_REPORTS ?= $(BUILD)/$(RC_LEVEL)/reports
+RC_SLICE_VIEWS ?= $(BUILD)/anomaly_slice/abstract
 
 .PHONY: extract-rc fit-rc correlate-rc correlate-margins
 .PHONY: fit-rc-self-test correlate-rc-self-test correlate-margins-self-test correlation-self-test
@@ -36,7 +37,7 @@ fit-rc:
 correlate-rc:
 	python3 scripts/correlate_rc.py --level $(RC_LEVEL) --database $(call rc_database,$(RC_LEVEL)) \
 	  --spef $(call rc_spef,$(RC_LEVEL)) --layer-rc $(RC_LAYER_RC) --tech $(RC_TECH) \
-	  --work $(RC_DIR)/$(RC_LEVEL)/correlate --threads $(RC_THREADS)
+	  --slice-views $(RC_SLICE_VIEWS) --work $(RC_DIR)/$(RC_LEVEL)/correlate --threads $(RC_THREADS)
 
 correlate-margins:
 	python3 scripts/correlate_margins.py --reports $(RC_REPORTS)
@@ -61,7 +62,7 @@ correlate-rc-self-test:
 	  $$(i + 1) = sprintf("%.5e", $$(i + 1) * 1.3) } { print }' $(RC_LAYER_RC) > $(RC_SELF_TEST)/layer_rc_x1.3.tcl
 	! python3 scripts/correlate_rc.py --level $(RC_LEVEL) --database $(call rc_database,$(RC_LEVEL)) \
 	  --spef $(call rc_spef,$(RC_LEVEL)) --layer-rc $(RC_SELF_TEST)/layer_rc_x1.3.tcl --tech $(RC_TECH) \
-	  --work $(RC_SELF_TEST)/correlate --threads $(RC_THREADS) > $(RC_SELF_TEST)/correlate_rc.log 2>&1
+	  --slice-views $(RC_SLICE_VIEWS) --work $(RC_SELF_TEST)/correlate --threads $(RC_THREADS) > $(RC_SELF_TEST)/correlate_rc.log 2>&1
 	grep "FAIL: .*under 95%" $(RC_SELF_TEST)/correlate_rc.log
 	@echo "correlate-rc-self-test: the check fails on the layer RC scaled by 1.3"
 

@@ -56,6 +56,8 @@ def main():
     parser.add_argument("--layer-rc", default="flow/tech/layer_rc.tcl")
     parser.add_argument("--tech", default="build/tech/tech.tcl")
     parser.add_argument("--sdc", help="constraints/LEVEL.sdc by default")
+    parser.add_argument("--slice", default="anomaly_slice")
+    parser.add_argument("--slice-views", default="build/anomaly_slice/abstract", help="the slice's Liberty for the top")
     parser.add_argument("--work", help="build/rc/LEVEL by default")
     parser.add_argument("--threads", type=int, default=3)
     args = parser.parse_args()
@@ -69,7 +71,8 @@ def main():
     os.makedirs(os.path.join(ROOT, work), exist_ok=True)
 
     openroad = ["openroad", "-exit", "-no_init", "-threads", str(args.threads)]
-    session = {"TECH": args.tech, "INPUT": database, "SDC": sdc}
+    session = {"TECH": args.tech, "INPUT": database, "SDC": sdc, "LEVEL": args.level, "SLICE": args.slice,
+               "SLICE_VIEWS": args.slice_views}
     files = {name: os.path.join(work, name) for name in ("extracted.txt", "endpoints.txt", "fitted.spef", "fitted.txt",
                                                           "global_route.txt")}
 

@@ -4,6 +4,9 @@ read_db $::env(INPUT)
 foreach lib [concat $::lib_files(SS) $::macro_libs] {
   read_liberty $lib
 }
+if {$::env(LEVEL) ne $::env(SLICE)} {
+  read_liberty [file join $::env(SLICE_VIEWS) $::env(SLICE)_SS.lib]
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 

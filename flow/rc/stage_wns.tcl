@@ -4,6 +4,9 @@ read_db $::env(INPUT)
 foreach lib [concat $::lib_files(SS) $::macro_libs] {
   read_liberty $lib
 }
+if {$::env(LEVEL) ne $::env(SLICE)} {
+  read_liberty [file join $::env(SLICE_VIEWS) $::env(SLICE)_SS.lib]
+}
 
 # each stage's own view: ideal clocks at placement, placement wires after the tree,
 # global routes after global route, and the extraction once routed
