@@ -22,8 +22,8 @@ model:
 
 # bench, design rules and mutants at both levels
 function:
-	signoff run signoff/$(SLICE).toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff-only/$(SLICE).function
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff-only/$(TOP).function
+	signoff run signoff/$(SLICE).toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-only/$(SLICE).function
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-only/$(TOP).function
 
 ci:
 	bash scripts/ci.sh

@@ -45,9 +45,9 @@ step reset-x make --no-print-directory reset-x
 step reset-x-self-test make --no-print-directory reset-x-self-test
 
 step slice-function signoff_step slice-function signoff/anomaly_slice.toml -j "$threads" \
-  --only lock,design,bench,mutants --out "$build/ci/slice-function"
+  --only lock,design,bench,mutants,coverage --out "$build/ci/slice-function"
 step top-function signoff_step top-function signoff/anomaly_detector.toml -j "$threads" \
-  --only lock,design,bench,mutants --out "$build/ci/top-function"
+  --only lock,design,bench,mutants,coverage --out "$build/ci/top-function"
 
 step slice-gplace make --no-print-directory gplace-slice NUM_THREADS="$threads"
 step slice-floorplan-check openroad -exit -no_init -python scripts/check_floorplan.py \
