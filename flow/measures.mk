@@ -18,15 +18,15 @@ LATENCY_LOGS ?= $(BUILD)/signoff/$(MEASURES_TOP)/bench/run.*.log
 
 .PHONY: measures measures-self-test flat-timing flat-timing-self-test latency latency-self-test
 
-# utilization of the slice, channels of the top, SLVT share of both
+# utilization of the slice, channels of the top, SLVT share of both; the top is judged even when the slice fails
 measures:
-	$(measures_openroad) --level $(MEASURES_SLICE) --odb $(MEASURES_SLICE_ODB)
-	$(measures_openroad) --level $(MEASURES_TOP) --odb $(MEASURES_TOP_ODB)
+	$(measures_openroad) --level $(MEASURES_SLICE) --odb $(MEASURES_SLICE_ODB); slice=$$?; \
+	$(measures_openroad) --level $(MEASURES_TOP) --odb $(MEASURES_TOP_ODB) && [ $$slice -eq 0 ]
 
 # the same on changed copies in memory: SLVT swapped in, cells removed, a slice shifted, lowered or removed
 measures-self-test:
-	$(measures_openroad) --level $(MEASURES_SLICE) --odb $(MEASURES_SLICE_ODB) --self-test
-	$(measures_openroad) --level $(MEASURES_TOP) --odb $(MEASURES_TOP_ODB) --self-test
+	$(measures_openroad) --level $(MEASURES_SLICE) --odb $(MEASURES_SLICE_ODB) --self-test; slice=$$?; \
+	$(measures_openroad) --level $(MEASURES_TOP) --odb $(MEASURES_TOP_ODB) --self-test && [ $$slice -eq 0 ]
 
 # setup, hold, recovery and removal of both levels flat, with the core clock skew across them
 flat-timing:

@@ -45,6 +45,7 @@ class Session:
         self.checks = {}
         self.crossings = {"max": [], "min": []}
         self.arrivals = []
+        self.macro_clocks = {}
         self.slices = []
         self.black_boxes = {}
         self.unannotated = {"top": 0, "slice": 0}
@@ -106,6 +107,8 @@ class Session:
             key = fields[1]
             if key == "slice":
                 self.slices.append(fields[2])
+            elif key == "macro_clock":
+                self.macro_clocks[fields[2]] = fields[3].split(",") if len(fields) > 3 else []
             elif key == "black_box":
                 self.black_boxes[fields[2]] = int(fields[3])
             elif key == "check" and fields[3] == "none":
@@ -139,6 +142,13 @@ class Session:
                 self.fail("layout", f"no {min_max} path crosses a slice boundary")
         if not [item for item in self.arrivals if item[0] == "flop"]:
             self.fail("unparsed", f"no register clock pin on {CLOCK}")
+
+        # every SRAM of this design is in the core domain
+        if not self.macro_clocks:
+            self.fail("unparsed", "no macro clock pin")
+        astray = {pin: clocks for pin, clocks in self.macro_clocks.items() if CLOCK not in clocks}
+        for pin, clocks in sorted(astray.items()):
+            self.fail("clock", f"macro clock pin {pin} is clocked by {' '.join(clocks) or 'no clock'}, not {CLOCK}")
 
     def judge_layout(self):
         if len(self.slices) != self.inputs["copies"]:
@@ -298,7 +308,7 @@ def summarize(inputs, sessions, failures, out):
     lines += [f"Clock skew: the spread of {CLOCK} arrival at the clock pin of every flop of the top and of each",
               "slice copy, on its active edge, with the late derate (late, the setup view) and with the early",
               "derate (early, the hold view). Clock gates, fabric_clk flops and the SRAM macros are left out of the",
-              "flop figures, and the macros' clock pins are given apart. The limit of "
+              "flop figures, and the macros' read and write clock pins are given apart. The limit of "
               f"{SKEW_LIMIT:.0f} ps binds the late and early",
               "figures of all flops; late-early, the latest late arrival against the earliest early one, is given",
               "for comparison with report_clock_latency and is not judged.", ""]
@@ -317,11 +327,13 @@ def summarize(inputs, sessions, failures, out):
             for slack, start, end, group in (session.crossings[min_max] or [])[:inputs["paths"]]:
                 lines.append(f"{session.mode:10} {session.corner}  {label:5} {slack:9.1f}  {start}  {end}  {group}")
 
-    lines += ["", "Annotation (drivers not fully annotated, by level)"]
+    lines += ["", "Annotation (drivers not fully annotated, by level) and macro clock pins"]
     for session in sessions:
+        on_clock = sum(1 for clocks in session.macro_clocks.values() if CLOCK in clocks)
         lines.append(f"{session.mode:10} {session.corner}  top {session.unannotated['top']}, "
                      f"slices {session.unannotated['slice']}, physical-only black boxes "
-                     f"{sum(session.black_boxes.values())}, {session.seconds:.0f} s")
+                     f"{sum(session.black_boxes.values())}, macro clock pins {len(session.macro_clocks)} "
+                     f"({on_clock} on {CLOCK}), {session.seconds:.0f} s")
 
     lines += ["", "Warnings of the sessions, other than black boxes of physical-only cells"]
     for session in sessions:

@@ -96,26 +96,46 @@ foreach min_max {max min} {
     -format full_clock_expanded > $reports/crossing_$min_max.rpt
 }
 
-# core clock arrival at every register clock pin, late and early, in ps
-set clock [get_clocks $::env(CLOCK)]
+# core clock arrival at every flop clock pin and every macro clock pin, late and early, in ps
+proc report_arrival {kind pin edge} {
+  set late [expr {[sta::time_ui_sta [get_property $pin arrival_max_$edge]] * 1e12}]
+  set early [expr {[sta::time_ui_sta [get_property $pin arrival_min_$edge]] * 1e12}]
+  puts [format "flat arrival %s %s %s %.2f %.2f" $kind [get_full_name $pin] $edge $late $early]
+}
+
+proc on_clock {pin clock} {
+  return [expr {[lsearch -exact [lmap item [get_property $pin clocks] {get_name $item}] $clock] >= 0}]
+}
+
+set clock $::env(CLOCK)
 foreach pin [all_registers -clock_pins] {
-  if {[lsearch -exact [lmap item [get_property $pin clocks] {get_name $item}] [get_name $clock]] < 0} {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {[lsearch -exact $macro_cells $master] >= 0 || ![on_clock $pin $clock]} {
     continue
-  }
-  set cell [get_cells -of_objects $pin]
-  set master [get_property $cell ref_name]
-  set kind flop
-  if {[lsearch -exact $macro_cells $master] >= 0} {
-    set kind macro
   }
   # the kit's low-active flops and latches take the falling edge
   set edge rise
   if {[regexp {^(S?DFFL|SDFL|DLL)} $master]} {
     set edge fall
   }
-  set late [expr {[sta::time_ui_sta [get_property $pin arrival_max_$edge]] * 1e12}]
-  set early [expr {[sta::time_ui_sta [get_property $pin arrival_min_$edge]] * 1e12}]
-  puts [format "flat arrival %s %s %s %.2f %.2f" $kind [get_full_name $pin] $edge $late $early]
+  report_arrival flop $pin $edge
+}
+
+# every clock pin of a macro, read and write ports alike, with the clocks that reach it
+set macros {}
+foreach master $macro_cells {
+  set macros [concat $macros [get_cells -hierarchical -filter "ref_name == $master"]]
+}
+foreach cell $macros {
+  foreach pin [get_pins -of_objects $cell] {
+    if {![get_property [$pin liberty_port] is_clock]} {
+      continue
+    }
+    puts "flat macro_clock [get_full_name $pin] [join [lmap item [get_property $pin clocks] {get_name $item}] ,]"
+    if {[on_clock $pin $clock]} {
+      report_arrival macro $pin rise
+    }
+  }
 }
 
 puts "flat done"
