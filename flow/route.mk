@@ -29,10 +29,11 @@ route_gds = $(call pnr_time,$(1),6_gds) klayout -zz -r flow/final/stream_gds.py 
 
 define route_level
 $(2)_DIR := $(BUILD)/$(1)
-.PHONY: cts-$(2) groute-$(2) route-$(2) final-$(2) gds-$(2)
+.PHONY: cts-$(2) groute-$(2) route-$(2) eco-$(2) final-$(2) gds-$(2)
 cts-$(2): $(BUILD)/$(1)/4_cts.odb
 groute-$(2): $(BUILD)/$(1)/5_1_groute.odb
 route-$(2): $(BUILD)/$(1)/5_route.odb
+eco-$(2): $(BUILD)/$(1)/5_3_eco.odb
 final-$(2): $(BUILD)/$(1)/6_final.odb
 gds-$(2): $(BUILD)/$(1)/6_final.gds
 
@@ -51,10 +52,16 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_1_groute.odb pnr-force
 	$$(call pnr_stage,$$@,$(BUILD)/$(1)/5_1_groute.odb flow/route/detail_route.tcl \
 	  $$(call route_inputs,$(1)),$$(call route_stage,$(1),flow/route/detail_route.tcl,5_1_groute,5_route,5_2_route))
 
+# timing repair on the routed database, with its own extraction, and the new cells' nets routed again
+$(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_route.odb pnr-force
+	$$(call pnr_stage,$$@,$(BUILD)/$(1)/5_route.odb flow/eco/eco.tcl \
+	  $$(call route_inputs,$(1)) flow/eco/$(1).cfg,set -a && . ./flow/eco/$(1).cfg && set +a && \
+	  $$(call route_stage,$(1),flow/eco/eco.tcl,5_route,5_3_eco,5_3_eco))
+
 # final database, netlist, DEF and extraction, with the routed timing
-$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/5_route.odb pnr-force
-	$$(call pnr_stage,$$@,$(BUILD)/$(1)/5_route.odb flow/final/final.tcl \
-	  $$(call route_inputs,$(1)),$$(call route_stage,$(1),flow/final/final.tcl,5_route,6_final,6_final))
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/5_3_eco.odb pnr-force
+	$$(call pnr_stage,$$@,$(BUILD)/$(1)/5_3_eco.odb flow/final/final.tcl \
+	  $$(call route_inputs,$(1)),$$(call route_stage,$(1),flow/final/final.tcl,5_3_eco,6_final,6_final))
 
 $(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.odb $(call final_extra_gds,$(1)) pnr-force
 	$$(call pnr_stage,$$@,$(BUILD)/$(1)/6_final.odb flow/final/stream_gds.py $(FINAL_LYT) $(FINAL_GDS) \
