@@ -1,4 +1,4 @@
-include = "signoff/anomaly_detector.limits.toml"
+include = ["signoff/anomaly_detector.limits.toml", "signoff/anomaly_detector.sources.toml"]
 design = "designs/anomaly_detector.json"
 
 [files]
@@ -77,6 +77,11 @@ reason = "handshake request and acknowledge, interrupt and the fabric reset stat
 scheme = "qualified"
 from = ["u_host_fabric.bundle_*", "u_host_core.response_*"]
 reason = "held by the four-phase handshake until the other side's synchronizer has passed the request or acknowledge"
+
+# the bump feed points, as the power grid stage writes them
+[[rebuilt]]
+committed = "signoff/anomaly_detector.sources.toml"
+built = "build/anomaly_detector/power_sources.toml"
 
 [power]
 workload = "test=workload"
