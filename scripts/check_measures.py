@@ -76,8 +76,7 @@ class Check:
             return "macro"
         if master.getType() == "CORE_WELLTAP" or base_name(master) in self.taps:
             return "tap"
-        if master.getType() in ("CORE_SPACER", "CORE_ANTENNACELL") or master.getType().startswith("ENDCAP") \
-                or base_name(master) in self.fills:
+        if master.getType() == "CORE_SPACER" or master.getType().startswith("ENDCAP") or base_name(master) in self.fills:
             return "fill"
         return "cell"
 
