@@ -16,7 +16,8 @@ foreach macro $::macro_cells {
       continue
     }
     set iterm [sta::sta_to_db_pin $pin]
-    lappend macro_clocks $iterm
+    set net [$iterm getNet]
+    lappend macro_clocks [list $iterm [expr {[llength [$net getBTerms]] ? [[lindex [$net getBTerms] 0] getName] : ""}]]
     $iterm disconnect
   }
 }
@@ -43,16 +44,16 @@ proc output_term {inst} {
   }
 }
 
-# a leaf on the ungated tree has only buffers between it and the clock port
+# a leaf on the ungated tree has only buffers between it and its clock port, whose name this gives
 proc ungated {inst} {
   while {1} {
     set net [[input_term $inst] getNet]
     if {[llength [$net getBTerms]]} {
-      return 1
+      return [[lindex [$net getBTerms] 0] getName]
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [lsearch -exact $::clock_buffers [[[$driver getInst] getMaster] getName]] < 0} {
-      return 0
+      return ""
     }
     set inst [$driver getInst]
   }
@@ -72,20 +73,23 @@ foreach inst [$block getInsts] {
       incr sinks
     }
   }
-  if {$sinks && [ungated $inst]} {
-    lappend leaves $output
+  set port [ungated $inst]
+  if {$sinks && $port ne ""} {
+    lappend leaves [list $output $port]
   }
 }
 puts "[llength $leaves] ungated leaf buffers"
 
-# each SRAM clock pin goes to the nearest ungated leaf that has no SRAM pin yet
+# each SRAM clock pin goes to the nearest ungated leaf of its own clock that has no SRAM pin yet
 set taken {}
-foreach iterm $macro_clocks {
+foreach macro_clock $macro_clocks {
+  lassign $macro_clock iterm port
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 0
-  foreach leaf $leaves {
-    if {[lsearch -exact $taken $leaf] >= 0} {
+  foreach candidate $leaves {
+    lassign $candidate leaf leaf_port
+    if {$leaf_port ne $port || [lsearch -exact $taken $leaf] >= 0} {
       continue
     }
     lassign [$leaf getAvgXY] found leaf_x leaf_y
