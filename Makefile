@@ -15,6 +15,8 @@ all: place
 -include flow/route.mk
 -include flow/checks.mk
 -include flow/scan.mk
+-include flow/measures.mk
+-include flow/correlation.mk
 
 # protocol model checks, outside CI
 model:
@@ -29,7 +31,8 @@ ci:
 	bash scripts/ci.sh
 
 # the whole build to GDS, sign-off at both levels and the project's own checks
-SIGNOFF_PROJECT_TARGETS ?=
+SIGNOFF_PROJECT_TARGETS ?= flat-timing flat-timing-self-test measures measures-self-test latency latency-self-test \
+  correlate-rc correlate-rc-self-test correlate-margins correlate-margins-self-test
 export SIGNOFF_PROJECT_TARGETS SIGNOFF_CORES
 signoff:
 	bash scripts/signoff.sh

@@ -2,6 +2,7 @@ source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/check_latency.tcl
 source [file dirname [info script]]/../pdn/check_supply.tcl
 source [file dirname [info script]]/../report/stage_metrics.tcl
+source [file dirname [info script]]/balance_blocks.tcl
 
 read_db $::env(INPUT)
 read_corners {SS FF}
@@ -121,6 +122,10 @@ detailed_placement {*}$displacement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
+if {$::env(LEVEL) ne $::env(SLICE)} {
+  balance_blocks $::env(SLICE) [file join $::env(SLICE_VIEWS) $::env(SLICE)_SS.lib] SS $::env(CTS_BLOCK_BUFFER)
+  estimate_parasitics -placement
+}
 report_clock_skew -setup -scenes SS
 report_clock_skew -hold -scenes FF
 report_clock_latency -scenes SS

@@ -23,15 +23,7 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# the router's guides for every net, then the edits in incremental mode
 remove_fillers
-foreach layer [split $::env(GROUTE_ADJUSTMENTS) ,] {
-  lassign [split $layer :] name adjustment
-  set_global_routing_layer_adjustment $name $adjustment
-}
-pin_access
-global_route
-global_route -start_incremental
 
 # an output port that shares its net with logic gets a buffer of its own, because the scan
 # stitching ties the last flop of each chain straight to its scan_out port
@@ -79,7 +71,6 @@ foreach pin [sta::all_registers -clock_pins] {
     dict set slow_buffers [[$driver getInst] getName] [$driver getInst]
   }
 }
-set rerouted {}
 dict for {name inst} $slow_buffers {
   set index [lsearch -exact $::clock_buffers [[$inst getMaster] getName]]
   if {$index < 0} {
@@ -130,7 +121,6 @@ dict for {name inst} $slow_buffers {
   }
   $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
   $copy setPlacementStatus PLACED
-  dict set rerouted [$output getName] $output
   puts "clock slew: $name split, [llength $far] of [llength $sinks] sinks on [$copy getName]"
 }
 # hold at FF and then setup at SS, with the hold cells only for hold
@@ -156,25 +146,26 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# the nets of those cells are routed again; the rest keep their wires
-set nets {}
-foreach inst $changed {
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets [$net getName] $net
-    }
+# the detailed router stopped on the kept wires of untouched nets after an incremental global
+# route (checkConnectivity, signal 11), so every signal net is routed again from a new global route
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
   }
-}
-set nets [dict merge $nets $rerouted]
-dict for {name net} $nets {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
-puts "[dict size $nets] nets routed again"
-global_route -end_incremental
+puts "$rerouted nets routed again"
+foreach layer [split $::env(GROUTE_ADJUSTMENTS) ,] {
+  lassign [split $layer :] name adjustment
+  set_global_routing_layer_adjustment $name $adjustment
+}
+pin_access
+global_route -congestion_report_file $::env(REPORTS)/5_3_eco_congestion.rpt -verbose
 set drc_report $::env(REPORTS)/5_3_eco_drc.rpt
 set_routing_layers -signal $::signal_layers($::env(LEVEL)) -clock $::clock_layers($::env(LEVEL))
 detailed_route -output_drc $drc_report -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
