@@ -457,6 +457,74 @@ They are checked only from the first reset on, because the slice can run for a f
 the top's reset reaches it. The flag that enables them rises in the first reset cycle and has no other load, so
 synthesis removes it.
 
+Mutants that survive
+~~~~~~~~~~~~~~~~~~~~
+
+The mutation check of the sign-off command draws mutants from the RTL of the slice and of the top and runs the
+testbench on each of them. The mutants below survive it. Each is equivalent under the inputs that this specification
+and *Anomaly detector interface* allow, changes only a cycle that neither document fixes, or needs a state that no
+testbench run can reach or steer from the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 52
+
+   * - Unit
+     - Change
+     - Why it survives
+   * - record output
+     - ``offered_q`` also set in the cycle in which a record is taken
+     - A ``record_ready`` in the cycle after a take would count as a second take. The log does not grant a slice in
+       the two cycles after a grant, so ``record_ready`` is never high in two cycles in a row, and the mutant is
+       equivalent.
+   * - slice control
+     - clock of the operation registers inverted
+     - The registers load half a cycle late, at the falling edge, and so take the values that ``host_op``,
+       ``host_index`` and ``host_wdata`` have after the rising edge instead of before it. They are read only while an
+       operation is pending or running. The command sequencer sets those ports no later than the edge that raises
+       ``host_valid`` and holds them until its next command, which follows ``host_done``, so the mutant is equivalent.
+   * - counter store
+     - ``hit_execute`` ignores an initialization in the execute stage
+     - An op on class 1 to 3 of a prefix in the cycle after the initialization of that prefix would read the counter
+       macro instead of taking zero. No such op arises, because the top sends no descriptor for the prefix from the
+       start of its initialization to its ``host_done``, the initialization removes the buffered amounts of the
+       prefix, and no sweep runs during an operation. The mutant is equivalent.
+   * - baseline port
+     - ``variance_pending`` stuck at 0
+     - A sweep can then end while the variance word of its last entry waits in its register. The word is written in
+       that cycle all the same, and an entry command that starts at once reaches the macro two cycles after the write.
+       ``status_busy`` therefore falls one cycle earlier after a sweep whose records have all been taken, and nothing
+       else changes. Neither document fixes that cycle.
+   * - record output
+     - ``record_active`` without the count of reserved places
+     - The count equals the number of samples between the op register and fold stage 8, which are the samples that
+       keep ``fold_active`` high, and ``record_active`` is used only beside ``fold_active`` to end a sweep. The mutant
+       is equivalent.
+   * - fold
+     - bit 66 of the first carry word of the threshold's second stage left out of the next sum
+     - The carry is set only when bit 2 of ``k2`` and bit 63 of max(V, Fv) are set, together with bit 1 of ``k2`` and
+       bit 62 or with one of bits 3 to 5 of ``k2``. The threshold is then at least 9 times 2\ :sup:`63`, above every q,
+       and the mutant moves it by 2\ :sup:`66`, down to no less than 2\ :sup:`63` or up. A q above 2\ :sup:`63` needs
+       more than 11,863,283 packets in one window, while a window of 1 ms at 1.0 GHz holds at most 1,000,000
+       descriptors. The mutant is equivalent for windows of the specified length.
+   * - coalescing buffer
+     - bit 11 of the packet amount of one entry stuck at 0
+     - The bit is set only in an amount of 2,048 packets or more. An update joins a buffered entry without draining it
+       only in a cycle whose slot goes to a sample or an initialization, or in one of at most seven cycles that drain
+       an older entry, because any other cycle with a hit drains. The sample of the entry itself ends its stay, so at
+       most 511 other samples fall within it, and the amount stays at 519 or less unless more than 1,500
+       initializations each issue in the cycle in which an update of the entry arrives. No testbench run can arrange
+       that.
+   * - coalescing buffer
+     - the oldest-entry select of entry 4 no longer passes over entry 0 while entry 0 is free
+     - Drains stop while entry 4 holds the oldest entry and the free entry 0 was filled before it, until the next
+       displaced update fills entry 0, the lowest free one. Counts stay exact, because a sample adds the buffered
+       amount, so the change shows only in when a sample or an initialization finds the buffer full, and the ports do
+       not fix when a sample issues. An initialization waits where the design's would not only if the entries that
+       the stall kept and the updates that initializations displace after it fill the buffer with no free slot
+       between. That takes several initializations under a flood that misses the buffer throughout, after an order of
+       the entries that no port shows.
+
 Macro models
 ------------
 
