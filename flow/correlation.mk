@@ -1,5 +1,7 @@
 # layer RC fit and the two correlation checks, on routed and extracted databases
 
+BUILD ?= build
+
 RC_DIR ?= $(BUILD)/rc
 RC_TECH ?= $(BUILD)/tech/tech.tcl
 RC_LAYER_RC ?= flow/tech/layer_rc.tcl

@@ -25,6 +25,11 @@ def run(command, env, log):
     if result.returncode:
         fail("%s stopped with status %d, see %s" % (" ".join(command[:6]), result.returncode, log))
 
+    # a warning in reading the parasitics or the endpoints would bias the comparison
+    for line in open(log):
+        if line.startswith(("[WARNING", "Warning:", "[ERROR", "Error:")):
+            fail("%s: %s" % (log, line.strip()))
+
 
 def read_paths(path):
     paths = {}
@@ -102,7 +107,9 @@ def main():
             fail("%d drivers without parasitics with the %s RC, %d with the extraction" % (len(other), name.replace("_", " "), len(unannotated)))
 
     print("correlate_rc: %s, %d worst setup paths at SS, extraction %s, layer RC %s" % (database, PATH_COUNT, spef, args.layer_rc))
-    print("%-22s %8s %10s %10s %10s" % ("layer RC on", "within", "mean", "lowest", "highest"))
+    print("%-24s %8s %10s %10s %10s" % ("layer RC on", "within", "mean", "lowest", "highest"))
+    # the global routes' share is printed beside the limit, not held to it, because their detours and tree shapes
+    # differ from the routed wires' whatever the layer RC
     failures = []
     for name, label in (("fitted.txt", "routed wires"), ("global_route.txt", "global routes")):
         estimated = read_paths(os.path.join(ROOT, files[name]))
@@ -112,10 +119,10 @@ def main():
         errors = sorted(((estimated[endpoint][2] - path[2]) / path[2] * 100, endpoint) for endpoint, path in extracted.items())
         within = 100.0 * sum(1 for error, endpoint in errors if abs(error) <= DELAY_LIMIT_PCT) / len(errors)
         mean = sum(error for error, endpoint in errors) / len(errors)
-        print("%-22s %7.1f%% %+9.2f%% %+9.2f%% %+9.2f%%" % (label, within, mean, errors[0][0], errors[-1][0]))
+        print("%-24s %7.1f%% %+9.2f%% %+9.2f%% %+9.2f%%" % (label if label == "routed wires" else label + ", no limit", within, mean, errors[0][0], errors[-1][0]))
         worst = max(errors, key=lambda item: abs(item[0]))
-        print("%-22s worst %s, %.1f ps extracted, %+.2f%%" % ("", worst[1], extracted[worst[1]][2], worst[0]))
-        if within < SHARE_LIMIT_PCT:
+        print("%-24s worst %s, %.1f ps extracted, %+.2f%%" % ("", worst[1], extracted[worst[1]][2], worst[0]))
+        if within < SHARE_LIMIT_PCT and label == "routed wires":
             failures.append("%.1f%% of the paths within %g%% on the %s, under %g%%" % (within, DELAY_LIMIT_PCT, label, SHARE_LIMIT_PCT))
 
     if failures:
