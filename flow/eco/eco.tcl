@@ -147,7 +147,17 @@ foreach inst $locked {
 }
 
 # the detailed router stopped on the kept wires of untouched nets after an incremental global
-# route (checkConnectivity, signal 11), so every signal net is routed again from a new global route
+# route (checkConnectivity, signal 11), so every signal net is routed again from a new global route,
+# unless the repair changed nothing
+if {![llength $changed]} {
+  puts "no cell changed, the routing stands"
+  filler_placement $::fill_cells
+  check_placement -verbose
+  global_connect
+  check_supply
+  write_db $::env(OUTPUT)
+  exit
+}
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
