@@ -43,6 +43,7 @@ step tools command -v openroad yosys verilator sta python3 signoff
 step model-tests python3 -m unittest model.test_model
 step reset-x make --no-print-directory reset-x
 step reset-x-self-test make --no-print-directory reset-x-self-test
+step latency-self-test make --no-print-directory latency-self-test
 
 step slice-function signoff_step slice-function signoff/anomaly_slice.toml -j "$threads" \
   --only lock,design,bench,mutants,coverage --out "$build/ci/slice-function"
