@@ -7,6 +7,18 @@ read_db $::env(INPUT)
 global_connect
 check_supply
 
+# a net that still carries a port's name after the ECO moved the port onto a buffer's output
+# would be written out as that port, shorting the buffer, so it takes a name of its own
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set bterm [$block findBTerm [$net getName]]
+  if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
+    set name [regsub -all {\W} [$net getName] _]_driver
+    puts "net [$net getName] renamed $name, the port is on [[$bterm getNet] getName]"
+    $net rename $name
+  }
+}
+
 # the database and DEF go out before extraction, which drops the router's patches
 set base [file rootname $::env(OUTPUT)]
 write_db $::env(OUTPUT)
