@@ -589,7 +589,9 @@ half and the baseline macros on both sides of its north half. Macros west of the
 eight pin edges face the column. The update pipeline and the coalescing buffer sit between the counter pins and the
 sweeper between the baseline pins. Only the port registers and the alarm flops sit along the south edge, in a band
 below the macro stacks. Each side stacks two baseline macros (42.0 um each) over two counter macros (33.6 um each),
-151.2 um in all, flush with the north edge of the core.
+flush with the north edge of the core, with gaps of 0.96 um (twenty M4 tracks) between them, 154.1 um in all. Without
+the gaps the router left a spacing marker at the lowest read data pin of each upper baseline macro, which sat against
+the obstruction of the macro below it (run route-1 in *Runs*).
 
 The slice core is sized for 54% utilization, counted over the core with standard cells, taps and macros. The floorplan
 takes the standard cell area of the synthesized netlist, adds an allowance for hold buffers and the macros, and sizes
@@ -638,8 +640,9 @@ The slices stand in the same orientation (R0) against the north edge of the core
 the slice width plus 12 um rounded down to the M5 track, so the channels are 11.98 um wide. The spine below them is
 48.06 um high. The two key macros stand at the west end of the spine, key macro 0 mirrored (MY) in the south-west
 corner of the core and key macro 1 (R0) 21.6 um east of it. The two log macros stand side by side in the middle of the
-spine, log macro 0 mirrored and log macro 1 (R0) 16.2 um apart about the centre of the die. In both pairs the pin
-edges face the logic between the two macros.
+spine, log macro 0 mirrored and log macro 1 (R0) 32.4 um apart about the centre of the die. In both pairs the pin
+edges face the logic between the two macros. Every net between the west and east halves of the spine crosses between
+the log macros below M5, and at a gap of 16.2 um global route overflowed there on the horizontal layers.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -678,8 +681,10 @@ registers. ``scan_en`` drives the test enable of every gate. A gate whose flops 
 reset ORed into its enable, so the reset reaches those flops with no other traffic.
 
 Each level has one ``core_clk`` tree, the top also has a ``fabric_clk`` tree, and the SRAM clock pins hang on the
-register tree. The slice has an insertion delay target, which its abstract carries, and the top's tree is balanced to
-it, so that the core skew across the hierarchy stays within 100 ps. The slice's timing views are written one corner a
+nearest leaf of their own clock's register tree. The slice's tree must stay under an insertion delay target of 350 ps
+at SS, and its abstract carries the delay that the routed slice has (277 ps, max_clock_tree_path). After the top's
+tree is built, each slice clock pin is brought to the mean arrival of the top's registers less that delay, with
+BUFx4 clock buffers in front of the pin, so that the core skew across the hierarchy stays within 100 ps. The slice's timing views are written one corner a
 session, from an SDC with no driving cell on the clock.
 
 Reset
@@ -888,8 +893,9 @@ Stage margins
 The technology set-up gives each pre-route stage a setup margin, which the stage's timing repair subtracts from its
 slack (``repair_timing -setup_margin``). The margins are first estimates, to be fitted to the routed, extracted result,
 so that each stage's margined WNS is no more optimistic than the routed, extracted WNS and no more than 50 ps
-pessimistic. No stage applies them yet, because synthesis maps for the full period and no stage of the flow repairs
-timing so far.
+pessimistic. The clock tree and global route stages repair setup to their margins. Placement repairs no setup, so its
+margin only judges the placed result. A last stage on the routed database repairs hold and setup with its own OpenRCX
+extraction (the ECO stage), so the routed timing is closed there.
 
 .. list-table::
    :header-rows: 1
@@ -906,8 +912,9 @@ timing so far.
      - the clock tree's skew (about 30 ps), the 5% derate on its unshared part (about 15 ps), and detours of the
        Steiner wires
    * - clock tree
-     - 20 ps
-     - routing detours and coupling
+     - 40 ps
+     - routing detours and coupling, which took 39 ps from the slice between the tree and global route in run
+       route-1
    * - global route
      - 0 ps
      - nothing that counts against it, since routed setup came out 20 to 45 ps better than at global route on ASAP7

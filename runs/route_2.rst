@@ -73,3 +73,59 @@ matched to the leaves of their own clock, and the balancing of hardened blocks' 
 differed only in the hash of that script, and every slice SRAM clock pin sits on the ``core_clk`` port net before the
 tree, so the slice takes the same branch as before. A rerun of the slice's placement at 8 threads gave a database
 bit-identical to the one at 4 threads (SHA-256 607f625b...).
+
+ECO run eco-1
+-------------
+
+The ECO on the route-2 database (commit f5df9cb) put a BUFx2 on each of the four ``scan_out`` ports, split four
+leaves (clkbuf_leaf_9, 64, 67 and 68 of the register tree, 14 to 26 flops each) onto copies of their BUFx24, added 37
+hold buffers at the SRAM inputs, and found no setup violation. The full detailed route took 32 minutes at 6 threads
+and ended with 0 markers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed and extracted, flow mode
+     - Setup WNS at SS (ps)
+     - Hold WNS at FF (ps)
+   * - route-2
+     - +27.1
+     - -8.2
+   * - eco-1
+     - +22.2
+     - +9.9
+
+The second sign-off run, on eco-1 as it came out, failed ``structure``, ``equiv`` and ``rtl``::
+
+   fail loop: 1 combinational loops not listed under [[allow]] what = "loop": (port_buffer_scan_out_0_)
+   fail drivers: 1 nets with drivers that can fight not listed under [[allow]] what = "drivers": scan_out[0]
+   fail registers: 11 of 4490 registers' next states differ from the synthesised netlist: u_fold.u_square.half_sum[39]_reg ...
+
+The net that the ECO left on the last flop of chain 0 was named ``scan_out[0]``, the port's own name, and the netlist
+writer wrote it as the port. The buffer's input and output then met on one net, and the squarer logic that the flop
+also drives read the port. The final stage now renames such a net (here to ``scan_out_0__driver``) before it writes
+the database; the slice's views came out byte-identical, since the database had been connected correctly all along.
+
+The third whole run, on eco-1 with the renamed net (the flow of commit 05a42ff), ended
+``SIGNOFF PASS anomaly_slice: 28 passed``, with frozen, antenna, rebuilt, levels, faults and record not applicable.
+Its figures, which ``runs/signoff.csv`` records:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, worst mode and corner
+     - +22.2 ps
+   * - hold slack, worst mode and corner
+     - +4.8 ps
+   * - clock latency, skew, port skew, clock slew
+     - 271 ps, 52.6 ps, 30.6 ps, 43.4 ps
+   * - utilization (cells, taps and macros over the core)
+     - 55.1%
+   * - power at SS, macros at 3 mW each from the specification
+     - 64.3 mW
+   * - static IR drop (limit 0.5%)
+     - 0.38% (2.4 mV)
+   * - DRC
+     - no judged marker; 23,270 markers in 14 rules that stock blocks break too, on 36 of 171 windows

@@ -108,3 +108,26 @@ ideal clocks.
      - 2 router markers (M4 spacing at the baseline macro stacks)
      - 3,486 hold cells added
      - :doc:`first_route`
+   * - route-2
+     - a0ca355
+     - slice
+     - GDS, then the first whole sign-off run
+     - +27.1 routed and extracted; +1.4 at global route; -0.7 after the 40 ps clock tree margin
+     - 0
+     - -8.2 (one SRAM input, FF)
+     - 0
+     - 0 router markers; sign-off DRC and LVS pass
+     - 3,760 hold cells, 55% utilization
+     - :doc:`route_2`
+   * - eco-1
+     - f5df9cb
+     - slice
+     - ECO on route-2: scan_out buffers, four clock leaves split, 37 hold buffers, every net routed again
+     - +22.2 routed and extracted
+     - 0
+     - +9.9
+     - 0
+     - 0 router markers
+     - 45 cells added
+     - :doc:`route_2`
+
