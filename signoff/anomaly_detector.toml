@@ -1,10 +1,14 @@
 include = ["signoff/anomaly_detector.limits.toml", "signoff/anomaly_detector.sources.toml"]
 design = "designs/anomaly_detector.json"
 
+# the routed database that is judged; a trial run can name another stage with -D final=...
+[vars]
+final = "6_final"
+
 [files]
 synth = "build/anomaly_detector/1_synth.v"
-odb = "build/anomaly_detector/6_final.odb"
-gds = "build/anomaly_detector/6_final.gds"
+odb = "build/anomaly_detector/$final.odb"
+gds = "build/anomaly_detector/$final.gds"
 
 [[mode]]
 name = "func"
@@ -61,6 +65,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; synthesis leaves every scan input tied low"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_burst", "ahb_prot", "ahb_trans[0]"]
+reason = "AHB-Lite slave inputs that the interface ignores: bursts are taken beat by beat, protection is not checked, and BUSY and IDLE are both no transfer"
 
 [[crossing]]
 scheme = "reset"

@@ -6,3 +6,7 @@ ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L
 
 # clock pin slew at SS above which the clock buffer is upsized, in ps
 ECO_CLOCK_SLEW=60
+
+# slew and capacitance repair on the routed nets, with this margin in percent
+ECO_REPAIR_DESIGN=1
+ECO_SLEW_MARGIN=10

@@ -123,6 +123,12 @@ dict for {name inst} $slow_buffers {
   $copy setPlacementStatus PLACED
   puts "clock slew: $name split, [llength $far] of [llength $sinks] sinks on [$copy getName]"
 }
+# slew and capacitance first where the level asks for it; the top's routed nets broke the 320 ps
+# slew limit on 21 pins at SS that global route parasitics had left within it
+if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+}
+
 # hold at FF and then setup at SS, with the hold cells only for hold
 repair_hold $::env(ECO_HOLD_MARGIN) 0
 repair_timing -setup -setup_margin 0 -verbose
