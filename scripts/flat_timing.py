@@ -189,6 +189,15 @@ class Session:
             head = pin.split("/")[0]
             return head if head in self.slices and "/" in pin else "top"
 
+        # an input port that drives nothing has no wire, so it is no annotation fault
+        loadless_path = os.path.join(os.path.dirname(path), "loadless.txt")
+        if not os.path.exists(loadless_path):
+            self.fail("unparsed", "no list of inputs without loads")
+            return
+        with open(loadless_path) as handle:
+            loadless = set(handle.read().split())
+        drivers = [(name, loads) for name, loads in drivers if not (name in loadless and not loads)]
+
         inside = [name for name, loads in drivers if level(name) != "top"
                   and all(level(load) == level(name) for load in loads)]
         others = [name for name, loads in drivers if name not in set(inside)]

@@ -47,6 +47,16 @@ read_sdc $::env(SDC)
 set reports $::env(REPORTS)
 report_parasitic_annotation -report_unannotated > $reports/annotation.txt
 
+# inputs that drive nothing have no wire to annotate; the sign-off structure check lists them
+set handle [open $reports/loadless.txt w]
+foreach port [all_inputs] {
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq "" || ![llength [get_pins -quiet -of_objects $net]]} {
+    puts $handle [get_full_name $port]
+  }
+}
+close $handle
+
 # worst slack, total negative slack and violating endpoints for each kind of check; find_timing_paths
 # takes every kind at once, so find_path_ends is called with its six flags (setup, hold, recovery,
 # removal, gating setup, gating hold) in that order
