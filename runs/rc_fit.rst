@@ -28,7 +28,7 @@ stage's own SPEF gives the same values as its ``5_route.odb`` with ``make extrac
      - ``5_route.odb`` of the main build with the floorplan of commit 82dee47, 0 router markers
      - 35,755
      - 229,989
-   * - trial
+   * - trial 1
      - the main build's netlist placed and routed again at 3 threads with the main build's fit and trial margins
        (commit 6b0660e), 0 router markers
      - 36,381
@@ -86,8 +86,8 @@ first set's values. M7 will be fitted from the top's routed database.
      - 0.1679
      - 0.2165
 
-The fitted resistance of the three databases agrees to within 0.1%, and the trial's capacitance is within 2% of
-the main build's on M2 to M5. The vias V1 to V3 fit at 17.5 to 17.8 ohm against the platform's 17.2 ohm, and V4
+The fitted resistance of the three databases agrees to within 0.1%, and trial 1's capacitance is within 2% of the
+main build's on M2 to M5. The vias V1 to V3 fit at 17.5 to 17.8 ohm against the platform's 17.2 ohm, and V4
 at 12.2 ohm against 11.8 ohm. Vias carry 51% of the signal nets' resistance. The pre-route stages see no vias, so the fitted ``set_wire_rc`` values fold them into the wire
 resistance: 0.0533 kohm/um and 0.1643 fF/um for signal nets and 0.0501 kohm/um and 0.1643 fF/um for clock nets on
 the main build, against 0.0305 kohm/um and 0.1987 fF/um from the first set's M2 and M3.
@@ -113,7 +113,7 @@ that ``routed_wires.py`` builds from the same routes with the per-layer values, 
 database keeps (``estimate_parasitics -global_routing``). Data path delay runs from the launching clock pin to the
 endpoint, so clock to output is in it and the clock tree is not. The check fails when fewer than 95% of the paths are
 within 5% on the routed wires. The global routes' figure is printed beside it but not held to the limit, because
-their tree shapes and detours differ from the routed wires whatever the layer RC, as the trial shows below.
+their tree shapes and detours differ from the routed wires whatever the layer RC, as the trials show below.
 
 .. list-table::
    :header-rows: 1
@@ -160,12 +160,24 @@ their tree shapes and detours differ from the routed wires whatever the layer RC
      - -0.20%
      - 99.6%
      - +0.80%
-   * - trial
+   * - trial 1
      - main build fit
      - 100.0%
      - -0.78%
      - 93.6%
      - -0.14%
+   * - trial 2
+     - main build fit
+     - 100.0%
+     - -0.74%
+     - 93.6%
+     - -0.51%
+   * - trial 3
+     - main build fit
+     - 99.1%
+     - -1.01%
+     - 93.5%
+     - -0.39%
 
 The fit of one route serves the next, since route-1's values meet the limit on the main build's route as well as the
 main build's own. On the main build, the worst path with its own fit is ``u_counter.u_buffer.older[18]_reg/SI`` at
@@ -215,25 +227,59 @@ The same timing of route-1's databases (routed WNS +12.7 ps) gave ranges of 70 t
 65 ps. The lower capacitance makes the placement and global route stages read 17 to 29 ps better, so the fitted layer
 RC needs larger margins there.
 
-Trial build with the fitted values
-----------------------------------
+Trial builds with the fitted values
+-----------------------------------
 
-The trial placed and routed the main build's netlist again with the main build's fit and with margins of 90 ps at
-placement, 40 ps at the clock tree and 30 ps at global route, the middle of the ranges above. It ran in a scratch
-build at 3 threads, so its placement and route differ from a run at the flow's thread counts (detailed route 3,841 s,
-12.4 GB). Its routed WNS at SS fell to -9.2 ps, and the clock tree and global route stages came out optimistic:
+Three trials placed and routed the main build's netlist again with the main build's fit, each in a scratch build at
+3 threads, so their placement and route differ from a run at the flow's thread counts (detailed route 3,370 to
+3,841 s, 12.4 GB). They share one placement and differ in the clock tree and global route margins. The first ran at
+commit 6b0660e and the others at 01a8d93 and f841dd5, whose clock tree changes touch only the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Margins, placement, clock tree, global route (ps)
+     - Stage WNS, clock tree and global route (ps)
+     - Routed WNS (ps)
+     - Margined less routed, placement, clock tree, global route (ps)
+     - Within 5%, routed wires
+     - Within 5%, global routes
+   * - 1
+     - 90, 40, 30
+     - +39.8, +31.5
+     - -9.2
+     - -14.3, +9.0, +10.7
+     - 100.0%
+     - 93.6%
+   * - 2
+     - 90, 50, 45
+     - +47.7, +45.6
+     - -3.3
+     - -20.2, +1.0, +3.9
+     - 100.0%
+     - 93.6%
+   * - 3
+     - 90, 60, 55
+     - +58.6, +55.2
+     - +14.0
+     - -37.5, -15.4, -13.8
+     - 99.1%
+     - 93.5%
+
+The third trial meets both limits:
 
 .. code-block:: text
 
    stage            WNS ps  margin ps  margined ps    routed ps   difference
-   3_place            66.5       90.0        -23.5         -9.2        -14.3
-   4_cts              39.8       40.0         -0.2         -9.2         +9.0
-   5_1_groute         31.5       30.0          1.5         -9.2        +10.7
-   correlate_margins: FAIL: 4_cts is 9.0 ps more optimistic than routed; 5_1_groute is 10.7 ps more optimistic than routed
+   3_place            66.5       90.0        -23.5         14.0        -37.5
+   4_cts              58.6       60.0         -1.4         14.0        -15.4
+   5_1_groute         55.2       55.0          0.2         14.0        -13.8
+   correlate_margins: PASS
 
-The worst routed paths run from ``u_counter.update_entry[0]_reg`` to the packet counts of the coalescing buffer
-entries. Each passes ``place2072`` (BUFx24, 80 sinks, 101 fF), and the global routes miss the resistance of its
-routed tree to the far sinks:
+The first two trials missed because the worst routed paths, from ``u_counter.update_entry`` to the packet counts of
+the coalescing buffer entries, pass ``place2072`` (BUFx24, 80 sinks, 101 fF), and the global routes miss the
+resistance of its routed tree to the far sinks. In the first trial:
 
 .. code-block:: text
 
@@ -243,19 +289,24 @@ routed tree to the far sinks:
                     1    0.7   47.2   70.3 1130.1 ^ _36537_/Y (NAND2x1_ASAP7_75t_SL)
 
 The step from the buffer through the wire and the NAND2 takes 148.0 ps with the extraction and 70.3 ps on the global
-routes, and the NAND2's output slew is 83.4 ps against 47.2 ps. The path's data delay is 7% short on the global routes
-(819.4 ps against 882.1 ps). With the same fitted values on the routed wires
-the path is 1.0% short, so the layer RC holds and the global route's tree of this net is the cause. On the main
-build's route the global routes stayed within 5% on 99.6% of the paths. The fix belongs to the repair of that net
-(a fanout limit or a split of its load) or to larger margins at the clock tree and global route (about 49 ps and
-41 ps on this route), and needs another trial.
+routes, and the path's data delay is 7% short on the global routes (819.4 ps against 882.1 ps). With the same fitted
+values on the routed wires the path is 1.0% short, so the layer RC holds and the global route's tree of this net is
+the cause. In the third trial the net still has its 80 sinks, and 53 of the worst 1,000 paths, all into packet
+counts, are still more than 5% short on the global routes, so the larger margins cover the gap rather than remove
+it. A fanout limit or a split of that load at placement repair would take the gap away at its source, and has not
+been tried.
+
+The margins of the third trial lie above the ranges that the re-timed main build gave for the clock tree (5 to 55 ps)
+and global route (4 to 54 ps), which were not repaired and rest on the route of the first set. A full build with the
+fitted values and these margins at the flow's thread counts is needed to confirm them.
 
 Not done
 --------
 
-No layer RC meets both limits yet. The first set, which the flow still reads, meets the margin limit on the main
-build and misses the delay limit (71.4%). The fitted set meets the delay limit (99.9%) and missed the margin limit
-in the trial. The fitted values were not written into ``flow/tech/layer_rc.tcl``, and the margins were not changed, because the
-trial does not yet meet the margin limit with them. Hold was not timed on the trial's routed database, whose clock
-tree stage ended at -33.1 ps of hold before global route repaired it to +15.0 ps. The top has no routed database yet,
-so M7 is not fitted and neither check has run on the top.
+No build that the flow makes meets both limits yet. The first set, which the flow still reads, meets the margin
+limit on the main build and misses the delay limit (71.4%). With the fitted set, the third trial meets both (99.1%
+within 5%, stage differences from -37.5 to -13.8 ps), but only in a scratch build at 3 threads. The fitted values
+were not written into ``flow/tech/layer_rc.tcl`` and the margins were not changed, since either change rebuilds every
+level from synthesis. Hold of the trials was not timed as the final stage times it, and their clock tree stage ended
+at -33.1 ps of hold before global route repaired it to +15.0 ps. The top has no routed database yet, so M7 is not
+fitted and neither check has run on the top.
