@@ -86,7 +86,8 @@ is a run of the top-level testbench from the top's design description.
      - The limit is split into 0.5% for a slice and 2.5% for the top, each bump is given as several source points on
        the M9 straps under its pad, and the run-time kit gives M8 and M9 their resistance.
      - ``signoff`` ir check at both levels
-     - planned
+     - the slice drops 0.38% (run eco-1); the top drops 9.7% in the spine's west end (run top-1), where its grid
+       reaches the spine through the M7 straps alone, so the top's grid is still open
    * - R10
      - A port split of 0.55 ns outside and 0.42 ns inside uses the whole period after uncertainty, so OCV and the offset
        between the levels give about -80 ps of flat slack while both levels pass. A driving cell on the clock in the
@@ -95,7 +96,8 @@ is a run of the top-level testbench from the top's design description.
      - 0.50 ns outside and 0.40 ns inside, a slice insertion delay target for the top's tree, and slice views written
        from an SDC with no driving cell on the clock.
      - flat timing script in every mode and corner
-     - planned
+     - flat timing of run top-1 (``make flat-timing``): hold +3.1 ps at worst, core skew 86.4 ps across both levels;
+       setup misses by 74.5 ps, on the top's own ingress paths, the same miss as the top alone
    * - R11
      - With no sweep, every update of a flood takes the slot, so the write of one op and the read of a later op meet at
        one counter address in one cycle.
@@ -151,10 +153,10 @@ is a run of the top-level testbench from the top's design description.
      - bench run ``+test=keywrite``
      - bench run passes on the RTL at commit 688f592
 
-The statuses rest on these runs at commit 688f592. The sign-off command's bench check ran the twelve bench runs of
+R9, R10 and R13 rest on runs eco-1 and top-1 of *Runs*, and the others on these runs at commit 688f592. The sign-off command's bench check ran the twelve bench runs of
 the top's design description on the RTL (Verilator), and all passed. Both protocol models (``make model``) ended with
 no error, the handshake model after 15,048 states and the counter store model after 1,121,876. The floorplan check
 passed on the globally placed slice, and the global route of the placed slice reported no overflow (28.5% of M2 and
 37.1% of M3 in use). The four-state reset simulation ran at commit 30e9d21 with every control output of the top and
 of the four slices known after both resets at 20 ns. The flat timing script, the routed slice and the sign-off checks
-of the power grid were not run, so R9 and R10 stay planned, and R13 rests on the hold cells of run route-1 alone.
+of the power grid were not run at that commit.

@@ -130,4 +130,27 @@ ideal clocks.
      - 0 router markers
      - 45 cells added
      - :doc:`route_2`
+   * - top-1
+     - f841dd5
+     - top
+     - GDS before the ECO, then a whole trial sign-off run
+     - -14.3 routed and extracted; -0.7 at global route; -2.7 after the 40 ps clock tree margin
+     - -88.5
+     - +5.4
+     - 0
+     - 0 router markers; sign-off DRC and LVS pass
+     - 78% of the core with the slices
+     - :doc:`top_route_1`
+   * - top-1 ECO
+     - f841dd5
+     - top
+     - ECO (slew, scan_out buffers, two clock leaves, 13 hold buffers, setup), every net routed again, GDS, whole
+       sign-off run
+     - -74.5 routed and extracted
+     - -868
+     - +3.1
+     - 0
+     - 0 router markers; sign-off DRC and LVS pass
+     - 43 cells added
+     - :doc:`top_route_1`
 

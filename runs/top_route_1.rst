@@ -112,3 +112,35 @@ y = 57.8 um, above the spine), the M8 straps follow the bump rows, so the spine 
 and its west end also carries the two key macros. VSS, which has a bump row inside the spine, drops almost as far
 (9.2%), so the bumps alone do not explain it, and the cause is not yet settled. The fix changes the top's power grid
 and needs the top rebuilt from its floorplan, which this run did not do.
+
+ECO and the final top
+---------------------
+
+The ECO then repaired slew on 47 nets (15 cells resized, 4 buffers), buffered ``scan_out[16]`` to ``scan_out[20]``,
+split two clock leaves, added 13 hold buffers and repaired setup to +1.4 ps against its estimates, and routed every
+net again (0 markers). On the extracted result the final top is worse than the first route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed and extracted, flow mode
+     - Setup WNS at SS (ps)
+     - Hold WNS at FF (ps)
+   * - top-1 before the ECO
+     - -14.3 (TNS -88.5)
+     - +5.4
+   * - top-1 after the ECO
+     - -74.5 (TNS -868)
+     - +3.1
+
+The worst path now runs through ``clone8106`` (BUFx4), which the setup repair cloned and the legalizer placed away
+from its 11 loads. After the reroute it drives them in 250 ps. The ``scan_out`` buffers went to the ports, far from
+the last flops of their chains, and their inputs are among the 39 pins over the 320 ps slew limit at SS. The whole
+``signoff run`` on the final top failed slack, electrical and ir, and passed the other checks that it ran, DRC, LVS,
+equivalence, gate simulation and the check of levels among them. These three misses stand in ``signoff/pending``.
+The next ECO round must keep gate cloning out of the setup repair, place each port buffer beside its driver, and have
+a setup margin, which takes another full detailed route of about 45 minutes.
+
+Flat timing of the final databases (``make flat-timing``, six sessions, about two minutes each) found no hold miss
+(+3.1 ps at FF at worst) and the same setup miss as the top alone, -74.5 ps at SS. The core clock arrives at the 22,018
+flops of both levels within 86.4 ps at SS (late view) and 73.1 ps (early view), against the 100 ps limit.

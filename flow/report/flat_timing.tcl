@@ -50,7 +50,7 @@ report_parasitic_annotation -report_unannotated > $reports/annotation.txt
 # inputs that drive nothing have no wire to annotate; the sign-off structure check lists them
 set handle [open $reports/loadless.txt w]
 foreach port [all_inputs] {
-  set net [get_nets -quiet -of_objects $port]
+  set net [get_nets -quiet [get_full_name $port]]
   if {$net eq "" || ![llength [get_pins -quiet -of_objects $net]]} {
     puts $handle [get_full_name $port]
   }
