@@ -7,7 +7,7 @@ prefix and class. At each window tick every slice folds its counters into expone
 counts whose squared deviation exceeds k-squared times the variance, and logs every change of alarm state for the
 host, which reads it over AHB-Lite on its own clock.
 
-![Placed top level: four slices in a row on the north side, the spine on the south side](runs/anomaly_detector_3_place.png)
+![Routed top level (run top-1): four slices in a row on the north side, the spine with its key and log macros on the south side](runs/anomaly_detector_6_final.png)
 
 The design has two levels: the top `anomaly_detector` with its own logic and four copies of the hardened
 `anomaly_slice`. The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
