@@ -13,9 +13,9 @@ The design has two levels: the top `anomaly_detector` with its own logic and fou
 `anomaly_slice`. The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
 
-**Status: the slice is signed off (`SIGNOFF PASS`). The top is routed to GDS and has had its whole `signoff run`, which
-it does not pass: setup at SS, slew on 39 pins and static IR drop miss, and `signoff/pending` lists every miss with its cause. RTL
-freeze is not declared.**
+**Status: the slice is signed off (`SIGNOFF PASS`, 28 checks). The top is routed to GDS and its whole `signoff run`
+passes 27 checks and fails three: setup at SS, slew on 39 pins and static IR drop. `signoff/pending` lists each with
+its cause. RTL freeze is not declared.**
 
 ## Targets and measured results
 
@@ -85,7 +85,9 @@ Open, each with its cause:
   tree and global route margins need about 15 ps more at the top.
 - Layer RC: the fitted set meets the correlation bar on the routed slice (99.8% of the worst 1,000 paths within 5%),
   but the stages of this build read the first set from the kit's rules (72.2%). Using the fitted set changes every
-  stage, so it waits for the next full build of both levels. M7 is not fitted, since only the top routes on it.
+  stage, so it waits for the next full build of both levels. A trial build of the slice with the fitted set met both
+  results with margins of 90, 60 and 55 ps at placement, clock tree and global route ([runs/rc_fit.rst](runs/rc_fit.rst)),
+  on one scratch build only. M7 is not fitted, since only the top routes on it.
 - RTL freeze is not declared, since the top does not sign off yet. The die and core outlines are recorded in the
   specification's section Floorplan.
 - The record queue, `COALESCE_DEPTH` 8 and the larger slice outline have had no second review.
