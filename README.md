@@ -30,17 +30,17 @@ views with a 10% derate, and every power and IR figure on 3 mW a macro, so these
 |---|---|---|---|
 | core clock, slice | 1.0 GHz, setup uncertainty 30 ps, hold 10 ps | setup +22.2 ps, hold +4.8 ps, every mode and corner | slice sign-off, eco-1 |
 | core clock, top | 1.0 GHz | setup -74.5 ps at SS on 17 endpoints (ingress to key table), hold +3.1 ps; before its ECO -14.3 ps | top sign-off, top-1 |
-| fabric clock | 400 MHz, asynchronous, 75 ps uncertainty | crossings bounded and passing; fabric paths over 700 ps of slack | top sign-off, top-1 |
+| fabric clock | 400 MHz, asynchronous, 75 ps uncertainty | crossings bounded and passing, and the crossing paths keep over 700 ps of their 1 ns bound | top sign-off, top-1 |
 | flat timing across the hierarchy | no negative slack in any mode or corner | hold +3.1 ps at worst (FF); setup -74.5 ps at SS, the top's own miss | `make flat-timing`, top-1 |
 | throughput | one descriptor per cycle | 1.0 descriptors a cycle over a 50,515-cycle window | bench `+test=workload` |
 | descriptor latency | fixed, at most 12 cycles | 10 cycles in all twelve runs, measured by the bench (`make latency`) | slice sign-off bench |
 | slice cells | estimate 25,000 (limit 50,000) | 31,263 synthesized | slice sign-off |
-| top cells, own logic | estimate 13,000 (limit 26,000) | 15,807 synthesized | synthesis |
+| top cells, own logic | estimate 13,000 (limit 26,000) | 15,799 synthesized | top sign-off |
 | SLVT share | at most 35% of cells | 20.2% (slice, routed), 10.6% (top, routed) | `make measures` |
 | slice utilization | 54% | 55.1% routed, with 3,760 hold cells | slice sign-off |
 | outline | wide rectangle, about 1.6:1 | 384.91 x 240.57 um, 1.60:1; slice 86.08 x 188.19 um | floorplan |
 | channels between slices | at most 12 um | 11.99 um | `make measures` |
-| routing layers | slice M1-M6, top M1-M7, M8-M9 power | slice routed on M2-M6, power pins on M6 | slice sign-off |
+| routing layers | slice M1-M6, top M1-M7, M8-M9 power | slice signals on M2-M6 with supply pins on M6, top signals on M2-M7 with M8-M9 power; sign-off's routing check passes at both | sign-off |
 | core skew across the hierarchy | at most 100 ps | 86.4 ps (SS, late), 73.1 ps (SS, early) over all 22,018 flops of both levels | `make flat-timing` |
 | static IR drop | 3% per rail (0.5% slice, 2.5% top) | 0.38% slice; 9.7% (VDD) and 9.2% (VSS) at the top, a miss | sign-off |
 | layer RC correlation | within 5% on 95% of the worst 1,000 paths | 99.8% with the fitted set on the routed slice; 72.2% with the first set, which this build's stages read | `make correlate-rc` |
