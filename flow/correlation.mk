@@ -4,7 +4,7 @@ BUILD ?= build
 
 RC_DIR ?= $(BUILD)/rc
 RC_TECH ?= $(BUILD)/tech/tech.tcl
-RC_LAYER_RC ?= flow/tech/layer_rc_fitted.tcl
+RC_LAYER_RC ?= flow/rc/layer_rc_fitted.tcl
 RC_THREADS ?= 3
 
 # levels whose routed databases the fit reads, and the level that the checks read

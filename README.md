@@ -67,7 +67,7 @@ Closed:
 - Flat timing of both levels with every copy of the slice on its own parasitics, in both modes at SS, FF and TT
   (`make flat-timing`), with the core clock skew across the hierarchy; the project's measures (`make measures`) and the
   descriptor latency (`make latency`), each with a self-test that fails on bad inputs.
-- The layer RC fit to OpenRCX on the routed slice (`flow/tech/layer_rc_fitted.tcl`, [runs/rc_fit.rst](runs/rc_fit.rst))
+- The layer RC fit to OpenRCX on the routed slice (`flow/rc/layer_rc_fitted.tcl`, [runs/rc_fit.rst](runs/rc_fit.rst))
   and both correlation scripts.
 - Coverage in CI, and `make signoff`, which builds both levels from a clean checkout and runs sign-off and every
   project check.
