@@ -884,8 +884,14 @@ The pre-route stages estimate wires with per-layer R and C. The first set comes 
 the rules' value for a wire of minimum width, and C is the total of a wire between neighbours at minimum spacing on
 both sides, with routed layers below and above it. Via resistances come from the platform. The platform gives M8 and
 M9 no resistance, and the run-time set-up gives them 8.45e-3 and 8.89e-3 kohm/um from the rules. Signal wires are
-estimated on M2 and M3 and clock wires on M5. This set is to be fitted to OpenRCX extraction of this block, so that
-delay from the fitted RC is within 5% of extracted delay on 95% of the worst thousand routed setup paths.
+estimated on M2 and M3 and clock wires on M5. Delay from the layer RC must be within 5% of extracted delay on 95% of
+the worst thousand routed setup paths.
+
+A fit to OpenRCX extraction of the routed slice (``make fit-rc``) gives R within 1% of the first set on M2 to M6 and C
+9 to 32% below it, since the first set takes every wire at minimum spacing on both sides. The fitted set
+(``flow/rc/layer_rc_fitted.tcl``) puts 99.8% of the slice's worst thousand paths within 5%, against 72.2% with the
+first set. M1 and M7 to M9 carry too little of the slice's wire and keep the rules' values. The stages still read the
+first set, because a change of the set-up reruns every stage of both levels.
 
 Stage margins
 ~~~~~~~~~~~~~
