@@ -137,7 +137,8 @@ The worst path now runs through ``clone8106`` (BUFx4), which the setup repair cl
 from its 11 loads. After the reroute it drives them in 250 ps. The ``scan_out`` buffers went to the ports, far from
 the last flops of their chains, and their inputs are among the 39 pins over the 320 ps slew limit at SS. The whole
 ``signoff run`` on the final top failed slack, electrical and ir, and passed the other checks that it ran, DRC, LVS,
-equivalence, gate simulation and the check of levels among them. These three misses stand in ``signoff/pending``.
+equivalence, gate simulation and the check of levels among them. These three misses stand in ``signoff/pending``, and a second whole run with that list ended ``SIGNOFF OPEN
+anomaly_detector: 28 passed; open: ir, slack, electrical``.
 The next ECO round must keep gate cloning out of the setup repair, place each port buffer beside its driver, and have
 a setup margin, which takes another full detailed route of about 45 minutes.
 

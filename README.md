@@ -14,8 +14,8 @@ The design has two levels: the top `anomaly_detector` with its own logic and fou
 [doc/interface.rst](doc/interface.rst), and the review of the plan is [doc/design_review.rst](doc/design_review.rst).
 
 **Status: the slice is signed off (`SIGNOFF PASS`, 28 checks). The top is routed to GDS and its whole `signoff run`
-passes 27 checks and fails three: setup at SS, slew on 39 pins and static IR drop. `signoff/pending` lists each with
-its cause. RTL freeze is not declared.**
+ends `SIGNOFF OPEN`: 28 checks pass, and setup at SS, slew on 39 pins and static IR drop miss. `signoff/pending`
+lists each with its cause. RTL freeze is not declared.**
 
 ## Targets and measured results
 
@@ -107,7 +107,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` needs Debian's rumur.
 The test command is `bash .ci/run`, which installs what it uses and runs `make ci`: the reference model's unit
 tests, the four-state reset simulation and its self-test, the latency check's self-test, the bench, coverage and
 mutants at both levels, the flow through global placement of the slice, the floorplan and scan check with its
-self-test, and `signoff run --early` at both levels. It ends with a line `N passed, N failed`. The run on a fresh clone with an empty HOME at commit 85091b7 passed all 13 steps in 12 minutes at 8 threads.
+self-test, and `signoff run --early` at both levels. It ends with a line `N passed, N failed`. The run on a fresh clone with an empty HOME at commit c68941f passed all 13 steps in about 12 minutes at 8 threads.
 
 | Command | Result |
 |---|---|
