@@ -107,7 +107,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME`. `make model` needs Debian's rumur.
 The test command is `bash .ci/run`, which installs what it uses and runs `make ci`: the reference model's unit
 tests, the four-state reset simulation and its self-test, the latency check's self-test, the bench, coverage and
 mutants at both levels, the flow through global placement of the slice, the floorplan and scan check with its
-self-test, and `signoff run --early` at both levels. It ends with a line `N passed, N failed`. The run on a fresh clone with an empty HOME at commit c68941f passed all 13 steps in about 12 minutes at 8 threads.
+self-test, and `signoff run --early` at both levels. It ends with a line `N passed, N failed`. The run on a fresh clone with an empty HOME at commit fc4c438 passed all 13 steps in about 11 minutes at 8 threads.
 
 | Command | Result |
 |---|---|
