@@ -113,7 +113,7 @@ pnr_place = $(call pnr_settings,$(1)) && INPUT=$(BUILD)/$(1)/3_gplace.odb OUTPUT
   REPORTS=$(BUILD)/$(1)/reports $(call pnr_openroad,$(1),3_3_place) flow/place/place.tcl
 
 pnr_place_inputs = $(PNR_SDC_$(1)) $(PNR_CONSTRAINT_CHECK) $(pnr_tech_files) flow/floorplan/load.tcl \
-  flow/place/scan_chains.py flow/tech/cells.toml flow/report/stage_metrics.tcl \
+  flow/place/scan_chains.py flow/place/port_buffers.tcl flow/tech/cells.toml flow/report/stage_metrics.tcl \
   flow/floorplan/$(1).cfg flow/place/$(1).cfg flow/pdn/check_supply.tcl \
   $(if $(filter $(PNR_TOP),$(1)),$(PNR_SLICE_LIBS))
 

@@ -31,9 +31,8 @@ proc balance_blocks {master library corner buffer} {
     set count 0
     estimate_parasitics -placement
     set first [pin_arrival $pin $corner]
+    set arrival $first
     while {1} {
-      estimate_parasitics -placement
-      set arrival [pin_arrival $pin $corner]
       if {$target - $arrival <= $step / 2 || $count >= 8} {
         break
       }
@@ -50,7 +49,9 @@ proc balance_blocks {master library corner buffer} {
       $delay setLocation $x $y
       $delay setPlacementStatus PLACED
       estimate_parasitics -placement
-      set step [expr {[pin_arrival $pin $corner] - $arrival}]
+      set later [pin_arrival $pin $corner]
+      set step [expr {$later - $arrival}]
+      set arrival $later
       incr count
     }
     puts [format "blocks: %s clock pin at %.1f ps, %.1f ps before %d buffers" [get_full_name $inst] $arrival $first $count]

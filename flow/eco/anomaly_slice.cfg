@@ -1,8 +1,5 @@
 # repair on the routed database, hold at FF in ps beyond the 10 ps of uncertainty
 ECO_HOLD_MARGIN=10
 
-# output ports that share their net with logic
-ECO_PORT_BUFFER=BUFx2_ASAP7_75t_L
-
 # clock pin slew at SS above which the clock buffer is upsized, in ps
 ECO_CLOCK_SLEW=60

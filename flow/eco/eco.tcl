@@ -1,6 +1,7 @@
 source [file dirname [info script]]/../cts/corners.tcl
 source [file dirname [info script]]/../pdn/check_supply.tcl
 source [file dirname [info script]]/../report/stage_metrics.tcl
+source [file dirname [info script]]/../place/port_buffers.tcl
 
 set ::clock_tree_built 1
 read_db $::env(INPUT)
@@ -25,38 +26,8 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 
-# an output port that shares its net with logic gets a buffer of its own, because the scan
-# stitching ties the last flop of each chain straight to its scan_out port
-set port_buffer [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
-set core [$block getCoreArea]
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
-    continue
-  }
-  set loads 0
-  foreach term [$net getITerms] {
-    if {[$term isInputSignal]} {
-      incr loads
-    }
-  }
-  if {!$loads} {
-    continue
-  }
-  set name [regsub -all {\W} [$bterm getName] _]
-  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$name]
-  set port_net [odb::dbNet_create $block port_net_$name]
-  $bterm disconnect
-  $bterm connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
-  lassign [$bterm getFirstPinLocation] found x y
-  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  puts "[$bterm getName] buffered by [$buffer getName]"
-}
+# ports that the placement stage left sharing their net with logic
+buffer_shared_outputs $::env(PORT_BUFFER)
 global_connect
 
 # sign-off holds clock pins to 60 ps at TT, which this session does not load; a clock buffer
@@ -83,8 +54,8 @@ dict for {name inst} $slow_buffers {
     continue
   }
 
-  # the largest buffer already: a copy of it takes the sinks on the far side of the median
-  # along the longer side of their box
+  # the largest buffer already: a copy of it takes the half of the sinks, split at the median
+  # along the longer side of their box, whose centroid lies further from it
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
   set sinks {}
@@ -102,7 +73,10 @@ dict for {name inst} $slow_buffers {
   set half [expr {[llength $sorted] / 2}]
   set near [lrange $sorted 0 [expr {$half - 1}]]
   set far [lrange $sorted $half end]
-  if {abs([lindex $near 0 $axis] - ($axis == 1 ? $x0 : $y0)) > abs([lindex $far end $axis] - ($axis == 1 ? $x0 : $y0))} {
+  set origin [expr {$axis == 1 ? $x0 : $y0}]
+  set near_mean [expr {[tcl::mathop::+ {*}[lmap sink $near {lindex $sink $axis}]] / double([llength $near])}]
+  set far_mean [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink $axis}]] / double([llength $far])}]
+  if {abs($near_mean - $origin) > abs($far_mean - $origin)} {
     lassign [list $far $near] near far
   }
   set copy [odb::dbInst_create $block [$inst getMaster] ${name}_split]
@@ -131,7 +105,9 @@ if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
 
 # hold at FF and then setup at SS, with the hold cells only for hold
 repair_hold $::env(ECO_HOLD_MARGIN) 0
-repair_timing -setup -setup_margin 0 -verbose
+# sizing and flavour swaps only, since a cloned gate or a new buffer lands where legalization
+# finds room, which on the top put one 250 ps away from its loads
+repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_buffering -verbose
 
 # only new and resized cells move in legalization
 set changed {}
@@ -155,39 +131,34 @@ foreach inst $locked {
 # the detailed router stopped on the kept wires of untouched nets after an incremental global
 # route (checkConnectivity, signal 11), so every signal net is routed again from a new global route,
 # unless the repair changed nothing
-if {![llength $changed]} {
+if {[llength $changed]} {
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  puts "$rerouted nets routed again"
+  foreach layer [split $::env(GROUTE_ADJUSTMENTS) ,] {
+    lassign [split $layer :] name adjustment
+    set_global_routing_layer_adjustment $name $adjustment
+  }
+  pin_access
+  global_route -congestion_report_file $::env(REPORTS)/5_3_eco_congestion.rpt -verbose
+  set drc_report $::env(REPORTS)/5_3_eco_drc.rpt
+  set_routing_layers -signal $::signal_layers($::env(LEVEL)) -clock $::clock_layers($::env(LEVEL))
+  detailed_route -output_drc $drc_report -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
+  set handle [open $drc_report]
+  puts "[regexp -all -line {^\s*violation type:} [read $handle]] routing violations"
+  close $handle
+} else {
   puts "no cell changed, the routing stands"
-  filler_placement $::fill_cells
-  check_placement -verbose
-  global_connect
-  check_supply
-  write_db $::env(OUTPUT)
-  exit
 }
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
-  }
-}
-puts "$rerouted nets routed again"
-foreach layer [split $::env(GROUTE_ADJUSTMENTS) ,] {
-  lassign [split $layer :] name adjustment
-  set_global_routing_layer_adjustment $name $adjustment
-}
-pin_access
-global_route -congestion_report_file $::env(REPORTS)/5_3_eco_congestion.rpt -verbose
-set drc_report $::env(REPORTS)/5_3_eco_drc.rpt
-set_routing_layers -signal $::signal_layers($::env(LEVEL)) -clock $::clock_layers($::env(LEVEL))
-detailed_route -output_drc $drc_report -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
-set handle [open $drc_report]
-puts "[regexp -all -line {^\s*violation type:} [read $handle]] routing violations"
-close $handle
 
 filler_placement $::fill_cells
 check_placement -verbose

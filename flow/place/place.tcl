@@ -1,9 +1,11 @@
 source [file dirname [info script]]/../floorplan/load.tcl
 source [file dirname [info script]]/../pdn/check_supply.tcl
 source [file dirname [info script]]/../report/stage_metrics.tcl
+source [file dirname [info script]]/port_buffers.tcl
 
 read_db $::env(INPUT)
 read_timing SS
+buffer_shared_outputs $::env(PORT_BUFFER)
 
 estimate_parasitics -placement
 repair_design

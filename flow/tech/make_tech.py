@@ -11,6 +11,7 @@ import sys
 import tomllib
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+LAYER_RC = os.path.join(HERE, os.pardir, "rc", "layer_rc_fitted.tcl")
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 LIB_DIR = os.path.join(PLATFORM, "lib", "NLDM")
 LEF_DIR = os.path.join(PLATFORM, "lef")
@@ -177,9 +178,10 @@ def main():
     if absent:
         sys.exit("make_tech: not in the kit's LEF: %s" % " ".join(absent))
 
-    # layer RC, margins and layers, checked and copied
-    check_layer_rc(os.path.join(HERE, "layer_rc.tcl"), os.path.join(PLATFORM, "rcx_patterns.rules"))
-    for name in ("layer_rc.tcl", "margins.tcl", "layers.tcl"):
+    # layer RC fitted to the block's extraction, margins and layers, checked and copied
+    check_layer_rc(LAYER_RC, os.path.join(PLATFORM, "rcx_patterns.rules"))
+    shutil.copyfile(LAYER_RC, os.path.join(out, "layer_rc.tcl"))
+    for name in ("margins.tcl", "layers.tcl"):
         shutil.copyfile(os.path.join(HERE, name), os.path.join(out, name))
 
     with open(os.path.join(out, "cells.tcl"), "w") as handle:
