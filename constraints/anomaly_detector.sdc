@@ -120,3 +120,10 @@ set_input_delay 0 -clock fabric_clk [get_ports fabric_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n fabric_rst_n}]
 # the resets are asynchronous
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+
+# design rules
+if {$sdc_mode eq "flow"} {
+  # the stages repair slew to 10% under the 320 ps limit, because the routed top broke it
+  # on 21 pins that global route parasitics had left within it
+  set_max_transition 288 [current_design]
+}

@@ -607,37 +607,37 @@ the core so that these fill 53% of it and the taps about 1%.
      - 1,123.6
    * - 4 baseline macros, 16.72 x 42.0 um
      - 2,809.0
-   * - 31,341 standard cells of the trial synthesis
-     - 4,372.7
+   * - standard cells of the synthesized netlist
+     - 4,360
    * - hold allowance, 3,500 BUFx2 at 0.073 um\ :sup:`2`
-     - 255.2
+     - 255
    * - total without taps
-     - 8,560.4
+     - 8,548
 
-At 53% this gives a core area *A* of 16,152 um\ :sup:`2`. The height of the slice is chosen so that the top gets its
+At 53% this gives a core area *A* of 16,128 um\ :sup:`2`. The height of the slice is chosen so that the top gets its
 outline of 1.6 to 1. The top's die width is four slice widths (*A* / *h*), three channels of 12 um and two margins of
 2.16 um. Its height is the slice core height *h*, the 48 um spine, the slice's south and north margins (0.54 and
 0.27 um) and two margins of 2.16 um. Setting the width to 1.6 times the height gives::
 
    1.6 (h + 53.13) = 4 A / h + 40.32
-   1.6 h^2 + 44.69 h - 4 A = 0                        h = 187.5 um
+   1.6 h^2 + 44.69 h - 4 A = 0                        h = 187.3 um
 
-The core must also be at least 176.0 um high, the 151.2 um macro stacks over a south band of 24.8 um, so here the
+The core must also be at least 178.9 um high, the 154.1 um macro stacks over a south band of 24.8 um, so here the
 outline sets the height. The height is rounded up to the row grid, with the north edge of the core on the M4 track
-pitch so that the macro pins sit on their tracks. The core is then 189.54 um high and 85.266 um wide, the slice
-outline is 85.27 by 190.35 um, and the south band is 38.3 um high. Cells and macros fill 51.4% of the core at the
+pitch so that the macro pins sit on their tracks. The core is then 187.38 um high and 86.076 um wide, the slice
+outline is 86.076 by 188.19 um, and the south band is 33.3 um high. Cells and macros fill 51.4% of the core at the
 floorplan, and 52% with the taps after placement, before any hold buffer.
 
 Top
 ~~~
 
-The top's core height is the slice height plus the 48 um spine, rounded up to the row grid (238.41 um), and the die
-adds 2.16 um on every side, so it is 242.73 um high. Its width is 1.6 times that height, 388.37 um, because the row of
-slices (377.1 um) is narrower, which leaves about 3.5 um between each end of the row and the core edge. The die is
-therefore 388.4 by 242.7 um (1.60 to 1).
+The top's core height is the slice height plus the 48 um spine, rounded up to the row grid (236.25 um), and the die
+adds 2.16 um on every side, so it is 240.57 um high. Its width is 1.6 times that height, 384.91 um, because the row of
+slices (380.27 um) is narrower, which leaves about 0.16 um between each end of the row and the core edge. The die is
+therefore 384.9 by 240.6 um (1.60 to 1).
 
-The slices stand in the same orientation (R0) against the north edge of the core, on a pitch of 97.248 um, which is
-the slice width plus 12 um rounded down to the M5 track, so the channels are 11.98 um wide. The spine below them is
+The slices stand in the same orientation (R0) against the north edge of the core, on a pitch of 98.064 um, which is
+the slice width plus 12 um rounded down to the M5 track, so the channels are 11.988 um wide. The spine below them is
 48.06 um high. The two key macros stand at the west end of the spine, key macro 0 mirrored (MY) in the south-west
 corner of the core and key macro 1 (R0) 21.6 um east of it. The two log macros stand side by side in the middle of the
 spine, log macro 0 mirrored and log macro 1 (R0) 32.4 um apart about the centre of the die. In both pairs the pin
@@ -773,25 +773,69 @@ the spine, adds M7 straps over the whole die, over the slices too, and a mesh on
      - 5.4 um
      - straps in the spine, with M1 and M2 rails
    * - top
+     - M5
+     - 0.12 um
+     - 1.35 um
+     - straps over the key and log macros, in place of the spine's
+   * - top
      - M7
      - 0.544 um
-     - 10.8 um
+     - 5.4 um
      - straps over the whole die
    * - top
-     - M8, M9
+     - M8
      - 1.6 um
-     - 50 um
-     - two straps of a rail, 8 um apart, under each row and column of its bumps
+     - 5 um
+     - straps over the whole die, the two rails 2.5 um apart
+   * - top
+     - M9
+     - 1.6 um
+     - 40 um
+     - five straps of a rail, 3.2 um apart, across each column of its bumps
 
-The mesh is fed from 35 bumps of each rail, 70 in all, on a grid of 50 um for each rail. The grids of the two rails
-are offset by half a pitch in both directions and centred on the die. Each bump is given as three source points on
-each of the two M9 straps under its 16 um pad, 210 points a rail. The run-time copy of the kit gives M8 and M9 their
-resistance, which the platform leaves out.
+The mesh is fed from bumps on a grid of 40 um for each rail. The grids of the two rails are offset by half a pitch in
+both directions. The columns are set 6 um east of centred on the die, so that a VSS column stands over key macro 0
+and a VDD column 20 um east of it. The rows are set so that one row of each rail crosses the spine, 10 um either side of
+its centre line. Each bump is given as three source points on each of the five M9 straps under its 16 um pad.
+
+The spine draws far more current per area than the slices. In the top's first route the 40 um at its west end, with
+the two key macros and the key table's registers, drew 18 mW, about 9.5 W/mm\ :sup:`2`, against 4 W/mm\ :sup:`2` over
+a slice. That route's grid, with bumps 50 um apart, M7 straps at 10.8 um and two M8 straps of a rail under each row
+of its bumps, dropped 9.7% on VDD and 9.2% on VSS at key macro 0, since no VDD row and no VSS column reached the west
+end. Trials on that routed database with other grids gave these drops (sign-off's ``ir`` check alone):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12
+
+   * - Grid
+     - VDD
+     - VSS
+   * - first route's grid
+     - 9.7%
+     - 9.2%
+   * - one row of each rail over the spine, M8 pairs at 12.5 um
+     - 5.3%
+     - 8.0%
+   * - the same with M8 pairs at 6.25 um
+     - 3.3%
+     - 6.1%
+   * - bumps 40 um apart, columns set by the key macros
+     - 3.1%
+     - 3.0%
+   * - and M5 straps at 1.35 um over the macros
+     - 2.0%
+     - 2.2%
+   * - and M7 straps at 5.4 um, M8 pairs at 5 um (the grid above)
+     - 1.6%
+     - 1.5%
+
+The denser M7 straps cost the top little, since its first route put 0.3% of M7's capacity to use.
 
 The limit of 3% static IR drop per rail is shared between the levels, because their drops add. A slice has 0.5%
 (3.2 mV at 0.63 V) and the top 2.5% (15.8 mV). No SRAM macro has characterized power, so each is taken as 3 mW. The 36
-macros draw 108 mW, and the eight of one slice draw 24 mW, about 1.5 W/mm\ :sup:`2` over its outline of 85.3 by
-190.4 um, so every IR figure is an estimate.
+macros draw 108 mW, and the eight of one slice draw 24 mW, about 1.5 W/mm\ :sup:`2` over its outline of 86.1 by
+188.2 um, so every IR figure is an estimate.
 
 Modes
 -----
@@ -890,18 +934,19 @@ the worst thousand routed setup paths.
 A fit to OpenRCX extraction of the routed slice (``make fit-rc``) gives R within 1% of the first set on M2 to M6 and C
 9 to 32% below it, since the first set takes every wire at minimum spacing on both sides. The fitted set
 (``flow/rc/layer_rc_fitted.tcl``) puts 99.8% of the slice's worst thousand paths within 5%, against 72.2% with the
-first set. M1 and M7 to M9 carry too little of the slice's wire and keep the rules' values. The stages still read the
-first set, because a change of the set-up reruns every stage of both levels.
+first set. M1 and M7 to M9 carry too little of the slice's wire and keep the rules' values. The stages read the fitted
+set, and the first set (``flow/tech/layer_rc.tcl``) is kept for comparison. The fitted set also carries the estimate
+for unrouted wires, 0.0534 kohm/um and 0.164 fF/um for signal nets, with the vias folded into the resistance.
 
 Stage margins
 ~~~~~~~~~~~~~
 
 The technology set-up gives each pre-route stage a setup margin, which the stage's timing repair subtracts from its
-slack (``repair_timing -setup_margin``). The margins are first estimates, to be fitted to the routed, extracted result,
-so that each stage's margined WNS is no more optimistic than the routed, extracted WNS and no more than 50 ps
-pessimistic. The clock tree and global route stages repair setup to their margins. Placement repairs no setup, so its
-margin only judges the placed result. A last stage on the routed database repairs hold and setup with its own OpenRCX
-extraction (the ECO stage), so the routed timing is closed there.
+slack (``repair_timing -setup_margin``). The margins are fitted to the routed, extracted result, so that each stage's
+margined WNS is no more optimistic than the routed, extracted WNS and no more than 50 ps pessimistic. The clock tree
+and global route stages repair setup to their margins. Placement repairs no setup, so its margin only judges the
+placed result. A last stage on the routed database repairs hold, and setup by sizing and flavour swaps alone, with its
+own OpenRCX extraction (the ECO stage).
 
 .. list-table::
    :header-rows: 1
@@ -914,17 +959,19 @@ extraction (the ECO stage), so the routed timing is closed there.
      - 120 ps
      - any wire, about 15% of an 800 ps logic path
    * - placement
-     - 50 ps
+     - 90 ps
      - the clock tree's skew (about 30 ps), the 5% derate on its unshared part (about 15 ps), and detours of the
-       Steiner wires
+       Steiner wires; the fitted layer RC reads this stage 17 ps better than the first set
    * - clock tree
-     - 40 ps
-     - routing detours and coupling, which took 39 ps from the slice between the tree and global route in run
-       route-1
+     - 60 ps
+     - routing detours and the coupling of crowded nets
    * - global route
-     - 0 ps
-     - nothing that counts against it, since routed setup came out 20 to 45 ps better than at global route on ASAP7
-       blocks of 20,000 cells and more in the sign-off command's notes on closing
+     - 55 ps
+     - the resistance of a large fanout net's routed tree to its far sinks, which the global routes' tree misses
+
+The margins come from three trial builds of the slice with the fitted layer RC (*Runs*, layer RC fit). The levels
+share them, and the top's placement, which no repair brings to its margin, reads 65 ps under it, so the top's
+placement stage is more than 50 ps pessimistic (*Runs*).
 
 Sizes and margins
 -----------------
