@@ -300,13 +300,34 @@ The margins of the third trial lie above the ranges that the re-timed main build
 and global route (4 to 54 ps), which were not repaired and rest on the route of the first set. A full build with the
 fitted values and these margins at the flow's thread counts is needed to confirm them.
 
+The main build with the fitted set
+----------------------------------
+
+From commit 0ee12c8 the stages read the fitted set of the main build (``flow/rc/layer_rc_fitted.tcl``), with margins
+of 90, 60 and 55 ps, and the slice was built again from synthesis at the flow's thread counts (run route-3 in
+*Runs*). Its routed and extracted WNS at SS is +37.9 ps, and both checks pass on it:
+
+.. code-block:: text
+
+   layer RC on                within       mean     lowest    highest
+   routed wires                97.2%     -0.75%     -9.72%     +8.59%
+                            worst u_counter.write_data[58]_reg/D, 768.2 ps extracted, -9.72%
+   global routes, no limit     96.9%     +0.49%     -8.63%     +8.35%
+   correlate_rc: PASS
+
+   stage            WNS ps  margin ps  margined ps    routed ps   difference
+   3_place            89.6       90.0         -0.4         37.9        -38.3
+   4_cts              61.3       60.0          1.3         37.9        -36.6
+   5_1_groute         53.3       55.0         -1.7         37.9        -39.6
+   correlate_margins: PASS
+
+Each stage is 37 to 40 ps pessimistic, within the 50 ps bar but near it. Placement reads 23 ps better than in the
+trials because its worst paths had ended at the scan_out ports, which now have their own buffers from placement on.
+
 Not done
 --------
 
-No build that the flow makes meets both limits yet. The first set, which the flow still reads, meets the margin
-limit on the main build and misses the delay limit (71.4%). With the fitted set, the third trial meets both (99.1%
-within 5%, stage differences from -37.5 to -13.8 ps), but only in a scratch build at 3 threads. The fitted values
-were not written into ``flow/tech/layer_rc.tcl`` and the margins were not changed, since either change rebuilds every
-level from synthesis. Hold of the trials was not timed as the final stage times it, and their clock tree stage ended
-at -33.1 ps of hold before global route repaired it to +15.0 ps. The top has no routed database yet, so M7 is not
-fitted and neither check has run on the top.
+The fit rests on the slice alone. M7, which only the top routes on, keeps the rules' value. The levels share the
+margins. The top's placement reads 20.7 ps of WNS, which less the 90 ps margin is -69.3 ps, more than 50 ps under any
+routed WNS that passes sign-off. The top needs margins of its own, which change the
+technology set-up and so every stage of the slice too.
