@@ -160,3 +160,21 @@ passed on the globally placed slice, and the global route of the placed slice re
 37.1% of M3 in use). The four-state reset simulation ran at commit 30e9d21 with every control output of the top and
 of the four slices known after both resets at 20 ns. The flat timing script, the routed slice and the sign-off checks
 of the power grid were not run at that commit.
+
+Second reading
+--------------
+
+Three decisions taken after the review were read a second time, with no new fault found.
+
+The record queue (``sweep_record``) keeps a count of places reserved for granted samples, which rises at each grant
+and falls at each decision, and a count of records held in the output register and the five-entry queue. A grant is
+requested only when the two counts with the sample being granted leave a place free, a decision that pushes a record
+moves one place from the first count to the second, and only one request is outstanding between grants, so no more
+than six places are ever in use and the queue assertion cannot fire. The reserved count's term in ``record_active``
+is implied by ``fold_active``, since a sample is in the op register or the fold from its grant to its decision; it
+costs a few gates and changes no behaviour.
+
+``COALESCE_DEPTH`` 8 is the smallest accepted depth, and the synthesized slice is still 1.25 times its cell estimate,
+so no accepted depth reaches the estimate and the choice stands. The slice outline was recomputed from the routed
+build's synthesized area (section Floorplan of the specification), which corrected the outline figures there to the
+built 86.076 by 188.19 um slice and 384.9 by 240.6 um top; the method and the 54% utilization target are unchanged.
