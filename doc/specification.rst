@@ -969,9 +969,11 @@ own OpenRCX extraction (the ECO stage).
      - 55 ps
      - the resistance of a large fanout net's routed tree to its far sinks, which the global routes' tree misses
 
-The margins come from three trial builds of the slice with the fitted layer RC (*Runs*, layer RC fit). The levels
-share them, and the top's placement, which no repair brings to its margin, reads 65 ps under it, so the top's
-placement stage is more than 50 ps pessimistic (*Runs*).
+The margins come from three trial builds of the slice with the fitted layer RC (*Runs*, layer RC fit). On the
+slice's route-3 every stage lies 36.6 to 39.6 ps under the routed WNS of +37.9 ps. The levels share the margins, and
+the top's placement, which no repair brings to its margin, reads +20.7 ps, so with 90 ps it lies 108.4 ps under the
+top's routed WNS of +39.1 ps, against the bar of 50. The top's clock tree and global route stages lie 43.1 and 38.1 ps
+under it. A placement margin of its own for the top, near 40 ps, would meet the bar.
 
 Sizes and margins
 -----------------

@@ -154,3 +154,49 @@ ideal clocks.
      - 43 cells added
      - :doc:`top_route_1`
 
+   * - route-3
+     - 0ee12c8
+     - slice
+     - GDS with the fitted layer RC and margins of 90, 60 and 55 ps, ECO (six clock leaves split, 22 hold buffers,
+       every net routed again), whole sign-off run
+     - +37.9 routed and extracted; +53.3 at global route, -1.7 after its margin
+     - 0
+     - +3.1
+     - 0
+     - 0 router markers; sign-off DRC and LVS pass
+     - 4,146 hold cells, 55.3% utilization
+     - :doc:`route_3`
+   * - top-2
+     - 8db43e5
+     - top
+     - GDS with the fitted layer RC and the new power grid, ECO (one clock leaf split, 8 slew buffers, 5 hold buffers,
+       every net routed again), whole sign-off run
+     - +39.1 routed and extracted; +35.3 before the ECO; +56.0 at global route, +1.0 after its margin
+     - 0
+     - +4.3
+     - 0
+     - 0 router markers; sign-off DRC and LVS pass
+     - 78.4% of the core with the slices
+     - :doc:`top_route_2`
+
+RTL freeze
+----------
+
+RTL freeze is declared at the RTL of commit 2d09021, after runs route-3 and top-2. Both levels were built from it and
+end ``SIGNOFF PASS`` on their whole sign-off runs, and neither run calls for an RTL change: the core clock skew across
+the hierarchy (106.9 ps against 100) lies in the top's clock tree, and the top's placement stage margin (108.4 ps
+pessimistic) in the shared margins. From here an RTL change needs a reason from a report, a review or a failing test.
+The outlines at the freeze are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+   * - anomaly_detector
+     - 384.912 x 240.570
+     - 380.592 x 236.250, from (2.160, 2.160)
+   * - anomaly_slice
+     - 86.076 x 188.190
+     - 86.076 x 187.380, from (0.000, 0.540)
