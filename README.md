@@ -91,7 +91,10 @@ Open, each with its cause:
   margin, reads 20.7 ps, 108.4 ps more pessimistic than its routed WNS with the 90 ps margin. The clock tree and global
   route stages meet the bar at both levels. Margins for each level change the technology set-up and so rerun every
   stage of both levels.
-- Layer RC: M7 keeps the rules' values, since only the top routes on it (0.5% of its capacity).
+- Layer RC: M7 keeps the rules' values. A fit over both routed levels (`make fit-rc RC_FIT_LEVELS="anomaly_slice
+  anomaly_detector"` into a scratch file) found 1,537 um of M7 in the top, too little to fit, and a top M6 capacitance
+  of 0.218 fF/um against the slice's 0.168, from the top's denser M6; the stages keep the slice's fit, which meets the
+  layer RC bar at both levels.
 - In `sweep_record`, the reserved-count term of `record_active` is implied by `fold_active` and changes nothing; it
   stays, since RTL is frozen and it costs a few gates.
 - The ECO stage routes every signal net again when it changes a cell, which took 34 minutes on the slice and 86 on the
@@ -111,7 +114,7 @@ The test command is `bash .ci/run`, which installs what it uses and runs `make c
 tests, the four-state reset simulation and its self-test, the latency check's self-test, the bench, coverage and
 mutants at both levels, the flow through global placement of the slice, the floorplan and scan check with its
 self-test, and `signoff run --early` at both levels. It ends with a line `N passed, N failed`. The run on a fresh
-clone with an empty HOME at commit 551ad01 passed all 13 steps in about 12 minutes at 8 threads.
+clone with an empty HOME at commit 46bdeb8 passed all 13 steps in about 15 minutes at 8 threads.
 
 | Command | Result |
 |---|---|
