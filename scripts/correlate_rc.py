@@ -31,9 +31,10 @@ def run(command, env, log):
             fail("%s: %s" % (log, line.strip()))
 
 
-# paths by endpoint, worst first; an endpoint in two path groups (the top's clocks) has a path in each
+# the worst path to each endpoint; an endpoint in two path groups (the top's clocks) has a path in each
 def read_paths(path):
     paths = {}
+    starts = set()
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.rstrip("\n").split("\t")
@@ -41,24 +42,12 @@ def read_paths(path):
                 endpoint, startpoint, slack, delay = fields[0], fields[1], float(fields[2]), float(fields[3])
             except (IndexError, ValueError):
                 fail("%s:%d: cannot read %r" % (path, number, line.rstrip("\n")))
-            if len(fields) != 4 or delay <= 0 or any(start == startpoint for start, _, _ in paths.get(endpoint, [])):
+            if len(fields) != 4 or delay <= 0 or (endpoint, startpoint) in starts:
                 fail("%s:%d: cannot read %r" % (path, number, line.rstrip("\n")))
-            paths.setdefault(endpoint, []).append((startpoint, slack, delay))
-    return {endpoint: sorted(found, key=lambda item: item[1]) for endpoint, found in paths.items()}
-
-
-# the worst path to each of the count worst endpoints
-def worst_paths(paths, count):
-    worst = sorted(((found[0][1], endpoint) for endpoint, found in paths.items()))[:count]
-    return {endpoint: paths[endpoint][0] for slack, endpoint in worst}
-
-
-# the worst path to each extracted endpoint under the estimate, from whichever startpoint
-def same_paths(extracted, estimated, label):
-    missing = [endpoint for endpoint in extracted if endpoint not in estimated]
-    if missing:
-        fail("%d endpoints have no path on the %s, the first %s" % (len(missing), label, missing[0]))
-    return {endpoint: estimated[endpoint][0] for endpoint in extracted}
+            starts.add((endpoint, startpoint))
+            if endpoint not in paths or slack < paths[endpoint][1]:
+                paths[endpoint] = (startpoint, slack, delay)
+    return paths
 
 
 def read_unannotated(path):
@@ -100,7 +89,8 @@ def main():
     run(openroad + ["flow/rc/path_delays.tcl"],
         dict(session, SPEF=spef, COUNT=str(PATH_COUNT), OUTPUT=files["extracted.txt"],
              UNANNOTATED=os.path.join(work, "extracted_unannotated.txt")), os.path.join(ROOT, work, "extracted.log"))
-    extracted = worst_paths(read_paths(os.path.join(ROOT, files["extracted.txt"])), PATH_COUNT)
+    worst = sorted(read_paths(os.path.join(ROOT, files["extracted.txt"])).items(), key=lambda item: item[1][1])
+    extracted = dict(worst[:PATH_COUNT])
     if len(extracted) != PATH_COUNT:
         fail("%d setup paths with the extraction, not %d" % (len(extracted), PATH_COUNT))
     with open(os.path.join(ROOT, files["endpoints.txt"]), "w") as handle:
@@ -127,7 +117,10 @@ def main():
     # differ from the routed wires' whatever the layer RC
     failures = []
     for name, label in (("fitted.txt", "routed wires"), ("global_route.txt", "global routes")):
-        estimated = same_paths(extracted, read_paths(os.path.join(ROOT, files[name])), label)
+        estimated = read_paths(os.path.join(ROOT, files[name]))
+        missing = [endpoint for endpoint in extracted if endpoint not in estimated]
+        if missing:
+            fail("%d endpoints have no path on the %s, the first %s" % (len(missing), label, missing[0]))
         errors = sorted(((estimated[endpoint][2] - path[2]) / path[2] * 100, endpoint) for endpoint, path in extracted.items())
         within = 100.0 * sum(1 for error, endpoint in errors if abs(error) <= DELAY_LIMIT_PCT) / len(errors)
         mean = sum(error for error, endpoint in errors) / len(errors)
