@@ -22,7 +22,8 @@ margin (108.4 ps pessimistic against 50).**
 Slice figures are from its whole `signoff run` on run route-3 ([runs/route_3.rst](runs/route_3.rst)), with the flow
 of commit 0ee12c8. Top figures are from its whole `signoff run` on run top-2
 ([runs/top_route_2.rst](runs/top_route_2.rst)), with the flow of commit 8db43e5 and the slice of route-3, and the
-project's checks ran on the same databases at commit 06589a7. Timing is at SS (0.63 V, 100 C) with 5% OCV, hold
+project's checks ran on the same databases at commit 06589a7 (the layer RC check again at 20ab77a, with the same
+figures). Timing is at SS (0.63 V, 100 C) with 5% OCV, hold
 also at FF, with parasitics that sign-off extracts from the routed layout. Every figure on a path that touches an SRAM
 rests on the typical-only macro views with a 10% derate, and every power and IR figure on 3 mW a macro, so these are
 estimates.
@@ -114,7 +115,7 @@ The test command is `bash .ci/run`, which installs what it uses and runs `make c
 tests, the four-state reset simulation and its self-test, the latency check's self-test, the bench, coverage and
 mutants at both levels, the flow through global placement of the slice, the floorplan and scan check with its
 self-test, and `signoff run --early` at both levels. It ends with a line `N passed, N failed`. The run on a fresh
-clone with an empty HOME at commit 46bdeb8 passed all 13 steps in about 15 minutes at 8 threads.
+clone with an empty HOME at commit 20ab77a passed all 13 steps in about 15 minutes at 8 threads.
 
 | Command | Result |
 |---|---|
