@@ -86,8 +86,9 @@ is a run of the top-level testbench from the top's design description.
      - The limit is split into 0.5% for a slice and 2.5% for the top, each bump is given as several source points on
        the M9 straps under its pad, and the run-time kit gives M8 and M9 their resistance.
      - ``signoff`` ir check at both levels
-     - the slice drops 0.38% (run eco-1); the top drops 9.7% in the spine's west end (run top-1), where its grid
-       reaches the spine through the M7 straps alone, so the top's grid is still open
+     - the slice drops 0.38% and 0.37% (VDD, VSS) on run route-3; the top's rebuilt grid drops 1.58% and 1.45% on
+       run top-2, against 9.7% on top-1, whose grid reached the spine through the M7 straps alone; both sign-off ir
+       checks pass
    * - R10
      - A port split of 0.55 ns outside and 0.42 ns inside uses the whole period after uncertainty, so OCV and the offset
        between the levels give about -80 ps of flat slack while both levels pass. A driving cell on the clock in the
@@ -96,8 +97,9 @@ is a run of the top-level testbench from the top's design description.
      - 0.50 ns outside and 0.40 ns inside, a slice insertion delay target for the top's tree, and slice views written
        from an SDC with no driving cell on the clock.
      - flat timing script in every mode and corner
-     - flat timing of run top-1 (``make flat-timing``): hold +3.1 ps at worst, core skew 86.4 ps across both levels;
-       setup misses by 74.5 ps, on the top's own ingress paths, the same miss as the top alone
+     - flat timing of run top-2 with the slice of route-3 (``make flat-timing``): setup +39.1 ps and hold +3.1 ps
+       in every mode and corner, so the split holds; the core skew across both levels is 106.9 ps against 100, a
+       miss of the clock tree, not of the split
    * - R11
      - With no sweep, every update of a flood takes the slot, so the write of one op and the read of a later op meet at
        one counter address in one cycle.
@@ -153,7 +155,8 @@ is a run of the top-level testbench from the top's design description.
      - bench run ``+test=keywrite``
      - bench run passes on the RTL at commit 688f592
 
-R9, R10 and R13 rest on runs eco-1 and top-1 of *Runs*, and the others on these runs at commit 688f592. The sign-off command's bench check ran the twelve bench runs of
+R9 and R10 rest on runs route-3 and top-2 of *Runs*, R13 on run eco-1, and the others on these runs at commit
+688f592. The sign-off command's bench check ran the twelve bench runs of
 the top's design description on the RTL (Verilator), and all passed. Both protocol models (``make model``) ended with
 no error, the handshake model after 15,048 states and the counter store model after 1,121,876. The floorplan check
 passed on the globally placed slice, and the global route of the placed slice reported no overflow (28.5% of M2 and

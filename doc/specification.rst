@@ -680,12 +680,40 @@ key valid bits, the displacements (one gate per group, 256 in all), the configur
 registers. ``scan_en`` drives the test enable of every gate. A gate whose flops have a reset value has the synchronized
 reset ORed into its enable, so the reset reaches those flops with no other traffic.
 
-Each level has one ``core_clk`` tree, the top also has a ``fabric_clk`` tree, and the SRAM clock pins hang on the
-nearest leaf of their own clock's register tree. The slice's tree must stay under an insertion delay target of 350 ps
-at SS, and its abstract carries the delay that the routed slice has (277 ps, max_clock_tree_path). After the top's
-tree is built, each slice clock pin is brought to the mean arrival of the top's registers less that delay, with
-BUFx4 clock buffers in front of the pin, so that the core skew across the hierarchy stays within 100 ps. The slice's timing views are written one corner a
-session, from an SDC with no driving cell on the clock.
+Each level has one ``core_clk`` tree, and the top also has a ``fabric_clk`` tree. The tree builder would give the SRAMs
+a macro tree of their own, clocked well ahead of the registers, so the SRAM clock pins leave the clock net while the
+register tree is built. Each then gets a leaf buffer of its own beside it, fed from the net above the nearest ungated
+leaf of its clock. The slice's tree must stay under an insertion delay target of 350 ps at SS, and its abstract
+carries the delay that the routed slice has (``max_clock_tree_path``).
+
+The tree builder balances the registers behind a clock gate only coarsely against the free ones, and gives the slices'
+clock pins no delay of their own. After the tree, and again on global-route parasitics, which come within a few ps of
+the routed arrivals where placement parasitics are up to 50 ps off, three kinds of sink group are brought to the mean
+arrival of the level's registers at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 40
+
+   * - Group
+     - Arrival wanted
+     - Early / late
+   * - registers behind a clock gate
+     - their mean at the registers' mean
+     - delay buffers ahead of the gate / the gate's clock pin one level up the tree
+   * - an SRAM clock pin
+     - the registers' mean (``CLOCK_MACRO_OFFSET`` 0)
+     - delay buffers ahead of its leaf / none
+   * - a slice's clock pin (top)
+     - the registers' mean less the slice's insertion delay
+     - delay buffers ahead of the pin / none
+
+The delay buffers are BUFx4, about 20 ps each at SS, and a group within 10 ps of its target is left alone. The free
+leaves, the SRAMs' leaves and the slices' pins are never moved up the tree, since the net above is a long wire and a
+trial of that swung their arrival by 40 to 140 ps from one round to the next. The clock
+tree, global route, ECO and final stages report the spread of each group. The core skew across the hierarchy must stay
+within 100 ps over every flop of both levels. The slice's timing views are written one corner a session, from an SDC
+with no driving cell on the clock.
 
 Reset
 -----
@@ -786,17 +814,17 @@ the spine, adds M7 straps over the whole die, over the slices too, and a mesh on
      - M8
      - 1.6 um
      - 5 um
-     - straps over the whole die, the two rails 2.5 um apart
+     - straps over the whole die, the two rails 2.0 um apart centre to centre
    * - top
      - M9
      - 1.6 um
      - 40 um
-     - five straps of a rail, 3.2 um apart, across each column of its bumps
+     - three straps of a rail, 6.4 um apart, across each column of its bumps
 
 The mesh is fed from bumps on a grid of 40 um for each rail. The grids of the two rails are offset by half a pitch in
 both directions. The columns are set 6 um east of centred on the die, so that a VSS column stands over key macro 0
 and a VDD column 20 um east of it. The rows are set so that one row of each rail crosses the spine, 10 um either side of
-its centre line. Each bump is given as three source points on each of the five M9 straps under its 16 um pad.
+its centre line. Each bump is given as three source points on each of the three M9 straps under its 16 um pad.
 
 The spine draws far more current per area than the slices. In the top's first route the 40 um at its west end, with
 the two key macros and the key table's registers, drew 18 mW, about 9.5 W/mm\ :sup:`2`, against 4 W/mm\ :sup:`2` over
@@ -931,22 +959,46 @@ M9 no resistance, and the run-time set-up gives them 8.45e-3 and 8.89e-3 kohm/um
 estimated on M2 and M3 and clock wires on M5. Delay from the layer RC must be within 5% of extracted delay on 95% of
 the worst thousand routed setup paths.
 
-A fit to OpenRCX extraction of the routed slice (``make fit-rc``) gives R within 1% of the first set on M2 to M6 and C
-9 to 32% below it, since the first set takes every wire at minimum spacing on both sides. The fitted set
-(``flow/rc/layer_rc_fitted.tcl``) puts 99.8% of the slice's worst thousand paths within 5%, against 72.2% with the
-first set. M1 and M7 to M9 carry too little of the slice's wire and keep the rules' values. The stages read the fitted
-set, and the first set (``flow/tech/layer_rc.tcl``) is kept for comparison. The fitted set also carries the estimate
-for unrouted wires, 0.0534 kohm/um and 0.164 fF/um for signal nets, with the vias folded into the resistance.
+Each level's stages read a set fitted to OpenRCX extraction of that level's own routed database (``make fit-rc
+RC_LEVEL=level``), because the two levels route differently. The slice's set comes from its main build before
+route-3, and the top's from run top-2, where the slice's set had put 98.3% of the top's paths within 5%. R fits within 1% of the first set on M2 to M6 at both levels. C is 9 to 32%
+below the first set on the slice, since the first set takes every wire at minimum spacing on both sides. On the top,
+whose M5 and M6 wires mostly run together over and beside the spine's straps, the fit moves capacitance between the
+two (M5 0.097 and M6 0.228 fF/um, against 0.160 and 0.168 on the slice), and their sum is what the paths see.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 18 18
+
+   * - Set, checked on
+     - Within 5%
+     - Lowest
+     - Highest
+   * - slice set, route-3
+     - 97.2%
+     - -9.7%
+     - +8.6%
+   * - top set, top-2
+     - 98.2%
+     - -6.7%
+     - +26.6%
+
+M1 and M8 to M9 carry too little wire at either level and keep the rules' values. M7 carries only signal wire at the
+top, 1,537 um in top-2, under the fit's floor of 2,000 um, so it also keeps the rules' value, the densest pattern
+(0.0125 kohm/um, 0.238 fF/um). That errs slow for the few M7 nets, which are long top-level nets over the slices. The
+first set (``flow/tech/layer_rc.tcl``) is kept for comparison. Each set also carries the estimate for unrouted
+wires, 0.0534 kohm/um and 0.164 fF/um for signal nets on the slice and 0.0360 kohm/um and 0.185 fF/um on the top,
+with the vias folded into the resistance.
 
 Stage margins
 ~~~~~~~~~~~~~
 
 The technology set-up gives each pre-route stage a setup margin, which the stage's timing repair subtracts from its
 slack (``repair_timing -setup_margin``). The margins are fitted to the routed, extracted result, so that each stage's
-margined WNS is no more optimistic than the routed, extracted WNS and no more than 50 ps pessimistic. The clock tree
-and global route stages repair setup to their margins. Placement repairs no setup, so its margin only judges the
-placed result. A last stage on the routed database repairs hold, and setup by sizing and flavour swaps alone, with its
-own OpenRCX extraction (the ECO stage).
+margined WNS is no more optimistic than the routed, extracted WNS and no more than 50 ps pessimistic. Placement, the
+clock tree and global route each repair setup to their margin, so a stage's margined WNS is near zero wherever its
+repair reaches the margin, and the routed WNS must come out between 0 and 50 ps. A last stage on the routed database
+repairs hold, and setup by sizing and flavour swaps alone, with its own OpenRCX extraction (the ECO stage).
 
 .. list-table::
    :header-rows: 1
@@ -969,11 +1021,16 @@ own OpenRCX extraction (the ECO stage).
      - 55 ps
      - the resistance of a large fanout net's routed tree to its far sinks, which the global routes' tree misses
 
-The margins come from three trial builds of the slice with the fitted layer RC (*Runs*, layer RC fit). On the
-slice's route-3 every stage lies 36.6 to 39.6 ps under the routed WNS of +37.9 ps. The levels share the margins, and
-the top's placement, which no repair brings to its margin, reads +20.7 ps, so with 90 ps it lies 108.4 ps under the
-top's routed WNS of +39.1 ps, against the bar of 50. The top's clock tree and global route stages lie 43.1 and 38.1 ps
-under it. A placement margin of its own for the top, near 40 ps, would meet the bar.
+The margins come from three trial builds of the slice with the fitted layer RC (*Runs*, layer RC fit). On the slice's
+route-3 every stage lay 36.6 to 39.6 ps under the routed WNS of +37.9 ps. On top-2 the top's clock tree and global
+route stages lay 43.1 and 38.1 ps under its routed +39.1 ps, but placement lay 108.4 ps under it. Placement then
+repaired no setup, and its worst paths, from the ingress registers through the key hash to the key macros' write
+enable and the key bypass registers, read +20.7 to +36.2 ps there and +63.1 to +83.3 ps once routed, after the clock
+tree stage's repair. The worst routed paths of top-2, the log's record staging, read +98.5 ps at placement and +39.1
+ps routed. The ideal clocks at the SRAM and slice clock pins were not the cause: OpenSTA already reaches an ideal
+slice pin early by the slice's own clock tree delay, and the SRAM pins are planned at the registers' mean arrival
+(``CLOCK_MACRO_OFFSET`` 0, which placement sets with ``set_clock_latency``). With the placement stage's repair, top-2's
+placement reaches +90.0 ps, the margin, so the levels keep one set of margins.
 
 Sizes and margins
 -----------------

@@ -4,12 +4,12 @@ BUILD ?= build
 
 RC_DIR ?= $(BUILD)/rc
 RC_TECH ?= $(BUILD)/tech/tech.tcl
-RC_LAYER_RC ?= flow/rc/layer_rc_fitted.tcl
 RC_THREADS ?= 3
 
 # levels whose routed databases the fit reads, and the level that the checks read
-RC_FIT_LEVELS ?= anomaly_slice
 RC_LEVEL ?= anomaly_slice
+RC_FIT_LEVELS ?= $(RC_LEVEL)
+RC_LAYER_RC ?= flow/rc/layer_rc_$(RC_LEVEL).tcl
 RC_RUN ?= $(shell git describe --always --dirty)
 rc_database = $(or $(RC_DATABASE_$(1)),$(BUILD)/$(1)/6_final.odb)
 rc_spef = $(or $(RC_SPEF_$(1)),$(BUILD)/$(1)/6_final.spef)
@@ -90,3 +90,13 @@ correlate-margins-self-test:
 	@echo "correlate-margins-self-test: the check fails on a shifted WNS either way and on a missing file"
 
 correlation-self-test: fit-rc-self-test correlate-rc-self-test correlate-margins-self-test
+
+# both levels, each with its own fit; the slice's miss does not stop the top's check
+.PHONY: correlate-rc-levels correlate-margins-levels
+correlate-rc-levels:
+	$(MAKE) --no-print-directory correlate-rc RC_LEVEL=anomaly_slice; slice=$$?; \
+	$(MAKE) --no-print-directory correlate-rc RC_LEVEL=anomaly_detector && [ $$slice -eq 0 ]
+
+correlate-margins-levels:
+	$(MAKE) --no-print-directory correlate-margins RC_LEVEL=anomaly_slice; slice=$$?; \
+	$(MAKE) --no-print-directory correlate-margins RC_LEVEL=anomaly_detector && [ $$slice -eq 0 ]

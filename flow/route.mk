@@ -8,6 +8,7 @@ route_openroad = $(call pnr_env,$(1)) $(call pnr_time,$(1),$(2)) openroad -exit 
   -log $(BUILD)/$(1)/logs/$(2).log
 
 route_inputs = $(PNR_SDC_$(1)) $(pnr_tech_files) flow/cts/corners.tcl flow/pdn/check_supply.tcl flow/report/stage_metrics.tcl \
+  flow/report/clock_spread.tcl flow/cts/balance_sinks.tcl \
   flow/floorplan/$(1).cfg flow/place/$(1).cfg flow/cts/$(1).cfg flow/route/$(1).cfg \
   $(if $(filter $(PNR_TOP),$(1)),$(PNR_SLICE_LIBS))
 
@@ -39,13 +40,14 @@ gds-$(2): $(BUILD)/$(1)/6_final.gds
 
 # clock tree, then setup and hold repair with the tree's latencies
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/3_place.odb pnr-force
-	$$(call pnr_stage,$$@,$(BUILD)/$(1)/3_place.odb flow/cts/cts.tcl flow/cts/check_latency.tcl flow/cts/balance_blocks.tcl \
+	$$(call pnr_stage,$$@,$(BUILD)/$(1)/3_place.odb flow/cts/cts.tcl flow/cts/check_latency.tcl flow/cts/balance_sinks.tcl \
 	  $$(call route_inputs,$(1)),$$(call route_stage,$(1),flow/cts/cts.tcl,3_place,4_cts,4_cts))
 
-# global route, antennas and timing with its parasitics
+# the clock groups balanced on global-route parasitics, then global route, antennas and timing
 $(BUILD)/$(1)/5_1_groute.odb: $(BUILD)/$(1)/4_cts.odb pnr-force
-	$$(call pnr_stage,$$@,$(BUILD)/$(1)/4_cts.odb flow/route/global_route.tcl \
-	  $$(call route_inputs,$(1)),$$(call route_stage,$(1),flow/route/global_route.tcl,4_cts,5_1_groute,5_1_groute))
+	$$(call pnr_stage,$$@,$(BUILD)/$(1)/4_cts.odb flow/route/balance_clock.tcl flow/route/global_route.tcl \
+	  $$(call route_inputs,$(1)),$$(call route_stage,$(1),flow/route/balance_clock.tcl,4_cts,5_0_balance,5_0_balance) && \
+	  $$(call route_stage,$(1),flow/route/global_route.tcl,5_0_balance,5_1_groute,5_1_groute))
 
 # detailed route and fill
 $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_1_groute.odb pnr-force

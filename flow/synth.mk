@@ -26,7 +26,7 @@ define synth_hash
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-synth_tech_sources = $(wildcard flow/tech/*.py flow/tech/*.toml flow/tech/*.tcl) flow/rc/layer_rc_fitted.tcl
+synth_tech_sources = $(wildcard flow/tech/*.py flow/tech/*.toml flow/tech/*.tcl) $(wildcard flow/rc/layer_rc_*.tcl)
 
 $(SYNTH_TECH)/inputs.sha256: synth-force
 	@mkdir -p $(@D)

@@ -105,6 +105,6 @@ Both correlation checks pass on this route (``make correlate-rc``, ``make correl
 Not checked here
 ----------------
 
-Hold at +3.1 ps leaves less than the 4 to 6 ps by which flat timing has read a block's hold worse than the block alone
-on other designs; the flat timing of both levels judges it. The scan flush and the measures of this route are in the
+Hold at +3.1 ps leaves no margin for a loss in flat timing. The flat timing of both levels with top-2 (``make
+flat-timing``) read the same +3.1 ps inside a slice, so no loss was measured on this route. The scan flush and the measures of this route are in the
 top's record.

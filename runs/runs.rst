@@ -29,7 +29,7 @@ ideal clocks.
      - not timed
      - not routed
      - not run
-     - 6,348 cells
+     - 6,348
      - :doc:`trial_synthesis`
    * - synth-2
      - deb2953
@@ -40,7 +40,7 @@ ideal clocks.
      - -9.9 (ideal clocks)
      - not routed
      - not run
-     - 5,408 cells
+     - 5,408
      - :doc:`trial_synthesis`
    * - place-1
      - 688f592

@@ -13,7 +13,7 @@ proc read_corners {corners} {
     }
   }
   read_sdc $::env(SDC)
-  source [file join $::tech_dir layer_rc.tcl]
+  source [file join $::tech_dir layer_rc_$::env(LEVEL).tcl]
   set_dont_use [hold_only_cells]
   set_routing_layers -signal $::signal_layers($::env(LEVEL)) -clock $::clock_layers($::env(LEVEL))
 }

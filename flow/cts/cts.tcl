@@ -2,7 +2,7 @@ source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/check_latency.tcl
 source [file dirname [info script]]/../pdn/check_supply.tcl
 source [file dirname [info script]]/../report/stage_metrics.tcl
-source [file dirname [info script]]/balance_blocks.tcl
+source [file dirname [info script]]/balance_sinks.tcl
 
 read_db $::env(INPUT)
 read_corners {SS FF}
@@ -29,23 +29,7 @@ file mkdir $::env(REPORTS)
 clock_tree_synthesis -buf_list $::clock_buffers -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
-proc input_term {inst} {
-  foreach term [$inst getITerms] {
-    if {[$term isInputSignal]} {
-      return $term
-    }
-  }
-}
-
-proc output_term {inst} {
-  foreach term [$inst getITerms] {
-    if {[$term isOutputSignal]} {
-      return $term
-    }
-  }
-}
-
-# a leaf on the ungated tree has only buffers between it and its clock port, whose name this gives
+# the free leaves: clock buffers that drive flops and have only buffers between them and a clock port
 proc ungated {inst} {
   while {1} {
     set net [[input_term $inst] getNet]
@@ -53,18 +37,17 @@ proc ungated {inst} {
       return [[lindex [$net getBTerms] 0] getName]
     }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [lsearch -exact $::clock_buffers [[[$driver getInst] getMaster] getName]] < 0} {
+    if {$driver eq "NULL" || ![is_master [$driver getInst] $::clock_buffers]} {
       return ""
     }
     set inst [$driver getInst]
   }
 }
 
-# and it clocks flops, not clock gates, whose branches start earlier
 set flops [concat $::scan_flops $::synthesis_flops]
 set leaves {}
 foreach inst [$block getInsts] {
-  if {[lsearch -exact $::clock_buffers [[$inst getMaster] getName]] < 0} {
+  if {![is_master $inst $::clock_buffers]} {
     continue
   }
   set output [output_term $inst]
@@ -80,34 +63,13 @@ foreach inst [$block getInsts] {
   }
 }
 puts "[llength $leaves] ungated leaf buffers"
+macro_clock_leaves $macro_clocks $leaves
 
-# each SRAM clock pin goes to the nearest ungated leaf of its own clock that has no SRAM pin yet
-set taken {}
-foreach macro_clock $macro_clocks {
-  lassign $macro_clock iterm port
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_distance 0
-  foreach candidate $leaves {
-    lassign $candidate leaf leaf_port
-    if {$leaf_port ne $port || [lsearch -exact $taken $leaf] >= 0} {
-      continue
-    }
-    lassign [$leaf getAvgXY] found leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "no ungated leaf buffer left for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  lappend taken $best
-  $iterm connect [$best getNet]
-  puts [format "%s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [[$best getNet] getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
-}
+# gated registers, SRAMs and blocks to the registers' mean, by placement parasitics
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_spread "4_cts before balancing" SS
+balance_clock_sinks 4_cts SS $::env(CTS_BALANCE_ROUNDS) {estimate_parasitics -placement}
 
 # the tree builder stacks its delay buffers at one point, where the legalizer's default search
 # window can be full (DPL-0036 at the top), so a level can set a wider one
@@ -122,10 +84,7 @@ detailed_placement {*}$displacement
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
-if {$::env(LEVEL) ne $::env(SLICE)} {
-  balance_blocks $::env(SLICE) [file join $::env(SLICE_VIEWS) $::env(SLICE)_SS.lib] SS $::env(CTS_BLOCK_BUFFER)
-  estimate_parasitics -placement
-}
+report_clock_spread 4_cts SS
 report_clock_skew -setup -scenes SS
 report_clock_skew -hold -scenes FF
 report_clock_latency -scenes SS
@@ -149,6 +108,7 @@ puts [format "setup WNS %.1f ps at SS after the clock tree margin of %s ps" \
   [expr {[corner_slack SS max] - $::setup_margin(cts)}] $::setup_margin(cts)]
 report_clock_skew -setup -scenes SS
 report_clock_skew -hold -scenes FF
+report_clock_spread "4_cts after repair" SS
 report_clock_latency -scenes SS > $::env(REPORTS)/4_cts_latency_SS.rpt
 report_clock_latency -scenes FF > $::env(REPORTS)/4_cts_latency_FF.rpt
 check_latency $::env(CLOCK) SS $::env(CLOCK_LATENCY_TARGET)

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/../cts/corners.tcl
 source [file dirname [info script]]/../pdn/check_supply.tcl
 source [file dirname [info script]]/../report/stage_metrics.tcl
+source [file dirname [info script]]/../report/clock_spread.tcl
 
 set ::clock_tree_built 1
 read_db $::env(INPUT)
@@ -37,6 +38,7 @@ read_spef -corner FF $base.spef
 file mkdir $::env(REPORTS)
 report_corners "routed and extracted"
 write_stage_metrics 6_final 0 [corner_slack SS max] [corner_tns SS max] [corner_slack FF min] [corner_tns FF min]
+report_clock_spread 6_final SS
 report_clock_skew -setup -scenes SS
 report_clock_skew -hold -scenes FF
 report_clock_latency -scenes SS > $::env(REPORTS)/6_final_latency_SS.rpt

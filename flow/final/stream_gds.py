@@ -1,5 +1,6 @@
 # klayout -zz -r flow/final/stream_gds.py -rd lyt_file= -rd def_file= -rd lefs= -rd gds= -rd top= -rd out= -rd empty=
-# empty is a pattern of cells that may stay without layout, such as the kit's SRAM abstracts
+# empty is a pattern of cells that may stay without layout, such as the kit's SRAM abstracts;
+# KLayout exits 0 on sys.exit with a message, so errors print and exit with 1
 import re
 import sys
 
@@ -16,7 +17,8 @@ layout = pya.Layout()
 layout.read(def_file, options)  # noqa: F821
 top_cell = layout.cell(top)  # noqa: F821
 if top_cell is None:
-    sys.exit(f"no cell {top} in {def_file}")  # noqa: F821
+    print(f"ERROR: no cell {top} in {def_file}")  # noqa: F821
+    sys.exit(1)
 
 # cell abstracts from the LEFs give way to the cells' own layout
 for cell in layout.each_cell():
@@ -44,6 +46,7 @@ for cell in result.top_cells():
         errors += 1
 
 if errors:
-    sys.exit(f"{errors} errors, no GDS written")
+    print(f"ERROR: {errors} errors, no GDS written")
+    sys.exit(1)
 result.write(out)  # noqa: F821
 print(f"wrote {out} with {result.cells()} cells")  # noqa: F821

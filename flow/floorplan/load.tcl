@@ -12,7 +12,7 @@ proc read_libraries {corner} {
 proc read_timing {corner} {
   read_libraries $corner
   read_sdc $::env(SDC)
-  source [file join $::tech_dir layer_rc.tcl]
+  source [file join $::tech_dir layer_rc_$::env(LEVEL).tcl]
 
   # the set-up's Liberty holds only the listed cells, and the delay cells wait for hold repair
   set hold_only {}

@@ -5,10 +5,24 @@ source [file dirname [info script]]/port_buffers.tcl
 
 read_db $::env(INPUT)
 read_timing SS
+
+# the clock tree's planned arrival at the SRAM clock pins against ideal registers; a block's clock
+# pin needs none, since an ideal clock reaches it early by the block's own clock tree delay
+foreach macro $::macro_cells {
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $macro" *]] {
+    if {[get_property $pin is_clock]} {
+      set_clock_latency $::env(CLOCK_MACRO_OFFSET) $pin
+    }
+  }
+}
+
 buffer_shared_outputs $::env(PORT_BUFFER)
 
 estimate_parasitics -placement
 repair_design
+
+# setup with the placement margin, so that this stage reads what the later repairs will reach
+repair_timing -setup -setup_margin $::setup_margin(place) -verbose
 
 set_placement_padding -global -left $::env(DETAIL_PADDING) -right $::env(DETAIL_PADDING)
 detailed_placement

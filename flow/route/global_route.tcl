@@ -1,6 +1,7 @@
 source [file dirname [info script]]/../cts/corners.tcl
 source [file dirname [info script]]/../pdn/check_supply.tcl
 source [file dirname [info script]]/../report/stage_metrics.tcl
+source [file dirname [info script]]/../report/clock_spread.tcl
 
 set ::clock_tree_built 1
 read_db $::env(INPUT)
@@ -17,6 +18,8 @@ pin_access
 global_route -congestion_report_file $::env(REPORTS)/5_1_groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners "global route"
+
+report_clock_spread 5_1_groute SS
 
 # setup at SS and hold at FF with global-route parasitics, then the moved cells' nets again
 repair_design
@@ -43,6 +46,7 @@ write_stage_metrics 5_1_groute $::setup_margin(grt) [corner_slack SS max] [corne
   [corner_slack FF min] [corner_tns FF min]
 puts [format "setup WNS %.1f ps at SS after the global route margin of %s ps" \
   [expr {[corner_slack SS max] - $::setup_margin(grt)}] $::setup_margin(grt)]
+report_clock_spread "5_1_groute after repair" SS
 report_clock_skew -setup -scenes SS
 report_clock_skew -hold -scenes FF
 report_checks -path_delay max -scenes SS -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} \

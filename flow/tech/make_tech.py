@@ -11,7 +11,8 @@ import sys
 import tomllib
 
 HERE = os.path.dirname(os.path.abspath(__file__))
-LAYER_RC = os.path.join(HERE, os.pardir, "rc", "layer_rc_fitted.tcl")
+LEVELS = ("anomaly_slice", "anomaly_detector")
+LAYER_RC = os.path.join(HERE, os.pardir, "rc", "layer_rc_%s.tcl")
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 LIB_DIR = os.path.join(PLATFORM, "lib", "NLDM")
 LEF_DIR = os.path.join(PLATFORM, "lef")
@@ -178,9 +179,10 @@ def main():
     if absent:
         sys.exit("make_tech: not in the kit's LEF: %s" % " ".join(absent))
 
-    # layer RC fitted to the block's extraction, margins and layers, checked and copied
-    check_layer_rc(LAYER_RC, os.path.join(PLATFORM, "rcx_patterns.rules"))
-    shutil.copyfile(LAYER_RC, os.path.join(out, "layer_rc.tcl"))
+    # layer RC fitted to each level's extraction, margins and layers, checked and copied
+    for level in LEVELS:
+        check_layer_rc(LAYER_RC % level, os.path.join(PLATFORM, "rcx_patterns.rules"))
+        shutil.copyfile(LAYER_RC % level, os.path.join(out, "layer_rc_%s.tcl" % level))
     for name in ("margins.tcl", "layers.tcl"):
         shutil.copyfile(os.path.join(HERE, name), os.path.join(out, name))
 

@@ -1,0 +1,720 @@
+Anomaly detector implementation flow
+====================================
+
+The anomaly detector is built in two levels on the ASAP7 kit: the hardened ``anomaly_slice``, then the top
+``anomaly_detector``, which reads the slice through an abstract LEF and Liberty views written from the slice's routed
+and extracted database. Each level goes from SystemVerilog to GDS through the project's stages, which are Yosys
+and OpenROAD Tcl scripts with Python on OpenDB for floorplan, pin, scan and ECO work, run by make. The technology
+set-up, the layer RC and the stage margins that the stages read are built from the installed kit and from this
+block's correlation runs. This document describes the flow as the baseline for the next ASAP7 block. What the
+flow must achieve is in the specification, and what the block does in *Anomaly detector interface*.
+
+Figures name the run that made them, as *Runs* lists them: route-3 for the slice (flow of commit 0ee12c8) and top-2
+for the top (flow of commit 8db43e5, with the slice of route-3). Placement ran at 8 threads, and the stages from the
+clock tree on at 6.
+
+Build
+-----
+
+``make signoff`` builds both levels from a clean checkout, runs the sign-off command on the slice and then the top,
+and runs the project's checks. The stage targets (``make place-slice``, ``make route-top`` and the rest) build a
+level up to that stage. Each stage writes into ``build/LEVEL/`` and reruns only when the
+content of one of its inputs, or its command line, differs from the stamp beside its output. Each tool session
+appends its run time and peak memory to ``build/LEVEL/logs/times.txt``.
+
+``NUM_THREADS`` sets the thread count of synthesis and of the placement stages. The stages from the clock tree on
+always run at 6 threads, because the detailed router's result depends on the thread count. The top's stages need
+the slice's abstract, which ``make abstract-slice`` writes from the slice's ``6_final`` database.
+``PNR_ABSTRACT_SOURCE=3_place`` lets the top start from the placed slice instead, with an estimated clock latency.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 30
+
+   * - Stage
+     - Scripts
+     - Writes into ``build/LEVEL/``
+   * - technology set-up
+     - ``flow/tech/make_tech.py`` with ``cells.toml``, ``margins.tcl``, ``layers.tcl`` and the fitted layer RC of
+       each level
+     - ``build/tech/``, shared by both levels
+   * - synthesis
+     - ``flow/synth/synth.tcl`` (Yosys with ``read_slang``), ``abc_delay.script``, ``clock_gate.v``, then
+       ``check_sdc.tcl`` in OpenROAD for each mode
+     - ``1_synth.v``, cell report, timing report of each mode
+   * - floorplan
+     - ``flow/floorplan/floorplan.tcl``, ``LEVEL.py`` with ``edge_pins.py``, ``tapcell.tcl``, ``check_macros.py``
+     - ``2_floorplan.odb``
+   * - power grid
+     - ``flow/pdn/pdn.tcl`` with ``LEVEL.tcl`` and ``check_supply.tcl``, at the top also ``bumps.py``
+     - ``2_pdn.odb``, at the top also ``bumps.txt`` and ``power_sources.toml``
+   * - global placement and scan
+     - ``flow/place/global_place.tcl``, ``scan_chains.py``
+     - ``3_gplace.odb``
+   * - placement
+     - ``flow/place/place.tcl``, ``port_buffers.tcl``
+     - ``3_place.odb``
+   * - clock tree
+     - ``flow/cts/cts.tcl``, ``balance_sinks.tcl``, ``check_latency.tcl``, ``corners.tcl``
+     - ``4_cts.odb``
+   * - global route
+     - ``flow/route/global_route.tcl``
+     - ``5_1_groute.odb``
+   * - detailed route
+     - ``flow/route/detail_route.tcl``
+     - ``5_route.odb``, and ``5_route_unfilled.odb`` before fill
+   * - ECO
+     - ``flow/eco/eco.tcl``
+     - ``5_3_eco.odb``
+   * - final
+     - ``flow/final/final.tcl``
+     - ``6_final.odb``, DEF, netlist with and without supplies, SPEF
+   * - GDS
+     - ``flow/final/stream_gds.py`` (KLayout)
+     - ``6_final.gds``
+   * - slice abstract
+     - ``flow/abstract/timing_model.tcl`` once a corner, ``flow/abstract/lef.tcl``
+     - ``abstract/anomaly_slice.lef`` and ``anomaly_slice_SS.lib``, ``_TT.lib``, ``_FF.lib``
+
+The placement, clock tree, global route and final stages write their setup and hold figures to
+``reports/STAGE_metrics.json``, which the margin correlation reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 22
+
+   * - Stage, run time and peak memory
+     - Slice, route-3
+     - Top, top-2
+   * - synthesis (Yosys alone)
+     - 20.5 s, 0.16 GB
+     - 12.4 s, 0.10 GB
+   * - floorplan (four sessions)
+     - 13.1 s, 0.42 GB
+     - 11.9 s, 0.36 GB
+   * - power grid
+     - not rerun, its inputs unchanged (2.5 to 3.6 s, 0.26 GB in earlier builds)
+     - 2.5 s, 0.20 GB with the bumps
+   * - global placement and scan
+     - 69.9 s, 0.63 GB
+     - 82.5 s, 0.46 GB
+   * - placement
+     - 38.3 s, 1.00 GB
+     - 65.0 s, 1.41 GB
+   * - clock tree
+     - 189.4 s, 1.52 GB
+     - 296.4 s, 1.81 GB
+   * - global route
+     - 165.5 s, 2.06 GB
+     - 198.0 s, 2.58 GB
+   * - detailed route and fill
+     - 1,857 s, 13.5 GB
+     - 4,480 s, 11.5 GB
+   * - ECO, every signal net routed again
+     - 2,042 s, 14.9 GB
+     - 5,176 s, 13.3 GB
+   * - final
+     - 61.3 s, 1.57 GB
+     - 80.2 s, 1.36 GB
+   * - GDS
+     - 4.6 s, 0.59 GB
+     - 8.7 s, 0.67 GB
+   * - abstract, three timing views and the LEF
+     - 34.3 s, 0.70 GB
+     -
+   * - in all
+     - about 75 minutes
+     - about 2.9 hours
+
+The figures come from the build logs of the two runs (the Yosys log for synthesis, the time log for the rest). The
+slice held 35,530 placed cells and 8 macros, and the top 22,521 placed cells, 4 macros and the 4 slices (sign-off of
+route-3 and top-2). Detailed routing and the ECO's second detailed route take 87% of the slice's time and 93% of the
+top's, and all of the memory above 3 GB.
+
+Synthesis
+~~~~~~~~~
+
+Yosys reads the RTL that the level's design description lists, with the hardened slice as a black box at the top.
+The RTL's ``clock_gate`` is mapped to the kit's ICG, synthesis runs one module at a time, and abc maps the logic for
+delay against the core period over the LVT and SLVT signal cells. The design is then flattened, every flop becomes
+``SDFHx1`` with its scan enable on ``scan_en``, and each scan input is tied low until the chains are stitched. The
+SDC of each mode is then read on the netlist in OpenROAD, where any warning, a name that matches nothing or a
+finding of ``check_setup`` stops the build.
+
+Floorplan and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``floorplan.tcl`` sizes the core. The slice's core comes from the synthesized cell area, an allowance of 3,500 hold
+buffers and the macro area at 54% utilization, and its height from the top's 1.6:1 outline. The top's core is the
+slice height plus the spine. The level's Python script then places the macros and the pins by query, and sets the
+halos and the channel blockages. Each scan input is looped to its own flop's output, so that it stays a constrained
+endpoint and no tie cell is placed for it. ``check_macros.py`` stops the build on a macro that is not fixed,
+overlaps another, leaves the core, lies off the manufacturing grid, has an orientation that its LEF does not allow or
+has a pin off its track. The grids of both levels are given in the specification, section Power. At the top,
+``bumps.py`` turns the bump grid into feed points on the M9 straps for the sign-off's IR check.
+
+Placement
+~~~~~~~~~
+
+Global placement is timing driven, and ``scan_chains.py`` then stitches the chains of each clock along a serpentine
+over vertical strips of the core, removing the cells that tied each scan output low. The placement stage buffers
+each output port whose net also feeds logic, repairs design rules, and legalizes. In route-3 and top-2 it repaired
+no setup, and its margin only judged its result. In the current script it also gives the SRAM clock pins their
+planned arrival (``CLOCK_MACRO_OFFSET``) and repairs setup to its margin.
+
+Clock tree
+~~~~~~~~~~
+
+The clock tree stage takes the SRAM clock pins off the clock net, builds the register tree, and gives each SRAM
+clock pin a leaf buffer of its own fed from above the nearest free leaf of its clock. ``balance_sinks.tcl`` then
+brings the registers behind each clock gate, each SRAM clock pin and, at the top, each slice clock pin (less the
+slice's insertion delay from its Liberty view) to the registers' mean arrival, with delay buffers ahead of an early
+group and by moving a late group's root one level up the tree. The global route stage repeats the balancing on
+global-route parasitics. Setup is then repaired at SS to the stage margin and hold at FF, with the hold cells alone. In
+route-3 and top-2 the SRAM clock pins hung on the nearest existing leaf, and only the slices' clock pins were
+balanced, by placement parasitics. The stage stops when the registers' mean arrival at SS exceeds
+``CLOCK_LATENCY_TARGET``.
+
+Routing and ECO
+~~~~~~~~~~~~~~~
+
+Global route keeps a share of each layer's capacity for pin access, repairs setup and hold on global-route parasitics,
+and stops on an antenna violation, since the set-up lists no diode. The kit has no antenna rules, so none has been
+found. Detailed routing runs up to 64 iterations and places fill.
+
+The ECO stage works on the routed database with an OpenRCX extraction of it. It buffers output ports that still share
+their net with logic, upsizes or splits each clock buffer whose sinks see more than ``ECO_CLOCK_SLEW`` at SS, repairs
+slew and capacitance where the level asks for it, repairs hold at FF and repairs setup at SS by sizing and flavour
+swaps only. When any cell changed, every signal wire is removed and the level is routed again from a new global
+route, which took 34 minutes on the slice and 86 on the top. An incremental route of the changed nets is being made
+to replace it.
+
+The final stage renames any net that still carries the name of a port that the ECO moved, writes the database, DEF and
+netlists, extracts with OpenRCX and times the result at SS and FF. The GDS merges the kit's cell layouts, and at the
+top the slice's GDS. The two SRAM macro types have no layout in the kit and stay empty cells.
+
+Technology set-up
+-----------------
+
+``make tech`` runs ``flow/tech/make_tech.py``, which builds ``build/tech/`` from the installed platform at
+``$FLOW_HOME`` and only removes or tightens. It expands the lists of ``cells.toml`` into cell names and stops on a name
+that the kit's Liberty or LEF lacks. It writes Liberty copies of the kit's SS, TT and FF NLDM libraries that hold the
+listed cells only, with everything else in a ``dont_use`` list, and ``cells.tcl`` and ``cells.json`` with the lists
+by role. It copies each level's fitted layer RC after checking that it gives every layer from M1 to M9 and gives M8
+and M9 the rules' resistance (8.4e-3 and 8.9e-3 kohm/um, which the platform leaves out), and copies ``margins.tcl``
+and ``layers.tcl``. All stages source ``tech.tcl``. The set-up reruns when any of its inputs in the kit or the
+repository changes, and then all stages of both levels rerun.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 10 24
+
+   * - Role
+     - Cells
+     - Flavours
+     - Used by
+   * - signal
+     - ``INVx1`` to ``INVx13``, ``BUFx2`` to ``BUFx24``, NAND2 and NAND3, NOR2 and NOR3 in x1 and x2, AND2 to
+       AND5, OR2 to OR5, XOR2 and XNOR2 in x1 and x2, ``MAJx2``, ``MAJx3``, AOI and OAI in x1, AO and OA in x1
+       and x2
+     - LVT, RVT, SLVT
+     - synthesis (LVT and SLVT), the repairs
+   * - tie
+     - ``TIEHIx1``, ``TIELOx1``
+     - LVT
+     - synthesis, floorplan
+   * - flops
+     - ``DFFHQNx1`` for mapping, ``SDFHx1`` to ``SDFHx4`` as scan flops
+     - LVT
+     - synthesis, sizing
+   * - clock
+     - buffers ``BUFx4`` to ``BUFx24``, inverters ``CKINVDCx5p33`` to ``CKINVDCx20``, gates ``ICGx1`` to
+       ``ICGx8DC``
+     - LVT
+     - clock tree (buffers), synthesis (``ICGx1``)
+   * - hold
+     - ``HB1xp67`` to ``HB4xp67``, ``BUFx2``
+     - RVT
+     - hold repair, which alone may use the HB cells
+   * - physical
+     - ``TAPCELL``, ``FILLERxp5``, ``FILLER``, ``DECAPx1`` to ``DECAPx10``
+     - LVT, RVT, SLVT
+     - taps, fill
+
+The set-up lists 308 cells with a timing view and marks the other 298 of the kit's Liberty cells ``dont_use``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50
+
+   * - Left out
+     - Reason
+   * - the xp and x1p sizes of the gates and inverters (``INVxp33``, ``NAND2xp5``, ``NAND2x1p5``, ``AOI21xp5``
+       and the rest), and the complex gates that the kit has only in those sizes (``A2O1A1Ixp33``,
+       ``O2A1O1Ixp5``, ``MAJIxp5``, NAND4, NOR4, NAND5, NOR5, AOI31, AOI33, OAI31, OAI33 and the like)
+     - Their pins crowd M1 and M2 and their drive is weak at SS. The platform's own flow leaves them out too.
+   * - the full adder ``FAx1`` and the half adder ``HAxp5``
+     - Multi-output cells, which abc does not map. The half adder is also an xp size.
+   * - RVT and SLVT flops, clock buffers, clock inverters and clock gates
+     - LVT flops launch about 20 ps sooner than RVT ones at SS (59 against 78 ps from clock to QN), and with LVT
+       flops and clock cells neither draws on the SLVT share, which is kept for the repair of critical logic.
+   * - ``DFFHQNx2``, ``DFFHQNx3``, ``DFFHQx4``
+     - Every flop becomes a scan flop after mapping, and the scan flops come in four sizes.
+   * - ``DFFASRHQNx1``
+     - The design has no asynchronous set or reset, because no ASAP7 scan flop has one.
+   * - the negative-edge flops ``DFFLQN*``, ``DFFLQx4`` and ``SDFL*``
+     - Every register of the design takes the rising edge. The only falling-edge element is the latch of the
+       clock gate's model, which maps to the kit's ICG.
+   * - the latches ``DHL*`` and ``DLL*``
+     - The design has no latch, and synthesis stops on one.
+   * - LVT and SLVT delay cells
+     - RVT delay cells give about a fifth more delay than LVT ones of the same area at FF, so fewer are needed at the
+       SRAM inputs.
+   * - RVT and SLVT tie cells
+     - One flavour serves, since a tie cell has no timing.
+   * - ``CKINVDCx11``, ``CKINVDCx14``
+     - No reason is recorded. No stage inserts clock inverters, because the tree is built from the listed buffers
+       and synthesis does not map to them, so their absence changes nothing here.
+
+The specification, section Technology set-up, gives the same lists. The SLVT share is held to 35% of the cells of each
+level by ``make measures``, and was 20.0% in route-3 and 10.6% in top-2. The routing layers by level are in
+``layers.tcl``: signals on M2 to M6 in the slice and M2 to M7 at the top, clocks on M4 to M6 and M4 to M7.
+
+Layer RC
+--------
+
+The pre-route stages estimate wires with a per-layer R and C (``set_layer_rc``) and with one R and C for unrouted
+signal and clock nets (``set_wire_rc``). The first set, ``flow/tech/layer_rc.tcl``, comes from the kit's OpenRCX rules
+alone (``flow/tech/rules_rc.py``): R is the rules' value for a minimum-width wire, and C is the total for a wire
+between neighbours at minimum spacing on both sides, which is the densest pattern in the rules. Via resistance comes
+from the platform.
+
+Each level reads a fitted set of its own, ``flow/rc/layer_rc_LEVEL.tcl``, which the set-up checks and copies as
+``build/tech/layer_rc_LEVEL.tcl``. The slice's set was fitted to OpenRCX on the routed slice of run eco-1 (35,800
+nets, 230,041 um of wire), and the top's to the routed top of top-2 (23,604 nets, 281,251 um). Layers and vias with
+less than 2,000 um of wire or 2,000 vias keep the first set's values, which left M1 and M7 to M9 unfitted at both
+levels, since the top routes only 1,537 um on M7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12
+
+   * - Layer
+     - R, slice (kohm/um)
+     - C, slice (fF/um)
+     - R, top
+     - C, top
+     - R, first set
+     - C, first set
+   * - M2
+     - 0.02976
+     - 0.1771
+     - 0.02970
+     - 0.1742
+     - 0.02971
+     - 0.1957
+   * - M3
+     - 0.03128
+     - 0.1531
+     - 0.03129
+     - 0.1325
+     - 0.03129
+     - 0.2018
+   * - M4
+     - 0.01801
+     - 0.1755
+     - 0.01803
+     - 0.2036
+     - 0.01804
+     - 0.2243
+   * - M5
+     - 0.01899
+     - 0.1597
+     - 0.01899
+     - 0.0968
+     - 0.01899
+     - 0.2267
+   * - M6
+     - 0.01189
+     - 0.1677
+     - 0.01187
+     - 0.2283
+     - 0.01188
+     - 0.2165
+   * - unrouted signal nets
+     - 0.05337
+     - 0.1642
+     - 0.03600
+     - 0.1847
+     - M2 and M3
+     - M2 and M3
+   * - unrouted clock nets
+     - 0.05012
+     - 0.1642
+     - 0.05468
+     - 0.1680
+     - M5
+     - M5
+
+R fits the rules to within 0.2% at both levels. The slice's C lies 10% to 30% below the first set, because its wires
+are far sparser than the densest pattern. The top's C lies 16% above the slice's on M4, 39% below it on M5 and 36%
+above it on M6. The unrouted-net values fold the vias in, which carry
+41% to 56% of a net's resistance. The slice's fit and the first set are compared in *Layer RC fit on the routed
+slice*.
+
+``make correlate-rc RC_LEVEL=LEVEL`` times the worst 1,000 setup paths at SS with the extraction and again with the
+level's layer RC on the same routed wires, one path to each endpoint, and fails when fewer than 95% are within 5%.
+``make signoff`` runs it on both levels. Runs route-3 and top-2 were built with the slice's set at both levels, and
+with it 97.2% of the slice's paths were within 5% (route-3) and 98.3% of the top's (top-2). On the global routes,
+which are printed and not judged, the figures were 96.9% and 96.5%. No build has yet run with the top's own set.
+
+Fitting again
+~~~~~~~~~~~~~
+
+A new block takes this block's sets as its first ones, routes once, and fits again on its own routed databases:
+
+1. Build the level to ``6_final``. The final stage's SPEF is the extraction that the fit reads
+   (``make extract-rc`` extracts a database that the final stage has not, such as an unfilled one).
+2. ``make fit-rc RC_LEVEL=LEVEL RC_LAYER_RC=build/rc/trial.tcl`` measures each net's routed length on each layer
+   and its vias (``flow/rc/routed_wires.py``) and fits R and C by least squares over the nets against their
+   extracted totals (``flow/rc/fit_layer_rc.py``). Without ``RC_LAYER_RC`` it writes over the level's file in
+   ``flow/rc``. It prints the residuals: R should fit to well under 1%, and C scatters by about 15% from net to
+   net, since coupling depends on the neighbours.
+3. ``make correlate-rc RC_LEVEL=LEVEL RC_LAYER_RC=build/rc/trial.tcl`` must pass.
+4. Copy the trial file over ``flow/rc/layer_rc_LEVEL.tcl``. The set-up then changes, so all stages of all levels
+   rerun, and the stage margins must be checked again.
+
+``make fit-rc-self-test`` and ``make correlate-rc-self-test`` show each check failing on a bad input (an extraction cut
+in half, and the layer RC scaled by 1.3). The set-up names the levels whose files it copies
+(``LEVELS`` in ``make_tech.py``), so a new level is added there.
+
+Stage margins
+-------------
+
+Each pre-route stage subtracts a setup margin from its slack (``repair_timing -setup_margin``), so that it repairs to
+what the routed, extracted result will show. The margins are in ``flow/tech/margins.tcl``. ``make correlate-margins``
+(``scripts/correlate_margins.py``) reads each stage's metrics and the final stage's, and fails unless each stage's WNS
+less its margin lies from 0 to 50 ps below the routed, extracted WNS at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 40
+
+   * - Stage
+     - Margin
+     - What the stage does not see
+   * - placement
+     - 90 ps
+     - the clock tree's skew (about 30 ps), the 5% derate on its unshared part (about 15 ps), routing detours
+   * - clock tree
+     - 60 ps
+     - routing detours and the coupling of crowded nets
+   * - global route
+     - 55 ps
+     - the resistance of a large fanout net's routed tree to its far sinks
+
+``margins.tcl`` also sets 120 ps for synthesis and the floorplan, which no stage reads. The margins were fitted on
+three trial routes of the slice with the fitted layer RC (*Layer RC fit on the routed slice*, section Trial builds):
+clock tree and global route margins of 40 and 30 ps left the routed WNS at -9.2 ps and the two stages 9 and 11 ps
+optimistic, 50 and 45 ps left them 1 and 4 ps optimistic, and 60 and 55 ps met the bar. The worst paths ran through
+one buffer with 80 sinks, whose routed tree the global routes' estimate misses, and the larger margins cover that gap
+rather than remove it.
+
+A stage with WNS *w* and margin *m* meets the bar against a routed WNS *r* when *w* - *r* <= *m* <= *w* - *r* + 50.
+For a stage that repairs to its margin, *w* moves with *m*, so the range holds near the margin that was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 18 12 12 18
+
+   * - Stage
+     - Slice WNS
+     - Margined less routed
+     - Margins that pass, slice
+     - Top WNS
+     - Margined less routed
+     - Margins that pass, top
+   * - placement
+     - +89.6 ps
+     - -38.3 ps
+     - 51.7 to 101.7 ps
+     - +20.7 ps
+     - -108.4 ps
+     - 0 to 31.6 ps
+   * - clock tree
+     - +61.3 ps
+     - -36.6 ps
+     - 23.4 to 73.4 ps
+     - +56.1 ps
+     - -43.1 ps
+     - 17.0 to 67.0 ps
+   * - global route
+     - +53.3 ps
+     - -39.6 ps
+     - 15.4 to 65.4 ps
+     - +56.0 ps
+     - -38.1 ps
+     - 16.9 to 66.9 ps
+
+The routed WNS was +37.9 ps in route-3 and +39.1 ps in top-2. The clock tree and global route margins pass at both
+levels. No single placement margin does, because the top's placement repaired nothing and read 20.7 ps while the
+slice's read 89.6 ps, so the levels need margins of their own. Margins for each level are being put into the
+set-up now, and this section will change with them. Since the set-up is an input of all stages, a change of any
+margin reruns both levels. ``make correlate-margins-self-test`` shows the check failing on a stage moved 1,000 ps
+either way and on a missing metrics file.
+
+Traps met on this block
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 34 22
+
+   * - Trap
+     - What the flow does now
+     - Record
+   * - Abutted macro stacks left the router two M4 spacing markers at the lowest read data pin of each upper macro.
+     - a gap of twenty M4 tracks (0.96 um) between stacked macros
+     - *First clock tree and route of the slice*
+   * - Filler placement stopped (DPL-0050) because only LVT fill cells were listed, while hold cells are RVT.
+     - fill cells of all three flavours
+     - *First clock tree and route of the slice*
+   * - A clock tree margin of 20 ps was far too small, since setup fell by about 38 ps from the tree to global
+       route.
+     - margins fitted to the routed result
+     - *First clock tree and route of the slice*, *Layer RC fit on the routed slice*
+   * - The flow mode timed ``scan_en`` at the functional period, and its tree to over 5,000 scan enables missed by
+       111 ps.
+     - ``scan_en`` keeps the shift period's budget in the flow mode
+     - *Trial placement of both levels*
+   * - The RTL ties each ``scan_out`` low, and the stitched chains left that tie cell and buffer driving the port's
+       old net, so the netlist drove the output twice.
+     - the stitching removes the old drivers
+     - *Scan shift simulation of the placed levels*
+   * - The last flop of a chain drives both logic and its ``scan_out`` port.
+     - a buffer on each such port at placement
+     - *Second route of the slice and its first sign-off run*
+   * - The detailed router stopped with a segmentation fault (``checkConnectivity break``) on kept wires after an
+       incremental global route in the ECO.
+     - every signal net routed again
+     - *Second route of the slice and its first sign-off run*
+   * - A net left with a port's name after the ECO was written out as the port, looping its buffer and failing
+       equivalence.
+     - the final stage renames it
+     - *Second route of the slice and its first sign-off run*
+   * - A gap of 16.2 um between the log macros, where every west-east net crosses the spine, overflowed global
+       route.
+     - 32.4 um between them, less capacity held back on the horizontal layers
+     - *First route of the top level*
+   * - The tree builder hung the log macros on the nearest leaf, which was a ``fabric_clk`` leaf.
+     - an SRAM clock pin goes only to its own clock's tree
+     - *First route of the top level*
+   * - The tree builder balanced the slices' clock pins by insertion delay alone, and their registers landed up to
+       60 ps apart.
+     - the slices' clock pins are balanced to the top registers' mean less the slice's insertion delay
+     - *First route of the top level*
+   * - The ECO's setup repair cloned a buffer, which legalization put 250 ps from its loads.
+     - setup repair in the ECO only sizes and swaps flavours
+     - *First route of the top level*, *Slice with the fitted layer RC*
+   * - The top's grid dropped 9.7% at the west end of the spine, where no ``VDD`` row and no ``VSS`` column reached
+       the key macros.
+     - bumps at 40 um with a row of each rail over the spine, denser M5, M7 and M8
+     - *First route of the top level*, *Second route of the top*
+   * - Routed slew broke 320 ps on 21 pins that global route parasitics had left within it.
+     - the flow mode holds slew to 288 ps, and the top's ECO repairs slew
+     - *Second route of the top*
+   * - Three clock sinks lay 60 to 85 um from the other 21 of their leaf and broke the 60 ps clock slew limit. The
+       tree's legalizer is the likely cause, which was not confirmed.
+     - the ECO splits such a leaf
+     - *Second route of the top*
+   * - The tree builder's delay buffers, stacked at one point, failed legalization at the top (DPL-0036), and its
+       dummy loads stopped it (CTS-0118).
+     - a wider legalizer window at the top, and no dummy loads
+     - the clock tree script's comments
+   * - Yosys read unpacked arrays written in a clocked process as memories, and its threaded clean-up sometimes
+       removed their write ports.
+     - packed vectors in the RTL
+     - *Trial synthesis and the coalescing depth*
+   * - OpenSTA passes no clock edge through an ICG whose test enable is held at 1, which left gated registers
+       untimed in ``scan_shift``.
+     - the case analysis goes on the scan flops' SE pins
+     - the specification, section Modes
+   * - A driving cell on the clock port counts into every arc of a written timing view and hides about 23 ps of
+       hold.
+     - the views are written with no driving cell on the clock
+     - *Anomaly detector design review*, R10
+
+A new level
+-----------
+
+A level is named by its top module, and the files below take that name. The Makefile and the ``.mk`` files name
+the two levels of this block (``SLICE``, ``TOP``, ``PNR_SLICE``, ``PNR_TOP``), and ``floorplan.tcl`` sizes a slice
+and a row of slices over a spine, so a new block changes those too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50
+
+   * - File
+     - Holds
+   * - ``designs/LEVEL.json``
+     - the RTL files in order, clocks, reset and the bench, which synthesis and sign-off both read
+   * - ``constraints/LEVEL.sdc``
+     - one file with the modes ``func``, ``scan_shift`` and ``flow``, arranged by clock and interface, with the port
+       delays referred to the registers' mean arrival. A hardened level leaves out the clock's driving cell when
+       ``sdc_views`` is set.
+   * - ``flow/floorplan/LEVEL.cfg``, ``LEVEL.py``
+     - the floorplan settings, and the script that places macros, blockages and pins by query
+   * - ``flow/pdn/LEVEL.tcl``
+     - the grid
+   * - ``flow/place/LEVEL.cfg``, ``flow/cts/LEVEL.cfg``, ``flow/route/LEVEL.cfg``, ``flow/eco/LEVEL.cfg``
+     - the settings of each stage
+   * - ``flow/tech/layers.tcl``
+     - the level's signal and clock layers
+   * - ``signoff/LEVEL.toml``, ``signoff/LEVEL.limits.toml``
+     - the sign-off configuration and the targets
+
+The settings of each stage, as this block has them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 40
+
+   * - Floorplan setting
+     - Slice
+     - Top
+     - Use
+   * - ``UTILIZATION``, ``TAP_SHARE``
+     - 54, 1
+     -
+     - core sizing, in percent of the core
+   * - ``HOLD_BUFFERS``, ``HOLD_BUFFER_CELL``
+     - 3,500, ``BUFx2_ASAP7_75t_R``
+     -
+     - area allowed for hold repair
+   * - ``SOUTH_BAND``, ``PIN_MARGIN``, ``NORTH_MARGIN``
+     - 24.8, 0.54, 0.27 um
+     -
+     - band below the macro stacks, core inset at the pin edge and at the north edge
+   * - ``MARGIN``, ``SPINE``, ``ASPECT``, ``CHANNEL``
+     -
+     - 2.16 um, 48 um, 1.6, 12 um
+     - core inset, spine height, die aspect ratio, channel between slices
+   * - macro names, ``MACRO_PIN_LAYER``, ``MACRO_HALO``
+     - counter and baseline macros, M4, 2.16 um
+     - key and log macros, M4, 2.16 um
+     - macros to place, the layer whose tracks they are aligned to, keep-out
+   * - ``MACRO_GAP``, ``KEY_GAP``, ``LOG_GAP``
+     - 0.96 um
+     - 21.6, 32.4 um
+     - space between stacked macros, and between the macros of each pair at the top
+   * - pin layers, ``PIN_PITCH``, ``SOUTH_PIN_PITCH``, ``PIN_LENGTH``
+     - M5, 0.192 um, 0.192 um
+     - M4 on the sides, M5 south, 0.384 um, 0.192 um
+     - pins
+   * - ``BUMP_PITCH``, ``BUMP_PAD``, ``BUMP_STRAP_OFFSETS``, ``BUMP_COLUMN_SHIFT``
+     -
+     - 40, 16, -6.4 to 6.4, 6 um
+     - bump grid and the M9 straps under each bump
+   * - ``M5_PITCH``, ``M7_PITCH``, ``M8_PITCH``, ``MACRO_M5_PITCH``
+     -
+     - 5.4, 5.4, 5, 1.35 um
+     - strap pitches of the top's grid
+   * - ``TAP_DISTANCE``, ``ROW_MIN_WIDTH``, ``TIE_SEPARATION``
+     - 25, 14, 0
+     - 25, 14, 0
+     - taps and ties
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 40
+
+   * - Placement setting
+     - Slice
+     - Top
+     - Use
+   * - ``PLACE_DENSITY``, ``PLACE_PADDING``, ``DETAIL_PADDING``
+     - 0.62, 1, 0
+     - 0.55, 1, 0
+     - global placement target density and cell padding in sites
+   * - ``PORT_BUFFER``
+     - ``BUFx2_ASAP7_75t_L``
+     - ``BUFx2_ASAP7_75t_L``
+     - buffer for an output port that shares its net with logic
+   * - ``SCAN_CHAINS``, ``SCAN_STRIP``
+     - chains 0 to 3 on ``core_clk``, 10 um
+     - chains 16 to 19 on ``core_clk`` and 20 on ``fabric_clk``, 20 um
+     - chain numbers at the top's ports with their clocks, and the strip width of the serpentine
+   * - ``SYNC_FIRST_STAGE``
+     - ``first_stage_reg``
+     - ``first_stage_reg``
+     - a chain never ends on a synchronizer's first stage
+   * - ``CLOCK_MACRO_OFFSET``
+     - 0 ps
+     - 0 ps
+     - the SRAM clock pins' planned arrival against the registers' mean
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 40
+
+   * - Clock tree setting
+     - Slice
+     - Top
+     - Use
+   * - ``CLOCK``, ``CTS_ROOT_BUFFER``
+     - ``core_clk``, ``BUFx24_ASAP7_75t_L``
+     - ``core_clk``, ``BUFx24_ASAP7_75t_L``
+     - the balanced clock and the tree's root buffer
+   * - ``CLOCK_LATENCY_TARGET``
+     - 350 ps
+     - 750 ps
+     - the slice's insertion delay target, and at the top a bound on a runaway tree
+   * - ``CTS_DELAY_BUFFER``, ``CTS_DELAY_STEP``, ``CTS_BALANCE_ROUNDS``
+     - ``BUFx4_ASAP7_75t_L``, 20 ps, 8
+     - ``BUFx4_ASAP7_75t_L``, 20 ps, 8
+     - delay buffers of the sink balancing
+   * - ``CTS_DETAIL_DISPLACEMENT``
+     -
+     - 200 and 100 um
+     - legalizer window after the tree
+   * - ``HOLD_MARGIN``
+     - 15 ps
+     - 15 ps
+     - hold repair at FF beyond the 10 ps of uncertainty, at the tree and global route
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 40
+
+   * - Route and ECO setting
+     - Slice
+     - Top
+     - Use
+   * - ``GROUTE_ADJUSTMENTS``
+     - M2 0.5, M3 0.35, M4 to M6 0.2
+     - M2 0.3, M3 0.35, M4 0.1, M5 0.2, M6 0.1, M7 0.2
+     - share of each layer's capacity held back from global route
+   * - ``DROUTE_END_ITERATION``
+     - 64
+     - 64
+     - detailed route iterations
+   * - ``ECO_HOLD_MARGIN``
+     - 10 ps
+     - 10 ps
+     - hold repair at FF on the routed database
+   * - ``ECO_CLOCK_SLEW``
+     - 60 ps
+     - 60 ps
+     - clock sink slew at SS above which the ECO upsizes or splits the leaf
+   * - ``ECO_REPAIR_DESIGN``, ``ECO_SLEW_MARGIN``
+     -
+     - 1, 10%
+     - slew and capacitance repair on the routed nets
+
+The CI runs the flow through global placement of the slice, ``scripts/check_floorplan.py`` on it, which holds these
+settings and the placed design to the floorplan and scan targets, and ``signoff run --early`` on the placed slice and
+on the top's netlist. The stages after global placement run only in ``make signoff``.
