@@ -11,7 +11,7 @@ flow must achieve is in the specification, and what the block does in *Anomaly d
 
 Figures name the run that made them, as *Runs* lists them: route-3 for the slice (flow of commit 0ee12c8) and top-2
 for the top (flow of commit 8db43e5, with the slice of route-3). Placement ran at 8 threads, and the stages from the
-clock tree on at 6.
+clock tree on at 6; they now run at 8.
 
 Build
 -----
@@ -23,7 +23,7 @@ content of one of its inputs, or its command line, differs from the stamp beside
 appends its run time and peak memory to ``build/LEVEL/logs/times.txt``.
 
 ``NUM_THREADS`` sets the thread count of synthesis and of the placement stages. The stages from the clock tree on
-always run at 6 threads, because the detailed router's result depends on the thread count. The top's stages need
+always run at 8 threads, because the detailed router's result depends on the thread count. The top's stages need
 the slice's abstract, which ``make abstract-slice`` writes from the slice's ``6_final`` database.
 ``PNR_ABSTRACT_SOURCE=3_place`` lets the top start from the placed slice instead, with an estimated clock latency.
 

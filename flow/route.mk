@@ -1,7 +1,7 @@
 # clock tree, routing and the final views of both levels, after flow/pnr.mk's placement
 
-# the router's result depends on the thread count, so these stages always run with six
-ROUTE_THREADS := 6
+# the router's result depends on the thread count, so these stages always run with eight
+ROUTE_THREADS := 8
 
 route_settings = $(call pnr_settings,$(1)) && set -a && . ./flow/cts/$(1).cfg && . ./flow/route/$(1).cfg && set +a
 route_openroad = $(call pnr_env,$(1)) $(call pnr_time,$(1),$(2)) openroad -exit -no_init -threads $(ROUTE_THREADS) \
