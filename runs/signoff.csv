@@ -7,6 +7,7 @@ anomaly_detector,bench_workload_end_ns,59848
 anomaly_detector,bench_workload_start_ns,9333
 anomaly_detector,cell_area_um2,3678.14
 anomaly_detector,core_area_um2,89914.9
+anomaly_detector,descriptor_latency_spread_cycles,0
 anomaly_detector,die_area_um2,92598.3
 anomaly_detector,excepted_endpoints,324
 anomaly_detector,exceptions,8
