@@ -113,7 +113,7 @@ The placement, clock tree, global route and final stages write their setup and h
    * - detailed route and fill
      - 1,857 s, 13.5 GB
      - 4,480 s, 11.5 GB
-   * - ECO, every signal net routed again
+   * - ECO, every signal net routed again (incremental: 871 s, 15.7 GB and 980 s, 13.7 GB on the same databases)
      - 2,042 s, 14.9 GB
      - 5,176 s, 13.3 GB
    * - final
@@ -188,9 +188,16 @@ found. Detailed routing runs up to 64 iterations and places fill.
 The ECO stage works on the routed database with an OpenRCX extraction of it. It buffers output ports that still share
 their net with logic, upsizes or splits each clock buffer whose sinks see more than ``ECO_CLOCK_SLEW`` at SS, repairs
 slew and capacitance where the level asks for it, repairs hold at FF and repairs setup at SS by sizing and flavour
-swaps only. When any cell changed, every signal wire is removed and the level is routed again from a new global
-route, which took 34 minutes on the slice and 86 on the top. An incremental route of the changed nets is being made
-to replace it.
+swaps only. The edits sit between ``global_route -start_incremental`` and ``-end_incremental``, and only the nets whose
+pins changed, or whose cells are new, resized or moved, lose their wires before the detailed router runs; every other
+wire stays. ``extract_parasitics`` rewrites every routed wire as a tree from its driver and drops the router's patches,
+which broke the kept wires in the first incremental trials (``checkConnectivity break`` on 4,039 nets, then signal
+11), so the stage copies each signal wire before the extraction and puts it back after. The clock root nets lose
+their double-spacing rule while the router runs, which otherwise flagged about 200 spacing markers on the kept roots.
+Should the incremental route leave a violation, every signal net is routed again, and the log says so. On the routed
+databases of route-3 and top-2 the incremental stage took 871 and 980 s against 2,042 and 5,176 s for the whole
+reroute, with 61 and 59 nets routed again and no violation. The stage extracts its own result at the end and prints
+its slack and the clock groups' spread.
 
 The final stage renames any net that still carries the name of a port that the ECO moved, writes the database, DEF and
 netlists, extracts with OpenRCX and times the result at SS and FF. The GDS merges the kit's cell layouts, and at the
@@ -498,8 +505,8 @@ Traps met on this block
      - a buffer on each such port at placement
      - *Second route of the slice and its first sign-off run*
    * - The detailed router stopped with a segmentation fault (``checkConnectivity break``) on kept wires after an
-       incremental global route in the ECO.
-     - every signal net routed again
+       incremental global route in the ECO, because the extraction at the stage's start had rewritten every wire.
+     - the ECO keeps a copy of the wires across the extraction and routes only the changed nets
      - *Second route of the slice and its first sign-off run*
    * - A net left with a port's name after the ECO was written out as the port, looping its buffer and failing
        equivalence.

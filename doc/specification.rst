@@ -819,12 +819,13 @@ the spine, adds M7 straps over the whole die, over the slices too, and a mesh on
      - M9
      - 1.6 um
      - 40 um
-     - three straps of a rail, 6.4 um apart, across each column of its bumps
+     - three straps of a rail, 6.4 um apart, across each column of its bumps (two in the west VSS column, whose
+       third would lie outside the core)
 
 The mesh is fed from bumps on a grid of 40 um for each rail. The grids of the two rails are offset by half a pitch in
 both directions. The columns are set 6 um east of centred on the die, so that a VSS column stands over key macro 0
 and a VDD column 20 um east of it. The rows are set so that one row of each rail crosses the spine, 10 um either side of
-its centre line. Each bump is given as three source points on each of the three M9 straps under its 16 um pad.
+its centre line. Each bump is given as three source points on each M9 strap under its 16 um pad.
 
 The spine draws far more current per area than the slices. In the top's first route the 40 um at its west end, with
 the two key macros and the key table's registers, drew 18 mW, about 9.5 W/mm\ :sup:`2`, against 4 W/mm\ :sup:`2` over
@@ -1030,7 +1031,10 @@ tree stage's repair. The worst routed paths of top-2, the log's record staging, 
 ps routed. The ideal clocks at the SRAM and slice clock pins were not the cause: OpenSTA already reaches an ideal
 slice pin early by the slice's own clock tree delay, and the SRAM pins are planned at the registers' mean arrival
 (``CLOCK_MACRO_OFFSET`` 0, which placement sets with ``set_clock_latency``). With the placement stage's repair, top-2's
-placement reaches +90.0 ps, the margin, so the levels keep one set of margins.
+placement reaches +90.0 ps, the margin. In the clean build signoff-1 the slice's stages lie 37.1 to 43.8 ps under its
+routed +43.3 ps, but the top's lie 55.6 to 69.6 ps under its routed +60.9 ps: the balanced clocks gave the routed top
+about 20 ps, while its stages still repair to the shared margins. The top therefore needs margins of its own, about
+20 ps lower (70, 40 and 35 ps), which no build has tried yet.
 
 Sizes and margins
 -----------------

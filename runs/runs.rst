@@ -178,6 +178,33 @@ ideal clocks.
      - 0 router markers; sign-off DRC and LVS pass
      - 78.4% of the core with the slices
      - :doc:`top_route_2`
+   * - signoff-1
+     - 72abaa1
+     - slice
+     - clean ``make signoff`` from synthesis: clock groups balanced after the tree and on global-route parasitics,
+       setup repair at placement, incremental ECO (nothing to change), whole sign-off run
+     - +43.3 routed and extracted; +61.3 at global route, +6.3 after its margin
+     - 0
+     - +10.7
+     - 0
+     - 0 router markers; sign-off DRC and LVS pass
+     - 55.3% utilization
+     - :doc:`signoff_1`
+   * - signoff-1
+     - 72abaa1
+     - top
+     - the same build, the slice of signoff-1; incremental ECO (11 cells, 22 nets), sign-off run
+     - +60.9 routed and extracted (+57.6 in sign-off); +60.3 at global route, +5.3 after its margin
+     - 0
+     - +10.2
+     - 0
+     - 0 router markers; sign-off DRC and LVS pass
+     - 78.4% of the core with the slices
+     - :doc:`signoff_1`
+
+Trials on the databases of route-3 and top-2 ahead of signoff-1, in scratch folders: the clock sink balancing
+(:doc:`clock_balance`), the incremental ECO route (:doc:`eco_incremental`) and the top's placement endpoints against
+their routed slack (:doc:`top_placement_margin`).
 
 RTL freeze
 ----------

@@ -114,35 +114,28 @@ proc insert_clock_delay {root} {
   $delay setPlacementStatus PLACED
 }
 
-# a late root pin: off a delay buffer of this file, which goes if nothing else hangs on it; when far
-# late, a gate's clock pin otherwise moves onto the input net of the clock buffer that drives it.
-# An SRAM's leaf and a block's pin stay: moved up or upsized, they swung by 40 to 140 ps from round
-# to round, since the net above is a long wire
+# a late root pin moves onto the input net of the buffer that drives it, when that is a delay buffer
+# of this file or, far late, when the pin is a gate's and the buffer one of the tree's; the buffer
+# goes if nothing else hangs on it, since a load-less one fails flat timing's annotation check. An
+# SRAM's leaf and a block's pin stay: moved up or upsized, they swung by 40 to 140 ps from round to
+# round, since the net above is a long wire
 proc speed_clock_root {kind root far} {
   set driver [net_driver $root]
   if {$driver eq "" || ![is_master $driver $::clock_buffers]} {
     return 0
   }
-  set upper [[input_term $driver] getNet]
-  if {[string match *_clock_delay_* [$driver getName]]} {
-    set net [$root getNet]
-    $root disconnect
-    $root connect $upper
-    if {[llength [$net getITerms]] == 1} {
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $net
-    }
-    return 1
-  }
-  if {!$far} {
+  set delay [string match *_clock_delay_* [$driver getName]]
+  if {!$delay && !($far && $kind eq "gate" && [net_driver [input_term $driver]] ne "")} {
     return 0
   }
-  if {$kind eq "gate" && [net_driver [input_term $driver]] ne ""} {
-    $root disconnect
-    $root connect $upper
-    return 1
+  set net [$root getNet]
+  $root disconnect
+  $root connect [[input_term $driver] getNet]
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
   }
-  return 0
+  return 1
 }
 
 # rounds of measuring every group against the registers' mean before the first round: a group early
