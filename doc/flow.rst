@@ -172,7 +172,8 @@ The clock tree stage takes the SRAM clock pins off the clock net, builds the reg
 clock pin a leaf buffer of its own fed from above the nearest free leaf of its clock. ``balance_sinks.tcl`` then
 brings the registers behind each clock gate, each SRAM clock pin and, at the top, each slice clock pin (less the
 slice's insertion delay from its Liberty view) to the registers' mean arrival, with delay buffers ahead of an early
-group and by moving a late group's root one level up the tree. The global route stage repeats the balancing on
+group; a late gate's clock pin moves one level up the tree, and a late SRAM leaf or slice pin only loses delay buffers
+of its own. The global route stage repeats the balancing on
 global-route parasitics. Setup is then repaired at SS to the stage margin and hold at FF, with the hold cells alone. In
 route-3 and top-2 the SRAM clock pins hung on the nearest existing leaf, and only the slices' clock pins were
 balanced, by placement parasitics. The stage stops when the registers' mean arrival at SS exceeds
@@ -466,11 +467,12 @@ For a stage that repairs to its margin, *w* moves with *m*, so the range holds n
      - -38.1 ps
      - 16.9 to 66.9 ps
 
-The routed WNS was +37.9 ps in route-3 and +39.1 ps in top-2. The clock tree and global route margins pass at both
-levels. No single placement margin does, because the top's placement repaired nothing and read 20.7 ps while the
-slice's read 89.6 ps, so the levels need margins of their own. Margins for each level are being put into the
-set-up now, and this section will change with them. Since the set-up is an input of all stages, a change of any
-margin reruns both levels. ``make correlate-margins-self-test`` shows the check failing on a stage moved 1,000 ps
+The routed WNS was +37.9 ps in route-3 and +39.1 ps in top-2. The clock tree and global route margins passed at both
+levels then, and the top's placement did not, because it repaired nothing and read 20.7 ps. Placement now repairs
+setup to its margin. In the clean build signoff-1 the slice's stages lay 37.1 to 43.8 ps under its routed +43.3 ps,
+within the bar, and the top's 55.6 to 69.6 ps under its routed +60.9 ps, outside it: the balanced clocks gave the top
+about 20 ps, and its stages still repair to the shared margins. Margins of the top's own, about 20 ps lower, are the
+next step. Since the set-up is an input of all stages, a change of any margin reruns both levels. ``make correlate-margins-self-test`` shows the check failing on a stage moved 1,000 ps
 either way and on a missing metrics file.
 
 Traps met on this block

@@ -232,9 +232,11 @@ Clocks
      - 10 ns
      - 81.9 ps, 62.4 ps, 51.9 ps
 
-Over all 22,018 ``core_clk`` flops of both levels, the late arrival runs from 608.8 to 715.8 ps at SS, 470.3 to
-549.6 ps at TT and 389.2 to 456.8 ps at FF (``make flat-timing``, top-2). The slices' own trees take 266.3 ps at SS
-from the slice pin (the abstract of route-3). Clock pin slew is 52.1 ps at worst at TT (top-2).
+Over all 22,018 ``core_clk`` flops of both levels, the arrival spreads over 61.8 ps late and 54.0 ps early at SS
+and 71.2 ps late at FF (``make flat-timing``, signoff-1; 625.2 to 687.0 ps late at SS). The top's mean register
+arrival in signoff-1 is 622.1 ps at SS by the flow's extraction, against 637.6 ps in top-2 in the table above. The
+slices' own trees take 278.2 ps at SS from the slice pin (signoff-1). Clock pin slew is 52.8 ps at worst at TT
+(signoff-1).
 
 ``fabric_clk`` is asynchronous to ``core_clk``, so the chip need not relate their phases. Every crossing is a
 ``sync_bit`` synchronizer or a bundle held stable by the four-phase handshake, and is bounded in the constraints to
@@ -464,7 +466,7 @@ Not analysed
 Open items
 ----------
 
-These items are open, with the figures of top-2 and route-3:
+These items are open, with the figures of the clean build signoff-1:
 
 .. list-table::
    :header-rows: 1
@@ -472,20 +474,16 @@ These items are open, with the figures of top-2 and route-3:
 
    * - Item
      - Figure and cause
-   * - core clock skew across both levels
-     - 106.9 ps late at SS against the limit of 100 ps (99.6 ps early). The top's latest flop shares the clock leaf
-       of key macro 1's read clock, and the slices' clock pins came out 20 to 27 ps apart. The fix is in the top's
-       clock tree stage and needs the top routed again.
-   * - stage margin of the top's placement
-     - 108.4 ps pessimistic against the limit of 50 ps, because the levels share the margins. Margins of their own
-       for each level rerun all stages of both levels.
+   * - flat timing's annotation check
+     - fails on one load-less clock buffer of the top (``delaybuf_8_core_clk``) that the clock balancing left behind;
+       setup +46.7 ps, hold +10.2 ps and the core skew across both levels, 71.2 ps against 100, pass. The flow now
+       removes such a buffer, and the next build will show it.
+   * - stage margins of the top
+     - 55.6 to 69.6 ps pessimistic against 50, since the balanced clocks gave the routed top +60.9 ps while its stages
+       repair to the shared margins
+   * - the top's layer RC check
+     - stops on a warning of its global-route estimate (one net's stored guides miss a pin)
    * - layer RC of M7
-     - M7 keeps the rules' values, since the top routes only 1,537 um on it. The fit of both levels gave the top's
-       M6 0.218 fF/um against the slice's 0.168. The slice's fit meets the correlation limit at both levels.
-   * - ECO routing time
-     - the ECO stage routes every signal net again when it changes a cell, 34 minutes on the slice and 86 on the top
-   * - hold inside the slice
-     - +3.1 ps, the same in the flat timing, with no margin kept for the few ps by which flat timing has read other
-       blocks' hold worse than the blocks alone
+     - M7 keeps the rules' values, since the top routes only 1,566 um on it
    * - ``sweep_record``
      - one term of ``record_active`` is implied by another and changes nothing. It stays, since the RTL is frozen.
