@@ -7,7 +7,10 @@ repair, each level's own layer RC and the incremental ECO. Two generated files w
 into the clone before the sign-off steps read them, each changing no input of any stage (the stamps match): the top's
 bump source points (bc32c95), since the three M9 strap offsets moved the west VSS column by 3.2 um, and the record of
 the new goal figure ``descriptor_latency_spread_cycles`` (5d7049b). The sign-off runs and project checks below were
-also run on the same build folder into scratch folders while the make went on, and their figures are the ones given.
+also run on the same build folder into scratch folders while the make went on, where the top's first sign-off run
+failed only its record check for want of that figure; the make's own sign-off runs of both levels ended ``SIGNOFF
+PASS``. The scan flush (all 21 chains), the four-state reset simulation, the measures and the latency pass, and
+``make handoff`` wrote and read back all 82 views in 262 s.
 
 .. image:: anomaly_detector_6_final.png
    :width: 100%
@@ -28,7 +31,7 @@ Results
      - Before (route-3, top-2)
    * - sign-off
      - ``SIGNOFF PASS``, 29 checks
-     - every check but record passed; record failed on the new goal figure, recorded since
+     - ``SIGNOFF PASS``, 31 checks
      - both ``SIGNOFF PASS``
    * - setup WNS at SS (sign-off)
      - +43.3 ps
@@ -107,4 +110,4 @@ Misses
   the ECO's incremental global route is the likely one, since the database of top-2, whose ECO routed every net
   again, passed this check. The check's held figure, on the routed wires, was not reached.
 
-Not done in this run: the hand-off views (``make handoff``) and the release bars.
+Not done in this run: the release bars (``signoff run --release``).

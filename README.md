@@ -15,11 +15,10 @@ The design has two levels: the top `anomaly_detector` with its own logic and fou
 notes for chip integration are [doc/integration.rst](doc/integration.rst) and the flow is described in
 [doc/flow.rst](doc/flow.rst).
 
-**Status: the block is not signed off. In the clean build signoff-1 the slice ends `SIGNOFF PASS` and the top passes
-every sign-off check but its record, which lacked the new goal figure and has been recorded since. The core skew
-across the hierarchy now passes (71.2 ps against 100). Three project checks miss: flat timing's annotation check (one
-load-less clock buffer), the top's stage margins (55.6 to 69.6 ps pessimistic against 50) and the top's layer RC
-check (stopped by a warning). RTL freeze stands.**
+**Status: both levels end `SIGNOFF PASS` in the clean build signoff-1 (slice 29 checks, top 31), and the core skew
+across the hierarchy now passes (71.2 ps against 100). The block is not done: three project checks miss, flat
+timing's annotation check (one load-less clock buffer), the top's stage margins (55.6 to 69.6 ps pessimistic against
+50) and the top's layer RC check (stopped by a warning). RTL freeze stands.**
 
 ## Targets and measured results
 
@@ -33,7 +32,7 @@ power and IR figure on 3 mW a macro, so these are estimates.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock, slice | 1.0 GHz, setup uncertainty 30 ps, hold 10 ps | setup +43.3 ps, hold +10.7 ps, every mode and corner; `SIGNOFF PASS` | slice sign-off, signoff-1 |
-| core clock, top | 1.0 GHz | setup +57.6 ps, hold +10.2 ps, every mode and corner; every check passes but record (fixed since) | top sign-off, signoff-1 |
+| core clock, top | 1.0 GHz | setup +57.6 ps, hold +10.2 ps, every mode and corner; `SIGNOFF PASS` | top sign-off, signoff-1 |
 | fabric clock | 400 MHz, asynchronous, 75 ps uncertainty | crossings bounded and passing | top sign-off, signoff-1 |
 | flat timing across the hierarchy | no negative slack in any mode or corner | setup +46.7 ps (SS), hold +10.2 ps (FF); the check fails on one load-less clock buffer | `make flat-timing`, signoff-1 |
 | core skew across the hierarchy | at most 100 ps | 71.2 ps at worst (FF, late); 61.8 ps late and 54.0 ps early at SS, over all 22,018 flops | `make flat-timing`, signoff-1 |
@@ -54,10 +53,9 @@ power and IR figure on 3 mW a macro, so these are estimates.
 | mutants | 85% of 30 and 70% of 20 in control logic | slice 28 of 30 and 18 of 20, top 27 of 30 and 19 of 20 | sign-off |
 
 On signoff-1, `make measures` passes (slice utilization 55.28%, channels 11.988 um, SLVT 20.06% of the slice's cells
-and 10.49% of the top's, against 35%) and `make latency` passes (10 cycles in every bench log of the top's sign-off
-run). The scan flush of signoff-1's routed levels was still running when this README was written; on route-3 and top-2
-all 21 chains passed. The four-state reset simulation works on the RTL, which is unchanged, and passed in CI at
-commit 687be03.
+and 10.49% of the top's, against 35%), `make latency` passes (10 cycles in every bench log of the top's sign-off run),
+the scan flush of both routed levels passes for all 21 chains, and the four-state reset simulation passes. `make
+handoff` wrote and read back all 82 views of signoff-1 in 262 s.
 
 ## RTL freeze
 
@@ -82,10 +80,12 @@ Closed:
   section Layer RC).
 - The ECO stage routes only the nets that it changed: 871 s against 2,042 s on route-3's slice and 980 s against
   5,176 s on top-2's top, no violations ([runs/eco_incremental.rst](runs/eco_incremental.rst)).
-- `make handoff` writes the hand-off views of both levels and reads them back; on route-3 and top-2 it passed, and its
-  self-test fails on a cut SPEF and a missing Liberty view. It has not run on signoff-1.
+- `make handoff` writes the hand-off views of both levels and reads them back; it passed on signoff-1 (82 files), and
+  its self-test fails on a cut SPEF and a missing Liberty view.
 - Integration notes and the flow document (doc/integration.rst, doc/flow.rst), with figures of route-3 and top-2.
-- The slice in signoff-1: `SIGNOFF PASS` (29 checks), setup +43.3 ps, hold +10.7 ps, both correlation results met.
+- Both levels in the clean build signoff-1: `SIGNOFF PASS` (slice 29 checks, top 31), setup +43.3 and +57.6 ps, hold
+  +10.7 and +10.2 ps; the scan flush, the four-state reset simulation, the measures and the latency pass; the slice
+  meets both correlation results.
 
 Open, each with its cause (and a row in `signoff/pending`):
 - Flat timing's annotation check fails on `delaybuf_8_core_clk`, a tree buffer that the global-route balancing left
@@ -103,7 +103,7 @@ Open, each with its cause (and a row in `signoff/pending`):
 - The M7 layer RC keeps the rules' values, since the top routes only 1,566 um on it.
 - In `sweep_record`, the reserved-count term of `record_active` is implied by `fold_active` and changes nothing; it
   stays under RTL freeze.
-- Release 1.0 (hand-off views of the final build, `signoff run --release`) has not been made.
+- Release 1.0 (`signoff run --release` at both levels on a final build) has not been made.
 
 ## Tools
 
