@@ -110,4 +110,9 @@ Misses
   the ECO's incremental global route is the likely one, since the database of top-2, whose ECO routed every net
   again, passed this check. The check's held figure, on the routed wires, was not reached.
 
+The make ended ``13 passed, 4 failed``: flat-timing, flat-timing-self-test, correlate-rc-levels and
+correlate-margins-levels. The flat timing self-test caught all four of its bad inputs (a missing netlist, a cut
+period, an inflated SPEF, a missing net), and failed because its good input, this build, fails the annotation check
+above.
+
 Not done in this run: the release bars (``signoff run --release``).

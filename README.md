@@ -89,7 +89,9 @@ Closed:
 
 Open, each with its cause (and a row in `signoff/pending`):
 - Flat timing's annotation check fails on `delaybuf_8_core_clk`, a tree buffer that the global-route balancing left
-  without a load when it moved a clock gate's pin up past it. `flow/cts/balance_sinks.tcl` now removes such a buffer;
+  without a load when it moved a clock gate's pin up past it. Its self-test catches all four bad inputs but fails on
+  the same buffer in its good input. The make of signoff-1 ended `13 passed, 4 failed` (these two and both
+  correlation targets, by the top). `flow/cts/balance_sinks.tcl` now removes such a buffer;
   no build has run with it yet.
 - The top's stage margins: 55.6 to 69.6 ps pessimistic against 50. The balanced clocks raised the top's routed WNS to
   +60.9 ps while the shared margins still repair to the old level. Margins of about 70, 40 and 35 ps for the top are
