@@ -56,23 +56,18 @@ proc clock_sink_groups {corner registers} {
   }
 
   # each SRAM clock pin on its own leaf buffer, which is the root
-  foreach macro $::macro_cells {
-    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $macro" *]] {
-      if {![get_property $pin is_clock]} {
-        continue
-      }
-      set iterm [sta::sta_to_db_pin $pin]
-      set leaf [net_driver $iterm]
-      set root [expr {$leaf ne "" && [string match *_clock_leaf [$leaf getName]] ? [input_term $leaf] : $iterm}]
-      lappend groups [list macro [get_full_name $pin] $root [list $pin] $::env(CLOCK_MACRO_OFFSET)]
-    }
+  foreach pin [macro_clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set leaf [net_driver $iterm]
+    set root [expr {$leaf ne "" && [string match *_clock_leaf [$leaf getName]] ? [input_term $leaf] : $iterm}]
+    lappend groups [list macro [get_full_name $pin] $root [list $pin] $::env(CLOCK_MACRO_OFFSET)]
   }
 
   # each hardened block's clock pin, with the block's insertion delay
-  if {$::env(LEVEL) ne $::env(SLICE)} {
+  set pins [block_clock_pins]
+  if {[llength $pins]} {
     set insertion [block_insertion [file join $::env(SLICE_VIEWS) $::env(SLICE)_$corner.lib]]
-    foreach inst [get_cells -filter "ref_name == $::env(SLICE)" *] {
-      set pin [get_pins [get_full_name $inst]/$::env(CLOCK)]
+    foreach pin $pins {
       lappend groups [list block [get_full_name $pin] [sta::sta_to_db_pin $pin] [list $pin] [expr {-$insertion}]]
     }
   }

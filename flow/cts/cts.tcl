@@ -11,16 +11,11 @@ set block [ord::get_db_block]
 # the tree builder would give the SRAMs a macro tree of their own, clocked well ahead of their
 # registers, so their clock pins leave the clock net until the register tree stands
 set macro_clocks {}
-foreach macro $::macro_cells {
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $macro" *]] {
-    if {![get_property $pin is_clock]} {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    set net [$iterm getNet]
-    lappend macro_clocks [list $iterm [expr {[llength [$net getBTerms]] ? [[lindex [$net getBTerms] 0] getName] : ""}]]
-    $iterm disconnect
-  }
+foreach pin [macro_clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  lappend macro_clocks [list $iterm [expr {[llength [$net getBTerms]] ? [[lindex [$net getBTerms] 0] getName] : ""}]]
+  $iterm disconnect
 }
 puts "[llength $macro_clocks] macro clock pins off the clock net"
 

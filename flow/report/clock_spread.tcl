@@ -24,31 +24,38 @@ proc pin_arrival {pin corner} {
   return [sta::time_sta_ui [dict get $arrivals $::env(CLOCK) $corner]]
 }
 
-# {pin arrival} of every SRAM clock pin
-proc macro_clock_arrivals {corner} {
-  set found {}
+# the SRAM clock pins, and at the top each block's clock pin
+proc macro_clock_pins {} {
+  set pins {}
   foreach macro $::macro_cells {
     foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $macro" *]] {
       if {[get_property $pin is_clock]} {
-        lappend found [list [get_full_name $pin] [pin_arrival $pin $corner]]
+        lappend pins $pin
       }
     }
   }
-  return $found
+  return $pins
 }
 
-# {pin arrival} of each hardened block's clock pin, with the block's own insertion delay added
-proc block_clock_arrivals {corner} {
+proc block_clock_pins {} {
   if {$::env(LEVEL) eq $::env(SLICE)} {
     return {}
   }
-  set insertion [block_insertion [file join $::env(SLICE_VIEWS) $::env(SLICE)_$corner.lib]]
-  set found {}
-  foreach inst [get_cells -filter "ref_name == $::env(SLICE)" *] {
-    set pin [get_pins [get_full_name $inst]/$::env(CLOCK)]
-    lappend found [list [get_full_name $pin] [expr {[pin_arrival $pin $corner] + $insertion}]]
+  return [lmap inst [get_cells -filter "ref_name == $::env(SLICE)" *] {get_pins [get_full_name $inst]/$::env(CLOCK)}]
+}
+
+# {pin arrival} of each SRAM clock pin, and of each block's clock pin with the block's insertion delay
+proc macro_clock_arrivals {corner} {
+  return [lmap pin [macro_clock_pins] {list [get_full_name $pin] [pin_arrival $pin $corner]}]
+}
+
+proc block_clock_arrivals {corner} {
+  set pins [block_clock_pins]
+  if {![llength $pins]} {
+    return {}
   }
-  return $found
+  set insertion [block_insertion [file join $::env(SLICE_VIEWS) $::env(SLICE)_$corner.lib]]
+  return [lmap pin $pins {list [get_full_name $pin] [expr {[pin_arrival $pin $corner] + $insertion}]}]
 }
 
 proc spread_line {label pairs mean} {
@@ -62,7 +69,6 @@ proc spread_line {label pairs mean} {
     $label [llength $pairs] $low $high [expr {$high - $low}] [expr {$low - $mean}] [expr {$high - $mean}]]
 }
 
-# prints the groups and returns a dict of their spreads, for the stage metrics
 proc report_clock_spread {stage corner} {
   lassign [::clock_arrival::measure $::env(CLOCK)] name pins means
   if {![dict exists $means $corner]} {
@@ -86,7 +92,7 @@ proc report_clock_spread {stage corner} {
     puts [format "    %-60s %.1f ps with insertion (%+.1f)" {*}$pair [expr {[lindex $pair 1] - $mean}]]
   }
 
-  # leaves: the registers' mean arrival on each net that drives register clock pins
+  # leaves: the earliest and latest register on each net that drives register clock pins
   set leaves {}
   foreach pair $registers {
     lassign $pair pin time
@@ -109,12 +115,4 @@ proc report_clock_spread {stage corner} {
   foreach leaf [concat [lrange $ranked 0 4] [lrange $ranked [expr {max(5, $count - 5)}] end]] {
     puts [format "    %-40s %4d  %.1f  %.1f  %d" {*}$leaf]
   }
-  set spreads [dict create]
-  foreach {key group} [list registers $registers macros $macros blocks $blocks] {
-    if {[llength $group]} {
-      set times [lmap pair $group {lindex $pair 1}]
-      dict set spreads $key [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
-    }
-  }
-  return $spreads
 }
