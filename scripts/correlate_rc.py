@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import subprocess
 import sys
 
@@ -19,15 +20,23 @@ def fail(message):
     sys.exit(1)
 
 
-def run(command, env, log):
+# a pin that the estimate from the global routes cannot reach (EST-0026); it leaves that net's estimate short
+MISSING_ROUTE = re.compile(r"^\[WARNING EST-0026\] Missing route to pin (\S+) in net (\S+)\.$")
+
+
+def run(command, env, log, missing_routes=None):
     with open(log, "w") as handle:
         result = subprocess.run(command, env=dict(os.environ, **env), stdout=handle, stderr=subprocess.STDOUT, cwd=ROOT)
     if result.returncode:
         fail("%s stopped with status %d, see %s" % (" ".join(command[:6]), result.returncode, log))
 
-    # a warning in reading the parasitics or the endpoints would bias the comparison
+    # a warning in reading the parasitics or the endpoints would bias the comparison; only the global routes'
+    # run, whose figure is printed and not held to the limit, may list pins without a route, and it lists them
     for line in open(log):
-        if line.startswith(("[WARNING", "Warning:", "[ERROR", "Error:")):
+        match = MISSING_ROUTE.match(line.strip())
+        if match and missing_routes is not None:
+            missing_routes.append(match.groups())
+        elif line.startswith(("[WARNING", "Warning:", "[ERROR", "Error:")):
             fail("%s: %s" % (log, line.strip()))
 
 
@@ -50,11 +59,23 @@ def read_paths(path):
     return paths
 
 
+# drivers without parasitics, and those with some of their pins left out, from report_parasitic_annotation
 def read_unannotated(path):
     lines = open(path).read().splitlines()
-    if not lines or not lines[0].startswith("Found "):
-        fail("%s has no annotation report" % path)
-    return sorted(line.strip() for line in lines if line.startswith(" "))
+    sections = {"unannotated": None, "partially unannotated": None}
+    current = None
+    for number, line in enumerate(lines, 1):
+        match = re.match(r"^Found \d+ (unannotated|partially unannotated) drivers\.$", line)
+        if match:
+            current = match.group(1)
+            sections[current] = []
+        elif line.startswith(" ") and current:
+            sections[current].append(line.strip())
+        else:
+            fail("%s:%d: cannot read %r" % (path, number, line))
+    if None in sections.values():
+        fail("%s has no full annotation report" % path)
+    return sorted(sections["unannotated"]), sorted(sections["partially unannotated"])
 
 
 def main():
@@ -101,15 +122,22 @@ def main():
     run(openroad + ["flow/rc/path_delays.tcl"],
         dict(session, SPEF=files["fitted.spef"], ENDPOINTS=files["endpoints.txt"], OUTPUT=files["fitted.txt"],
              UNANNOTATED=os.path.join(work, "fitted_unannotated.txt")), os.path.join(ROOT, work, "fitted.log"))
+    missing_routes = []
     run(openroad + ["flow/rc/path_delays.tcl"],
         dict(session, LAYER_RC=args.layer_rc, ENDPOINTS=files["endpoints.txt"], OUTPUT=files["global_route.txt"],
-             UNANNOTATED=os.path.join(work, "global_route_unannotated.txt")), os.path.join(ROOT, work, "global_route.log"))
+             UNANNOTATED=os.path.join(work, "global_route_unannotated.txt")), os.path.join(ROOT, work, "global_route.log"),
+        missing_routes)
 
-    unannotated = read_unannotated(os.path.join(ROOT, work, "extracted_unannotated.txt"))
+    unannotated, partial = read_unannotated(os.path.join(ROOT, work, "extracted_unannotated.txt"))
     for name in ("fitted", "global_route"):
-        other = read_unannotated(os.path.join(ROOT, work, name + "_unannotated.txt"))
+        other, other_partial = read_unannotated(os.path.join(ROOT, work, name + "_unannotated.txt"))
         if other != unannotated:
             fail("%d drivers without parasitics with the %s RC, %d with the extraction" % (len(other), name.replace("_", " "), len(unannotated)))
+        # each net with a pin that the global routes miss may leave its driver partly annotated there, and only there
+        extra = sorted(set(other_partial) - set(partial))
+        allowed = len(set(net for pin, net in missing_routes)) if name == "global_route" else 0
+        if set(partial) - set(other_partial) or len(extra) > allowed:
+            fail("%d drivers partly without parasitics with the %s RC, %d with the extraction" % (len(other_partial), name.replace("_", " "), len(partial)))
 
     print("correlate_rc: %s, %d worst setup paths at SS, extraction %s, layer RC %s" % (database, PATH_COUNT, spef, args.layer_rc))
     print("%-24s %8s %10s %10s %10s" % ("layer RC on", "within", "mean", "lowest", "highest"))
@@ -127,6 +155,9 @@ def main():
         print("%-24s %7.1f%% %+9.2f%% %+9.2f%% %+9.2f%%" % (label if label == "routed wires" else label + ", no limit", within, mean, errors[0][0], errors[-1][0]))
         worst = max(errors, key=lambda item: abs(item[0]))
         print("%-24s worst %s, %.1f ps extracted, %+.2f%%" % ("", worst[1], extracted[worst[1]][2], worst[0]))
+        if label != "routed wires" and missing_routes:
+            print("%-24s %d pins without a global route, their nets' estimate short: %s" % (
+                "", len(missing_routes), ", ".join("%s in %s" % pin for pin in missing_routes)))
         if within < SHARE_LIMIT_PCT and label == "routed wires":
             failures.append("%.1f%% of the paths within %g%% on the %s, under %g%%" % (within, DELAY_LIMIT_PCT, label, SHARE_LIMIT_PCT))
 

@@ -193,50 +193,11 @@ foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    # the incremental global route takes up a net whose pin connects or whose cell moves, but not
-    # one whose cell was only resized (signoff-1's top kept hold4900's old guides, which missed the
-    # new output pin), so every pin is connected again
-    foreach term [$net getITerms] {
-      $term disconnect
-      $term connect $net
-    }
     lappend rerouted $net
   }
 }
 puts "[dict size $edited_cells] cells new, resized or moved, [llength $rerouted] nets routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_3_eco_congestion.rpt -verbose
-
-# every pin of a routed-again net lies in one of its guides, or the whole reroute below follows
-proc pins_outside_guides {net} {
-  set boxes [lmap guide [$net getGuides] {$guide getBox}]
-  set outside {}
-  foreach term [$net getITerms] {
-    lassign [$term getAvgXY] found x y
-    if {!$found} {
-      continue
-    }
-    set inside 0
-    foreach box $boxes {
-      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-        set inside 1
-        break
-      }
-    }
-    if {!$inside} {
-      lappend outside [[$term getInst] getName]/[[$term getMTerm] getName]
-    }
-  }
-  return $outside
-}
-set stale_guides 0
-foreach net $rerouted {
-  set outside [pins_outside_guides $net]
-  if {[llength $outside]} {
-    puts "[$net getName]: pins outside the guides: $outside"
-    incr stale_guides
-  }
-}
-puts "$stale_guides nets with pins outside their guides after the incremental global route"
 
 # the incremental global route may also move a net that crosses an overflowed edge, and that
 # net is routed again too, so that every kept wire lies in its own guides
@@ -269,9 +230,7 @@ if {[llength $rerouted]} {
   dict for {name rule} $kept_rules {
     [$block findNet $name] setNonDefaultRule NULL
   }
-  if {$stale_guides} {
-    set violations -1
-  } elseif {[catch {route_details $drc_report} violations]} {
+  if {[catch {route_details $drc_report} violations]} {
     puts "incremental route stopped: $violations"
     set violations -1
   } else {

@@ -22,14 +22,15 @@ set setup_margins(anomaly_slice,cts) 60
 set setup_margins(anomaly_slice,grt) 55
 
 # the top, from the clean build signoff-1 at the slice's margins: placement +87.1 ps, the tree
-# +51.4 (35.7 ps lost to the built tree), global route +60.3 and routed +60.9 ps, so the routed
-# WNS follows the global route stage's within 1 ps and each stage that repairs to its margin lies
-# about the routed WNS under it (55.6 to 69.6 ps, over the limit of 50); the tree stage's margin
-# sets where the routed WNS lands, 35 ps for about 35 to 45 ps routed, placement repairs to the tree
-# margin plus most of the tree's loss, and global route keeps 30 ps under its own WNS
+# +51.4 (35.7 ps lost to the built tree), global route +60.3 and routed +60.9 ps, so each stage that
+# repairs to its margin lay about the routed WNS under it (55.6 to 69.6 ps, over the limit of 50);
+# the tree stage's margin sets where the routed WNS lands, 35 ps for about 25 to 40 ps routed, and
+# placement repairs to it plus most of the tree's loss; the layer RC fitted by each net's relative
+# error reads signoff-1's top paths 2.2% faster than the set it ran with, so routing may lose some
+# 30 ps against global route (17 ps in top-2 before), and global route keeps 40 ps
 set setup_margins(anomaly_detector,place) 65
 set setup_margins(anomaly_detector,cts) 35
-set setup_margins(anomaly_detector,grt) 30
+set setup_margins(anomaly_detector,grt) 40
 
 if {[info exists ::env(LEVEL)]} {
   foreach margin_stage {floorplan place cts grt} {
