@@ -1,36 +1,35 @@
 # setup margin in ps for each pre-route stage, subtracted from its slack
 # (repair_timing -setup_margin), from the fit to routed, extracted WNS; each level has its own,
 # chosen by the stage's LEVEL, and a stage of another level finds none and stops
+#
+# placement, the tree and global route each repair setup to their margin, so the margined WNS of a
+# stage whose repair reaches its margin is near zero and the correlation bar (no more optimistic
+# than routed, at most 50 ps under it) holds while the routed WNS lands from 0 to 50 ps; global
+# route's margin sets where it lands, since the routed WNS followed the global route stage's less
+# 3 to 18 ps on the slice and less 0 to 17 ps on the top in the runs below, so each level aims at a
+# routed WNS of about 20 to 45 ps
 
 # no wires at all, an estimate of 15% of an 800 ps logic path
 set setup_margins(anomaly_slice,floorplan) 120
 set setup_margins(anomaly_detector,floorplan) 120
 
-# ideal clocks, so the tree's skew (about 30 ps) and the 5% derate on its unshared
-# part (about 15 ps) are missing; the fitted layer RC reads 17 ps better here than
-# the first set, and the slice's trials needed 58 to 108 ps
-set setup_margins(anomaly_slice,place) 90
+# the slice at 90, 60 and 55 ps: route-3 +37.9 ps routed, signoff-1 placement +89.6, tree +60.0,
+# global route +61.3 and routed +43.3 ps, and signoff-2's first try with the layer RC fitted by
+# relative error +88.9, +61.4, +55.3 and routed +52.2 ps, 50.8 to 53.3 ps under it and over the
+# bar; the tree lost about 30 ps against placement and global route up to 6 ps against the tree;
+# now global route 40 for 22 to 37 ps routed, the tree 45 and placement 75 above it by those losses
+set setup_margins(anomaly_slice,place) 75
+set setup_margins(anomaly_slice,cts) 45
+set setup_margins(anomaly_slice,grt) 40
 
-# routing detours and the coupling of crowded nets are missing; the slice's trial
-# with the fitted layer RC came 15 ps pessimistic with this margin, and the top's
-# route with the first set 12 ps optimistic at 40
-set setup_margins(anomaly_slice,cts) 60
-
-# the global routes' tree of a large fanout net misses the resistance to its far
-# sinks (53 of the slice's worst 1,000 paths over 5% short); the slice's trial
-# came 14 ps pessimistic with this margin
-set setup_margins(anomaly_slice,grt) 55
-
-# the top, from the clean build signoff-1 at the slice's margins: placement +87.1 ps, the tree
-# +51.4 (35.7 ps lost to the built tree), global route +60.3 and routed +60.9 ps, so each stage that
-# repairs to its margin lay about the routed WNS under it (55.6 to 69.6 ps, over the limit of 50);
-# the tree stage's margin sets where the routed WNS lands, 35 ps for about 25 to 40 ps routed, and
-# placement repairs to it plus most of the tree's loss; the layer RC fitted by each net's relative
-# error reads signoff-1's top paths 2.2% faster than the set it ran with, so routing may lose some
-# 30 ps against global route (17 ps in top-2 before), and global route keeps 40 ps
+# the top at the slice's old margins in signoff-1: placement +87.1 ps, the tree +51.4 (35.7 ps
+# lost to the built tree), global route +60.3 and routed +60.9 ps, 55.6 to 69.6 ps under it; in
+# top-2 global route +56.0 and routed +39.1; read again with the layer RC fitted by relative error,
+# signoff-1's stage databases give +99.3, +59.9 and +60.4 ps, global route unchanged; so global
+# route 35 for 18 to 44 ps routed, the tree 35 and placement 65 for the tree's loss
 set setup_margins(anomaly_detector,place) 65
 set setup_margins(anomaly_detector,cts) 35
-set setup_margins(anomaly_detector,grt) 40
+set setup_margins(anomaly_detector,grt) 35
 
 if {[info exists ::env(LEVEL)]} {
   foreach margin_stage {floorplan place cts grt} {
