@@ -22,8 +22,9 @@ level up to that stage. Each stage writes into ``build/LEVEL/`` and reruns only 
 content of one of its inputs, or its command line, differs from the stamp beside its output. Each tool session
 appends its run time and peak memory to ``build/LEVEL/logs/times.txt``.
 
-``NUM_THREADS`` sets the thread count of synthesis and of the placement stages. The stages from the clock tree on
-always run at 8 threads, because the detailed router's result depends on the thread count. The top's stages need
+``NUM_THREADS`` sets the thread count of synthesis and of the placement stages, and ``ROUTE_THREADS`` (default 8)
+that of the stages from the clock tree on. Pin both on the command line, since the detailed router's result depends on
+its thread count. The release build signoff-2 ran with ``NUM_THREADS=14 ROUTE_THREADS=14 SIGNOFF_CORES=14``. The top's stages need
 the slice's abstract, which ``make abstract-slice`` writes from the slice's ``6_final`` database.
 ``PNR_ABSTRACT_SOURCE=3_place`` lets the top start from the placed slice instead, with an estimated clock latency.
 
@@ -87,52 +88,55 @@ The placement, clock tree, global route and final stages write their setup and h
    :widths: 24 22 22
 
    * - Stage, run time and peak memory
-     - Slice, route-3
-     - Top, top-2
-   * - synthesis (Yosys alone)
-     - 20.5 s, 0.16 GB
-     - 12.4 s, 0.10 GB
+     - Slice, signoff-2
+     - Top, signoff-2
    * - floorplan (four sessions)
-     - 13.1 s, 0.42 GB
-     - 11.9 s, 0.36 GB
+     - 13.5 s, 0.42 GB
+     - 25.8 s, 0.36 GB
    * - power grid
-     - not rerun, its inputs unchanged (2.5 to 3.6 s, 0.26 GB in earlier builds)
-     - 2.5 s, 0.20 GB with the bumps
+     - 2.8 s, 0.26 GB
+     - 3.6 s, 0.20 GB with the bumps
    * - global placement and scan
-     - 69.9 s, 0.63 GB
-     - 82.5 s, 0.46 GB
+     - 124.6 s, 0.63 GB
+     - 65.4 s, 0.46 GB
    * - placement
-     - 38.3 s, 1.00 GB
-     - 65.0 s, 1.41 GB
+     - 47.9 s, 1.02 GB
+     - 93.5 s, 1.41 GB
    * - clock tree
-     - 189.4 s, 1.52 GB
-     - 296.4 s, 1.81 GB
+     - 307.8 s, 1.59 GB
+     - 1,014 s, 1.94 GB
+   * - balancing on global routes
+     - 121.9 s, 2.10 GB
+     - 213.0 s, 2.61 GB
    * - global route
-     - 165.5 s, 2.06 GB
-     - 198.0 s, 2.58 GB
+     - 151.9 s, 2.10 GB
+     - 254.7 s, 2.60 GB
    * - detailed route and fill
-     - 1,857 s, 13.5 GB
-     - 4,480 s, 11.5 GB
-   * - ECO, every signal net routed again (incremental: 871 s, 15.7 GB and 980 s, 13.7 GB on the same databases)
-     - 2,042 s, 14.9 GB
-     - 5,176 s, 13.3 GB
+     - 1,407 s, 16.3 GB
+     - 3,361 s, 15.2 GB
+   * - ECO (incremental; nothing to change on the slice, 28 cells and 54 nets at the top)
+     - 120.1 s, 3.27 GB
+     - 618.3 s, 16.0 GB
    * - final
-     - 61.3 s, 1.57 GB
-     - 80.2 s, 1.36 GB
+     - 66.8 s, 1.64 GB
+     - 85.1 s, 1.36 GB
    * - GDS
-     - 4.6 s, 0.59 GB
-     - 8.7 s, 0.67 GB
+     - 4.8 s, 0.59 GB
+     - 9.2 s, 0.67 GB
    * - abstract, three timing views and the LEF
-     - 34.3 s, 0.70 GB
+     - 74.4 s, 0.71 GB
      -
-   * - in all
-     - about 75 minutes
-     - about 2.9 hours
+   * - in all, synthesis included
+     - 40 minutes
+     - 97 minutes
 
-The figures come from the build logs of the two runs (the Yosys log for synthesis, the time log for the rest). The
-slice held 35,530 placed cells and 8 macros, and the top 22,521 placed cells, 4 macros and the 4 slices (sign-off of
-route-3 and top-2). Detailed routing and the ECO's second detailed route take 87% of the slice's time and 93% of the
-top's, and all of the memory above 3 GB.
+The figures come from the time logs of signoff-2 at 14 threads. The slice held 35,673 standard cells and 8 macros,
+and the top 22,242 standard cells, 4 macros and the 4 slices (``make measures``, signoff-2). Detailed routing and
+the ECO take 61% of the slice's time and 68% of the top's, and all of the memory above 3 GB. At 8 threads
+(signoff-1) the slice's detailed route took 1,893 s and the top's 4,479 s. The top's clock tree stage took 1,014 s
+in signoff-2 against 296 s in top-2. After the tree it had 4,864 hold endpoints to repair at FF (62.6 ns of TNS)
+against 4,271 (44.6 ns) in signoff-1, with less setup slack to spend, and it left -37.8 ps, which global route
+closed.
 
 Synthesis
 ~~~~~~~~~
@@ -301,10 +305,13 @@ between neighbours at minimum spacing on both sides, which is the densest patter
 from the platform.
 
 Each level reads a fitted set of its own, ``flow/rc/layer_rc_LEVEL.tcl``, which the set-up checks and copies as
-``build/tech/layer_rc_LEVEL.tcl``. The slice's set was fitted to OpenRCX on the routed slice of run eco-1 (35,800
-nets, 230,041 um of wire), and the top's to the routed top of top-2 (23,604 nets, 281,251 um). Layers and vias with
-less than 2,000 um of wire or 2,000 vias keep the first set's values, which left M1 and M7 to M9 unfitted at both
-levels, since the top routes only 1,537 um on M7.
+``build/tech/layer_rc_LEVEL.tcl``. Both sets were fitted to OpenRCX on the routed levels of the clean build signoff-1
+(the slice 36,112 nets and 231,096 um of wire, the top 23,282 nets and 280,361 um). R is fitted by least squares of each net's total, C
+by least squares of each net's relative error (each net weighted by the inverse of its extracted C), since a path's
+delay sums its nets' errors as fractions of each net; a fit of absolute C followed the long nets and read the top's
+short key-table nets up to 19% high (*Layer RC refit by relative error*). Layers and vias with less than 2,000 um of
+wire or 2,000 vias keep the first set's values, which leaves M1 and M7 to M9 unfitted at both levels (the top routes
+1,565 um on M7).
 
 .. list-table::
    :header-rows: 1
@@ -319,65 +326,67 @@ levels, since the top routes only 1,537 um on M7.
      - C, first set
    * - M2
      - 0.02976
-     - 0.1771
-     - 0.02970
-     - 0.1742
+     - 0.1660
+     - 0.02971
+     - 0.1605
      - 0.02971
      - 0.1957
    * - M3
      - 0.03128
-     - 0.1531
-     - 0.03129
-     - 0.1325
+     - 0.1539
+     - 0.03130
+     - 0.1431
      - 0.03129
      - 0.2018
    * - M4
      - 0.01801
-     - 0.1755
+     - 0.1507
      - 0.01803
-     - 0.2036
+     - 0.1692
      - 0.01804
      - 0.2243
    * - M5
      - 0.01899
-     - 0.1597
+     - 0.1397
      - 0.01899
-     - 0.0968
+     - 0.1221
      - 0.01899
      - 0.2267
    * - M6
      - 0.01189
-     - 0.1677
+     - 0.1479
      - 0.01187
-     - 0.2283
+     - 0.2040
      - 0.01188
      - 0.2165
    * - unrouted signal nets
-     - 0.05337
-     - 0.1642
-     - 0.03600
-     - 0.1847
+     - 0.05418
+     - 0.1535
+     - 0.03635
+     - 0.1690
      - M2 and M3
      - M2 and M3
    * - unrouted clock nets
-     - 0.05012
-     - 0.1642
-     - 0.05468
-     - 0.1680
+     - 0.05065
+     - 0.1531
+     - 0.05891
+     - 0.1571
      - M5
      - M5
 
-R fits the rules to within 0.2% at both levels. The slice's C lies 10% to 30% below the first set, because its wires
-are far sparser than the densest pattern. The top's C lies 16% above the slice's on M4, 39% below it on M5 and 36%
-above it on M6. The unrouted-net values fold the vias in, which carry
-41% to 56% of a net's resistance. The slice's fit and the first set are compared in *Layer RC fit on the routed
-slice*.
+R fits the rules to within 0.2% at both levels. C lies 15% to 45% below the first set, because the wires are far
+sparser than the densest pattern; the top's M6, which runs beside the spine's straps, is the exception. The fit reads
+the total C of all nets 6.6% (slice) and 7.7% (top) under the extraction, since the long nets lie over the fitted
+line, so a long net reads optimistic by about that much. The unrouted-net values fold the vias in, which carry 41% to
+59% of a net's resistance.
 
 ``make correlate-rc RC_LEVEL=LEVEL`` times the worst 1,000 setup paths at SS with the extraction and again with the
 level's layer RC on the same routed wires, one path to each endpoint, and fails when fewer than 95% are within 5%.
-``make signoff`` runs it on both levels. Runs route-3 and top-2 were built with the slice's set at both levels, and
-with it 97.2% of the slice's paths were within 5% (route-3) and 98.3% of the top's (top-2). On the global routes,
-which are printed and not judged, the figures were 96.9% and 96.5%. No build has yet run with the top's own set.
+``make signoff`` runs it on both levels. On signoff-1's routed levels the sets read 99.2% (slice) and 99.1% (top)
+within 5%, and on the global routes, which are printed and not judged, 99.5% and 95.9%. In signoff-2, built with
+them, they read 99.5% and 98.6% (global routes 99.6% and 99.1%). The estimate from global
+routes can miss a pin whose cell the ECO resized across a GCell edge (EST-0026); the check lists such pins beside that
+figure and stops on any other warning.
 
 Fitting again
 ~~~~~~~~~~~~~
@@ -387,9 +396,9 @@ A new block takes this block's sets as its first ones, routes once, and fits aga
 1. Build the level to ``6_final``. The final stage's SPEF is the extraction that the fit reads
    (``make extract-rc`` extracts a database that the final stage has not, such as an unfilled one).
 2. ``make fit-rc RC_LEVEL=LEVEL RC_LAYER_RC=build/rc/trial.tcl`` measures each net's routed length on each layer
-   and its vias (``flow/rc/routed_wires.py``) and fits R and C by least squares over the nets against their
-   extracted totals (``flow/rc/fit_layer_rc.py``). Without ``RC_LAYER_RC`` it writes over the level's file in
-   ``flow/rc``. It prints the residuals: R should fit to well under 1%, and C scatters by about 15% from net to
+   and its vias (``flow/rc/routed_wires.py``) and fits R by least squares over the nets against their
+   extracted totals, and C against each net's relative error (``flow/rc/fit_layer_rc.py``). Without ``RC_LAYER_RC`` it writes over the level's file in
+   ``flow/rc``. It prints the residuals: R should fit to well under 1%, and C scatters by 15 to 20% from net to
    net, since coupling depends on the neighbours.
 3. ``make correlate-rc RC_LEVEL=LEVEL RC_LAYER_RC=build/rc/trial.tcl`` must pass.
 4. Copy the trial file over ``flow/rc/layer_rc_LEVEL.tcl``. The set-up then changes, so all stages of all levels
@@ -403,77 +412,130 @@ Stage margins
 -------------
 
 Each pre-route stage subtracts a setup margin from its slack (``repair_timing -setup_margin``), so that it repairs to
-what the routed, extracted result will show. The margins are in ``flow/tech/margins.tcl``. ``make correlate-margins``
-(``scripts/correlate_margins.py``) reads each stage's metrics and the final stage's, and fails unless each stage's WNS
-less its margin lies from 0 to 50 ps below the routed, extracted WNS at SS.
+what the routed, extracted result will show. The margins are in ``flow/tech/margins.tcl``, one set a level, chosen by
+the stage's ``LEVEL``; a level that the file does not name finds no margin and its stages stop. ``make
+correlate-margins`` (``scripts/correlate_margins.py``) reads each stage's metrics and the final stage's, and fails
+unless each stage's WNS less its margin lies from 0 to 50 ps below the routed, extracted WNS at SS.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 8 40
+   :widths: 14 8 8 40
 
    * - Stage
-     - Margin
+     - Slice
+     - Top
      - What the stage does not see
    * - placement
-     - 90 ps
-     - the clock tree's skew (about 30 ps), the 5% derate on its unshared part (about 15 ps), routing detours
+     - 75 ps
+     - 65 ps
+     - the clock tree's skew and insertion, the 5% derate on its unshared part, routing detours
    * - clock tree
-     - 60 ps
+     - 45 ps
+     - 35 ps
      - routing detours and the coupling of crowded nets
    * - global route
-     - 55 ps
+     - 40 ps
+     - 35 ps
      - the resistance of a large fanout net's routed tree to its far sinks
 
-``margins.tcl`` also sets 120 ps for synthesis and the floorplan, which no stage reads. The margins were fitted on
-three trial routes of the slice with the fitted layer RC (*Layer RC fit on the routed slice*, section Trial builds):
-clock tree and global route margins of 40 and 30 ps left the routed WNS at -9.2 ps and the two stages 9 and 11 ps
-optimistic, 50 and 45 ps left them 1 and 4 ps optimistic, and 60 and 55 ps met the bar. The worst paths ran through
-one buffer with 80 sinks, whose routed tree the global routes' estimate misses, and the larger margins cover that gap
-rather than remove it.
+``margins.tcl`` also sets 120 ps for synthesis and the floorplan, which no stage reads.
+
+How the margins are set
+~~~~~~~~~~~~~~~~~~~~~~~
 
 A stage with WNS *w* and margin *m* meets the bar against a routed WNS *r* when *w* - *r* <= *m* <= *w* - *r* + 50.
-For a stage that repairs to its margin, *w* moves with *m*, so the range holds near the margin that was run.
+Placement, the clock tree and global route all repair setup to their margin, so wherever a stage's repair reaches its
+margin, *w* is about *m*, its margined WNS about zero, and the bar holds only while *r* lies from 0 to 50 ps. Raising
+all margins does not help: the routed WNS rises with them. The margin of the last stage, global route, sets where the
+routed WNS lands, since the routed WNS has followed the global route stage's WNS less 3 to 18 ps on the slice and less
+0 to 17 ps on the top. The two earlier margins need only cover what the next stage loses: the built tree took about
+30 ps from the slice's placement WNS and 36 ps from the top's, and global route moved up to 6 ps against the tree.
+So for a new block:
+
+1. Build once with margins of about 75, 45 and 40 ps and read each stage's WNS and the routed WNS
+   (``make correlate-margins`` prints them).
+2. Set global route's margin so that its WNS less the routed loss lands at 20 to 45 ps, the clock tree's at that
+   plus what global route lost, and placement's at that plus what the tree lost.
+3. A change of the layer RC moves the stages' reading; time the stage databases of the last build with the new set
+   (``flow/rc/stage_wns.tcl``) before choosing.
+
+Since the set-up is an input of all stages, a change of any margin reruns both levels. ``make
+correlate-margins-self-test`` shows the check failing on a stage moved 1,000 ps either way and on a missing metrics
+file.
+
+Runs behind the margins
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's first margins of 90, 60 and 55 ps were fitted on three trial routes with the layer RC then in use
+(*Layer RC fit on the routed slice*, section Trial builds): clock tree and global route margins of 40 and 30 ps left
+the routed WNS at -9.2 ps and the two stages 9 and 11 ps optimistic, 50 and 45 ps left them 1 and 4 ps optimistic,
+and 60 and 55 ps met the bar. The worst paths then ran through one buffer with 80 sinks, whose routed tree the global
+routes' estimate missed. Since then the flow gained the clock sink balancing, placement's setup repair and the layer
+RC fitted by each net's relative error, and the stages now lose much less to routing.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 12 12 18 12 12 18
+   :widths: 24 14 11 11 11 11 18
 
-   * - Stage
-     - Slice WNS
-     - Margined less routed
-     - Margins that pass, slice
-     - Top WNS
-     - Margined less routed
-     - Margins that pass, top
-   * - placement
+   * - Run, level
+     - Margins (ps)
+     - Placement
+     - Clock tree
+     - Global route
+     - Routed
+     - Bar
+   * - route-3, slice
+     - 90, 60, 55
      - +89.6 ps
-     - -38.3 ps
-     - 51.7 to 101.7 ps
-     - +20.7 ps
-     - -108.4 ps
-     - 0 to 31.6 ps
-   * - clock tree
      - +61.3 ps
-     - -36.6 ps
-     - 23.4 to 73.4 ps
-     - +56.1 ps
-     - -43.1 ps
-     - 17.0 to 67.0 ps
-   * - global route
      - +53.3 ps
-     - -39.6 ps
-     - 15.4 to 65.4 ps
+     - +37.9 ps
+     - met, 36.6 to 39.6 ps under
+   * - top-2, top
+     - 90, 60, 55
+     - +20.7 ps
+     - +56.1 ps
      - +56.0 ps
-     - -38.1 ps
-     - 16.9 to 66.9 ps
+     - +39.1 ps
+     - missed, placement 108.4 ps under (it repaired nothing)
+   * - signoff-1, slice
+     - 90, 60, 55
+     - +89.6 ps
+     - +60.0 ps
+     - +61.3 ps
+     - +43.3 ps
+     - met, 37.1 to 43.8 ps under
+   * - signoff-1, top
+     - 90, 60, 55
+     - +87.1 ps
+     - +51.4 ps
+     - +60.3 ps
+     - +60.9 ps
+     - missed, 55.6 to 69.6 ps under
+   * - signoff-2 first try, slice
+     - 90, 60, 55
+     - +88.9 ps
+     - +61.4 ps
+     - +55.3 ps
+     - +52.2 ps
+     - missed, 50.8 to 53.3 ps under
+   * - signoff-2, slice
+     - 75, 45, 40
+     - +73.0 ps
+     - +45.5 ps
+     - +40.8 ps
+     - +37.3 ps
+     - met, 36.5 to 39.3 ps under
+   * - signoff-2, top
+     - 65, 35, 35
+     - +63.9 ps
+     - +31.6 ps
+     - +36.0 ps
+     - +19.9 ps
+     - met, 18.8 to 23.2 ps under
 
-The routed WNS was +37.9 ps in route-3 and +39.1 ps in top-2. The clock tree and global route margins passed at both
-levels then, and the top's placement did not, because it repaired nothing and read 20.7 ps. Placement now repairs
-setup to its margin. In the clean build signoff-1 the slice's stages lay 37.1 to 43.8 ps under its routed +43.3 ps,
-within the bar, and the top's 55.6 to 69.6 ps under its routed +60.9 ps, outside it: the balanced clocks gave the top
-about 20 ps, and its stages still repair to the shared margins. Margins of the top's own, about 20 ps lower, are the
-next step. Since the set-up is an input of all stages, a change of any margin reruns both levels. ``make correlate-margins-self-test`` shows the check failing on a stage moved 1,000 ps
-either way and on a missing metrics file.
+The first try of signoff-2 (commit 474c9dc) was stopped once the slice was routed, since the slice missed the bar
+there; signoff-2 then ran from the start with the margins above (commit 84f6603).
 
 Traps met on this block
 -----------------------

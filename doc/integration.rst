@@ -7,10 +7,11 @@ resets, scan chains and supply bumps. Inside, four copies of the hardened ``anom
 north side over a spine that holds the top's own logic. What the block does at its ports is
 specified in *Anomaly detector interface*.
 
-Each figure below names the run that made it, as *Runs* lists them: route-3 for the slice and top-2 for the top,
-which was built around the views of route-3. Figures from a sign-off check are those of the whole ``signoff run`` of
-that run. Timing is at SS (0.63 V, 100 C) with 5% OCV, hold also at FF, on parasitics extracted from the routed
-layout.
+Each figure below names the run that made it, which is the clean build signoff-2 unless another run is named. In
+signoff-2, ``make signoff`` ran on a fresh checkout with an empty build folder and built both levels from synthesis to
+GDS, the top around the slice views of the same build. Figures from a sign-off check are those of the whole
+``signoff run`` of that build at the level concerned. Timing is at SS (0.63 V, 100 C) with 5% OCV, hold also at FF,
+on parasitics extracted from the routed layout.
 
 Outline and pins
 ----------------
@@ -31,7 +32,7 @@ Outline and pins
 
 Each signal pin sits on the outline, on a routing track, as a rectangle 0.024 um wide and 0.192 um deep. The north
 edge has no signal pin. Within a group the bits ascend with the coordinate (``in_desc[0]`` is the southmost input,
-``scan_in[0]`` the westmost south pin). The positions below were read from the routed database of top-2.
+``scan_in[0]`` the westmost south pin). The positions below were read from the routed database of signoff-2.
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +101,7 @@ The block uses all the routing layers over its whole outline, so the chip routes
    * - M2 to M6
      - signals of the slices and the spine, M5 and M6 supply straps
    * - M7
-     - the top's signals (1,537 um in top-2) and supply straps over the whole die, also over the slices
+     - the top's signals (1,464 um in signoff-2) and supply straps over the whole die, also over the slices
    * - M8, M9
      - supply mesh over the whole die, no signals
    * - above M9
@@ -115,7 +116,7 @@ Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``, at 0.63 V at SS. The chip feeds it from bumps that land on the
-block's M9 straps. The grid below is the one in the routed database of top-2.
+block's M9 straps. The grid below is the one in the routed database of signoff-2.
 
 .. list-table::
    :header-rows: 1
@@ -167,7 +168,7 @@ block draws the most current per area.
      - 50
 
 The IR analysis feeds each rail at three points along each M9 strap under a pad (486 points on ``VDD`` and 435
-on ``VSS`` in top-2) and takes them as ideal supplies. The power grid stage writes these points, and the top's
+on ``VSS`` in signoff-2) and takes them as ideal supplies. The power grid stage writes these points, and the top's
 sign-off configuration keeps a copy that its ``rebuilt`` check compares with the built one. A bump pattern other than
 this one needs the IR analysis run again. The strap ends at the outline were not used as feeds in any analysis.
 
@@ -179,38 +180,38 @@ this one needs the IR analysis run again. The strap ends at the outline were not
      - Value
      - Run
    * - power of one block
-     - 294.7 mW
-     - top-2
+     - 294.4 mW
+     - signoff-2
    * - of which one slice
      - 64.1 mW
-     - route-3
+     - signoff-2
    * - of which the 36 SRAM macros
      - 150.2 mW
-     - route-3, top-2
-   * - current in each rail of one block (294.7 mW at 0.63 V)
-     - 468 mA
-     - top-2
+     - signoff-2
+   * - current in each rail of one block (294.4 mW at 0.63 V)
+     - 467 mA
+     - signoff-2
    * - mean current of a ``VDD`` bump, of a ``VSS`` bump
-     - 8.7 mA, 9.4 mA
-     - top-2
+     - 8.7 mA, 9.3 mA
+     - signoff-2
    * - eight blocks
      - 2.36 W, 3.74 A a rail
-     - top-2
+     - signoff-2
    * - static IR drop in the top, ``VDD`` and ``VSS`` (limit 2.5%)
-     - 1.58% (9.92 mV), 1.45% (9.13 mV), both at key macro 0
-     - top-2
+     - 1.58% (9.94 mV), 1.51% (9.51 mV), both at key macro 0
+     - signoff-2
    * - static IR drop in a slice, ``VDD`` and ``VSS`` (limit 0.5%)
      - 0.38% (2.39 mV), 0.37% (2.34 mV), at counter macro 2
-     - route-3
+     - signoff-2
 
 The specification's limit of 3% per rail is shared between the levels, since their drops add (the specification,
-section Power), so the block drops at most 1.96% from its M9 straps to a cell. The drop of the bumps, the package and
-the chip's own grid above M9 is not in these figures and not in that limit.
+section Power), so in signoff-2 the block drops at most 1.96% from its M9 straps to a cell. The drop of the bumps,
+the package and the chip's own grid above M9 is not in these figures and not in that limit.
 
 No SRAM macro has characterized power. The sign-off configuration of each level gives each macro 3 mW, which the
-power check combines with the kit's typical-only Liberty. On the workload a register file macro (counter or key)
-came to 5.5 mW and a RAM macro (baseline or log) to 2.8 mW. The power, current and IR figures above therefore rest
-on that assumption and are estimates.
+power check combines with the kit's typical-only Liberty. On the workload of signoff-2 a register file macro
+(counter or key) came to 5.5 mW and a RAM macro (baseline or log) to 2.8 mW. The power, current and IR figures above
+therefore rest on that assumption and are estimates.
 
 Clocks
 ------
@@ -222,21 +223,20 @@ Clocks
    * - Clock
      - ``func``
      - ``scan_shift``
-     - Insertion delay from the pin, mean over the top's registers, SS, TT, FF (top-2)
+     - Insertion delay from the pin, mean over the top's registers, SS, TT, FF (signoff-2)
    * - ``core_clk``
      - 1.0 ns
      - 10 ns
-     - 637.6 ps, 482.1 ps, 395.1 ps
+     - 608.2 ps, 460.2 ps, 377.4 ps
    * - ``fabric_clk``
      - 2.5 ns
      - 10 ns
-     - 81.9 ps, 62.4 ps, 51.9 ps
+     - 76.2 ps, 57.9 ps, 48.0 ps
 
-Over all 22,018 ``core_clk`` flops of both levels, the arrival spreads over 61.8 ps late and 54.0 ps early at SS
-and 71.2 ps late at FF (``make flat-timing``, signoff-1; 625.2 to 687.0 ps late at SS). The top's mean register
-arrival in signoff-1 is 622.1 ps at SS by the flow's extraction, against 637.6 ps in top-2 in the table above. The
-slices' own trees take 278.2 ps at SS from the slice pin (signoff-1). Clock pin slew is 52.8 ps at worst at TT
-(signoff-1).
+Over all 22,018 ``core_clk`` flops of both levels, the arrival spreads over 82.0 ps late and 69.7 ps early at SS
+and 81.2 ps late at FF (``make flat-timing``, signoff-2; 598.4 to 680.4 ps late at SS). The flow's own extraction
+gives the same mean register arrival at the top as the table above, 608.2 ps at SS (signoff-2). The slices' own trees
+take 275.2 ps at SS from the slice pin (signoff-2). Clock pin slew is 48.0 ps at worst at TT (signoff-2).
 
 ``fabric_clk`` is asynchronous to ``core_clk``, so the chip need not relate their phases. Every crossing is a
 ``sync_bit`` synchronizer or a bundle held stable by the four-phase handshake, and is bounded in the constraints to
@@ -277,8 +277,8 @@ Resets
 Both resets are active low and asserted asynchronously. Each may be asserted alone, in mid-traffic, or with the
 other, and the 20 ns covers each case (the specification, section Reset). Every flop has a synchronous reset,
 because no ASAP7 scan flop has an asynchronous one, so both clocks must run for the whole of a reset. The raw reset
-pins reach only the first stage of their synchronizers, bounded to one core period (925.0 ps of slack at SS, top-2),
-so the chip may drive them from any clock domain.
+pins reach only the first stage of their synchronizers, bounded to one core period (933.2 ps of slack at SS,
+signoff-2), so the chip may drive them from any clock domain.
 
 At power-up the chip starts both clocks, asserts both resets for at least 20 ns and releases them in either order.
 A descriptor is accepted from the first cycle after the core reset ends and misses until the host writes its key.
@@ -293,9 +293,10 @@ The budgets are those of the specification and *Anomaly detector interface*, sec
 constraints apply them by clock and interface. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives
 5 fF, so a long chip wire needs a repeater near the pin. Each budget counts from the clock at the block's own
 registers: the constraints refer the port delays to the register clock pin nearest the mean arrival, which was
-``u_log.read_pointer[5]_reg`` at 637.7 ps for ``core_clk`` and ``u_host_fabric.ahb_rdata[24]_reg`` at 81.1 ps for
-``fabric_clk`` (SS, top-2). The chip's tree must therefore bring ``core_clk`` to the neighbouring registers with the
-block's insertion delay, or the difference comes off the budget. Minimum delays outside are taken as 0 ps for hold.
+``u_key_table.g_valid[0].row[86]_reg`` at 608.2 ps for ``core_clk`` and ``u_reset.u_fabric_sync.data_out_reg`` at
+76.3 ps for ``fabric_clk`` (SS, signoff-2). The chip's tree must therefore bring ``core_clk`` to the neighbouring
+registers with the block's insertion delay, or the difference comes off the budget. Minimum delays outside are taken
+as 0 ps for hold.
 
 .. list-table::
    :header-rows: 1
@@ -309,54 +310,54 @@ block's insertion delay, or the difference comes off the budget. Minimum delays 
    * - descriptors in (``in_valid``, ``in_desc``)
      - ``core_clk``
      - 400 ps input
-     - 90.6 ps
-     - 8.6 ps
+     - 68.5 ps
+     - 26.2 ps
    * - marked descriptors out (``out_*``)
      - ``core_clk``
      - 450 ps output
-     - 346.5 ps
+     - 345.6 ps
      - 43.2 ps
    * - ``window_tick``
      - ``core_clk``
      - 500 ps input
-     - 93.3 ps
-     - 35.9 ps
+     - 68.4 ps
+     - 44.1 ps
    * - AHB inputs
      - ``fabric_clk``
      - 1.25 ns input
-     - 791.5 ps
-     - 18.6 ps
+     - 782.3 ps
+     - 23.1 ps
    * - AHB outputs
      - ``fabric_clk``
      - 1.25 ns output
-     - 898.8 ps
-     - 49.5 ps
+     - 957.2 ps
+     - 46.0 ps
    * - ``scan_in``, chains 0 to 19 and 20
      - ``core_clk``, ``fabric_clk``
      - 200 ps input
-     - 177.7 ps
-     - 12.9 ps
+     - 165.8 ps
+     - 24.4 ps
    * - ``scan_out``
      - ``core_clk``, ``fabric_clk``
      - 200 ps output
-     - 270.5 ps
-     - 78.5 ps
+     - 350.6 ps
+     - 76.1 ps
    * - ``scan_en``, ``scan_shift`` only
      - ``core_clk``
      - 200 ps input
-     - 8,233 ps
-     - 140.3 ps
+     - 8,485 ps
+     - 106.7 ps
    * - ``core_rst_n``, ``fabric_rst_n``
      - none
      - 1,000 ps to the first synchronizer stage
-     - 925.0 ps
+     - 933.2 ps
      - not timed
 
-The slacks are the worst of each interface in ``func`` (``scan_en`` in ``scan_shift``) from the timing of the top-2
-sign-off run, with the slices as their Liberty views of route-3. The descriptor input has the least setup margin, and
-its hold margin of 8.6 ps at FF means that the parser's data must not change before the clock edge at the block's
-registers. The whole-block timing of both levels flat, with each slice on its own parasitics, passes setup
-(+39.1 ps) and hold (+3.1 ps) in both modes at SS, TT and FF (``make flat-timing``, top-2).
+The slacks are the worst of each interface in ``func`` (``scan_en`` in ``scan_shift``) from the timing of the top's
+sign-off run in signoff-2, with the slices as their Liberty views of the same build. The descriptor input and
+``window_tick`` have the least setup margin, and the AHB inputs the least hold margin. The whole-block timing of both
+levels flat, with each slice on its own parasitics, passes setup (+19.7 ps) and hold (+6.4 ps) in both modes at SS,
+TT and FF (``make flat-timing``, signoff-2).
 
 Scan
 ----
@@ -375,15 +376,15 @@ chain *j* of slice *i*, bits 16 to 19 are the top's ``core_clk`` chains and bit 
    * - 0 to 15, four in each slice
      - ``core_clk``
      - 1,123, 1,123, 1,123, 1,121
-     - route-3
+     - signoff-2
    * - 16 to 19
      - ``core_clk``
      - 1,015, 1,015, 1,015, 1,013
-     - top-2
+     - signoff-2
    * - 20
      - ``fabric_clk``
      - 88
-     - top-2
+     - signoff-2
 
 In ``scan_shift`` both clocks run at 100 MHz, ``scan_en`` is high and both resets are held high. A load of the
 longest chain takes 1,123 shift cycles, 11.23 us. The scan flops have only an inverted output, so every chain
@@ -393,7 +394,7 @@ inverts the shifted data an odd number of times, except the fabric chain, which 
 ``func`` it must be held low. The chains stay wired in ``func``, so the scan pins keep their budgets in both modes.
 
 The shift simulation of the routed databases (``make scan-flush SCAN_FLUSH_STAGE=6_final``, Icarus, no timing, the
-two clocks in phase) passes on all 21 chains (top-2). Capture, ATPG and test coverage were not run.
+two clocks in phase) passes on all 21 chains (signoff-2). Capture, ATPG and test coverage were not run.
 
 Hand-off views
 --------------
@@ -443,7 +444,7 @@ behavioural SRAM models, and are estimates:
 - the power, current and IR figures, through the 3 mW a macro
 - DRC and LVS, which take each macro as its LEF pins
 - the simulations of the bench and of the netlists, which use the behavioural models of the two macros
-- the hold buffers counted in the slice's area (4,146 hold cells in route-3), which follow from the macros' hold
+- the hold buffers counted in the slice's area (4,309 hold cells in signoff-2), which follow from the macros' hold
   times.
 
 Not analysed
@@ -451,11 +452,11 @@ Not analysed
 
 - Signal integrity: no crosstalk delay or noise analysis was run. The timing figures leave coupling out.
 - Electromigration: no check of current density on the grid or on signal wires. The IR solver reports its largest
-  current in one grid segment (2.88 mA on ``VDD`` and 3.25 mA on ``VSS`` in top-2), and no limit was applied.
+  current in one grid segment (2.89 mA on ``VDD`` and 3.42 mA on ``VSS`` in signoff-2), and no limit was applied.
 - Dynamic IR drop: only static drop on the workload's average power was analysed.
 - Characterized SRAM power and timing: none exists for these macros.
 - Glitch power: the activity comes from a simulation without cell delays.
-- DRC sampled 195 of the top's 975 windows and 36 of the slice's 171 (top-2, route-3). The 306,725 markers at the
+- DRC sampled 195 of the top's 975 windows and 36 of the slice's 171 (signoff-2). The 306,806 markers at the
   top lie in 18 rules that stock blocks also break and were not judged.
 - LVS: the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device was
   extracted. At the top the slices were traced to their pins only.
@@ -466,7 +467,8 @@ Not analysed
 Open items
 ----------
 
-These items are open, with the figures of the clean build signoff-1:
+The make of the clean build signoff-2 ended ``17 passed, 0 failed``, and the sign-off runs of both levels ended
+``SIGNOFF PASS`` (slice 29 checks, top 31). These items stay open after it:
 
 .. list-table::
    :header-rows: 1
@@ -474,16 +476,19 @@ These items are open, with the figures of the clean build signoff-1:
 
    * - Item
      - Figure and cause
-   * - flat timing's annotation check
-     - fails on one load-less clock buffer of the top (``delaybuf_8_core_clk``) that the clock balancing left behind;
-       setup +46.7 ps, hold +10.2 ps and the core skew across both levels, 71.2 ps against 100, pass. The flow now
-       removes such a buffer, and the next build will show it.
-   * - stage margins of the top
-     - 55.6 to 69.6 ps pessimistic against 50, since the balanced clocks gave the routed top +60.9 ps while its stages
-       repair to the shared margins
-   * - the top's layer RC check
-     - stops on a warning of its global-route estimate (one net's stored guides miss a pin)
+   * - hold after the ECO
+     - The ECO stage leaves hold under its own 10 ps target at the top. Its extraction reads +11.2 ps before the ECO
+       and +6.4 ps after it, and sign-off reads +6.4 ps at FF (``u_dispatch.desc_prefix[4]_reg`` to the scan input
+       of ``u_dispatch.desc_prefix[2]_reg``). The slice ends at +11.3 ps in sign-off (signoff-2).
+   * - global-route estimate of the layer RC check
+     - The estimate from global routes can miss a pin whose cell the ECO resized across a GCell edge (EST-0026,
+       ``hold4900/Y`` in signoff-1). The check lists such a pin beside the global-route figure, which no limit holds.
+       In signoff-2 it listed none, and at the top 98.6% of the worst 1,000 paths were within 5% on the routed wires
+       and 99.1% on the global routes.
    * - layer RC of M7
-     - M7 keeps the rules' values, since the top routes only 1,566 um on it
+     - M7 keeps the rules' values, since the top routes only 1,464 um on it (signoff-2)
+   * - SRAM views
+     - The SRAM views are typical only, and no macro has characterized power. Timing at the macros rests on a 10%
+       derate and every power, current and IR figure on an assumed 3 mW a macro (section Estimates).
    * - ``sweep_record``
      - one term of ``record_active`` is implied by another and changes nothing. It stays, since the RTL is frozen.

@@ -953,88 +953,122 @@ FF, so fewer of them are needed at the SRAM inputs. ``clock_gate`` maps to ``ICG
 Layer RC
 ~~~~~~~~
 
-The pre-route stages estimate wires with per-layer R and C. The first set comes from the kit's OpenRCX rules. R is
-the rules' value for a wire of minimum width, and C is the total of a wire between neighbours at minimum spacing on
-both sides, with routed layers below and above it. Via resistances come from the platform. The platform gives M8 and
-M9 no resistance, and the run-time set-up gives them 8.45e-3 and 8.89e-3 kohm/um from the rules. Signal wires are
+The pre-route stages estimate wires with per-layer R and C. The first set comes from the kit's OpenRCX rules: R is
+the rules' value for a wire of minimum width, and C the total of a wire between neighbours at minimum spacing on both
+sides, with routed layers below and above it; via resistances come from the platform. The platform gives M8 and M9
+no resistance, and the run-time set-up gives them 8.45e-3 and 8.89e-3 kohm/um from the rules. Signal wires are
 estimated on M2 and M3 and clock wires on M5. Delay from the layer RC must be within 5% of extracted delay on 95% of
 the worst thousand routed setup paths.
 
-Each level's stages read a set fitted to OpenRCX extraction of that level's own routed database (``make fit-rc
-RC_LEVEL=level``), because the two levels route differently. The slice's set comes from its main build before
-route-3, and the top's from run top-2, where the slice's set had put 98.3% of the top's paths within 5%. R fits within 1% of the first set on M2 to M6 at both levels. C is 9 to 32%
-below the first set on the slice, since the first set takes every wire at minimum spacing on both sides. On the top,
-whose M5 and M6 wires mostly run together over and beside the spine's straps, the fit moves capacitance between the
-two (M5 0.097 and M6 0.228 fF/um, against 0.160 and 0.168 on the slice), and their sum is what the paths see.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 18 18 18
-
-   * - Set, checked on
-     - Within 5%
-     - Lowest
-     - Highest
-   * - slice set, route-3
-     - 97.2%
-     - -9.7%
-     - +8.6%
-   * - top set, top-2
-     - 98.2%
-     - -6.7%
-     - +26.6%
-
-M1 and M8 to M9 carry too little wire at either level and keep the rules' values. M7 carries only signal wire at the
-top, 1,537 um in top-2, under the fit's floor of 2,000 um, so it also keeps the rules' value, the densest pattern
-(0.0125 kohm/um, 0.238 fF/um). That errs slow for the few M7 nets, which are long top-level nets over the slices. The
-first set (``flow/tech/layer_rc.tcl``) is kept for comparison. Each set also carries the estimate for unrouted
-wires, 0.0534 kohm/um and 0.164 fF/um for signal nets on the slice and 0.0360 kohm/um and 0.185 fF/um on the top,
-with the vias folded into the resistance.
+Each level's stages read a set fitted to OpenRCX extraction of that level's own routed database, because the two
+levels route differently (on the top, M5 and M6 run together over and beside the spine's straps). Both sets come
+from the clean build signoff-1, R by least squares of each net's total and C by least squares of each net's relative
+error, which on signoff-1 put 99.2% of the slice's paths and 99.1% of the top's within 5% (a fit of absolute C put
+82.9% of the top's there). In signoff-2, built with these sets, 99.5% of the slice's paths and 98.6% of the top's
+were within 5%. M1 and M8 to M9 carry too little wire at either level and keep the rules' values. M7
+carries only signal wire at the top, 1,565 um in signoff-1, under the fit's floor of 2,000 um, so it keeps the rules'
+value of the densest pattern (0.0125 kohm/um, 0.238 fF/um), which errs slow for the few long top-level nets on it.
+The values, the fitting method and how to fit again are in *Anomaly detector implementation flow*, section Layer RC.
 
 Stage margins
 ~~~~~~~~~~~~~
 
-The technology set-up gives each pre-route stage a setup margin, which the stage's timing repair subtracts from its
-slack (``repair_timing -setup_margin``). The margins are fitted to the routed, extracted result, so that each stage's
-margined WNS is no more optimistic than the routed, extracted WNS and no more than 50 ps pessimistic. Placement, the
-clock tree and global route each repair setup to their margin, so a stage's margined WNS is near zero wherever its
-repair reaches the margin, and the routed WNS must come out between 0 and 50 ps. A last stage on the routed database
-repairs hold, and setup by sizing and flavour swaps alone, with its own OpenRCX extraction (the ECO stage).
+The technology set-up gives each pre-route stage of each level a setup margin, which the stage's timing repair
+subtracts from its slack (``repair_timing -setup_margin``). Each stage's margined WNS must be no more optimistic than
+the routed, extracted WNS and no more than 50 ps pessimistic. Placement, the clock tree and global route each repair
+setup to their margin, so the margined WNS of a stage whose repair reaches its margin is near zero, and the bar holds
+while the routed WNS lands from 0 to 50 ps. The last margin sets where it lands, since the routed WNS has followed the
+global route stage's less 3 to 18 ps on the slice and less 0 to 17 ps on the top. Each level's margins aim at a
+routed WNS of about 20 to 45 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 50
+   :widths: 22 10 10 50
 
    * - Stage
-     - Margin
+     - Slice
+     - Top
      - What the stage does not see
    * - synthesis, floorplan
      - 120 ps
+     - 120 ps
      - any wire, about 15% of an 800 ps logic path
    * - placement
-     - 90 ps
-     - the clock tree's skew (about 30 ps), the 5% derate on its unshared part (about 15 ps), and detours of the
-       Steiner wires; the fitted layer RC reads this stage 17 ps better than the first set
+     - 75 ps
+     - 65 ps
+     - the clock tree's skew and insertion (the tree took 30 ps from the slice's placement WNS and 36 ps from the
+       top's), the 5% derate on its unshared part, and detours of the Steiner wires
    * - clock tree
-     - 60 ps
+     - 45 ps
+     - 35 ps
      - routing detours and the coupling of crowded nets
    * - global route
-     - 55 ps
+     - 40 ps
+     - 35 ps
      - the resistance of a large fanout net's routed tree to its far sinks, which the global routes' tree misses
 
-The margins come from three trial builds of the slice with the fitted layer RC (*Runs*, layer RC fit). On the slice's
-route-3 every stage lay 36.6 to 39.6 ps under the routed WNS of +37.9 ps. On top-2 the top's clock tree and global
-route stages lay 43.1 and 38.1 ps under its routed +39.1 ps, but placement lay 108.4 ps under it. Placement then
-repaired no setup, and its worst paths, from the ingress registers through the key hash to the key macros' write
-enable and the key bypass registers, read +20.7 to +36.2 ps there and +63.1 to +83.3 ps once routed, after the clock
-tree stage's repair. The worst routed paths of top-2, the log's record staging, read +98.5 ps at placement and +39.1
-ps routed. The ideal clocks at the SRAM and slice clock pins were not the cause: OpenSTA already reaches an ideal
-slice pin early by the slice's own clock tree delay, and the SRAM pins are planned at the registers' mean arrival
-(``CLOCK_MACRO_OFFSET`` 0, which placement sets with ``set_clock_latency``). With the placement stage's repair, top-2's
-placement reaches +90.0 ps, the margin. In the clean build signoff-1 the slice's stages lie 37.1 to 43.8 ps under its
-routed +43.3 ps, but the top's lie 55.6 to 69.6 ps under its routed +60.9 ps: the balanced clocks gave the routed top
-about 20 ps, while its stages still repair to the shared margins. The top therefore needs margins of its own, about
-20 ps lower (70, 40 and 35 ps), which no build has tried yet.
+The margins come from these runs (stage WNS at SS before the margin, then the routed, extracted WNS):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 12 12 12 12 14
+
+   * - Run, level
+     - Margins
+     - Placement
+     - Clock tree
+     - Global route
+     - Routed
+     - Bar
+   * - signoff-1, slice
+     - 90, 60, 55 ps
+     - +89.6 ps
+     - +60.0 ps
+     - +61.3 ps
+     - +43.3 ps
+     - met, 37.1 to 43.8 ps under
+   * - signoff-2 first try, slice
+     - 90, 60, 55 ps
+     - +88.9 ps
+     - +61.4 ps
+     - +55.3 ps
+     - +52.2 ps
+     - missed, 50.8 to 53.3 ps under
+   * - top-2, top
+     - 90, 60, 55 ps
+     - +20.7 ps
+     - +56.1 ps
+     - +56.0 ps
+     - +39.1 ps
+     - missed at placement, 108.4 ps under
+   * - signoff-1, top
+     - 90, 60, 55 ps
+     - +87.1 ps
+     - +51.4 ps
+     - +60.3 ps
+     - +60.9 ps
+     - missed, 55.6 to 69.6 ps under
+   * - signoff-2, slice
+     - 75, 45, 40 ps
+     - +73.0 ps
+     - +45.5 ps
+     - +40.8 ps
+     - +37.3 ps
+     - met, 36.5 to 39.3 ps under
+   * - signoff-2, top
+     - 65, 35, 35 ps
+     - +63.9 ps
+     - +31.6 ps
+     - +36.0 ps
+     - +19.9 ps
+     - met, 18.8 to 23.2 ps under
+
+The first try of signoff-2 ran with the layer RC fitted by relative error; read with that set, signoff-1's top stage
+databases give +99.3, +59.9 and +60.4 ps, so the set moves placement and the clock tree about 10 ps up and leaves
+global route where it was. The margins in the first table were then set from these runs, and signoff-2 met the bar
+at both levels with them (the last two rows), with the routed WNS at +37.3 ps on the slice and +19.9 ps on the top.
+The derivation, the trials behind the slice's earlier margins and how to set margins for
+a new block are in *Anomaly detector implementation flow*, section Stage margins.
 
 Sizes and margins
 -----------------

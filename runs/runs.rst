@@ -201,10 +201,47 @@ ideal clocks.
      - 0 router markers; sign-off DRC and LVS pass
      - 78.4% of the core with the slices
      - :doc:`signoff_1`
+   * - signoff-2 first try
+     - 474c9dc
+     - slice
+     - clean ``make signoff`` at 8 threads with the layer RC fitted by relative error and the slice's margins of
+       90, 60 and 55 ps; stopped once the slice was routed
+     - +52.2 routed and extracted; +55.3 at global route, +0.3 after its margin
+     - 0
+     - +11.5
+     - 0
+     - 0 router markers; not signed off
+     - not measured
+     - :doc:`signoff_2`
+   * - signoff-2
+     - 84f6603
+     - slice
+     - clean ``make signoff`` at 14 threads with margins of 75, 45 and 40 ps; ECO found nothing to change; release
+       1.0
+     - +37.3 routed and extracted (+37.3 in sign-off); +40.8 at global route, +0.8 after its margin
+     - 0
+     - +11.3
+     - 0
+     - 0 router markers; sign-off DRC and LVS pass
+     - 55.4% utilization
+     - :doc:`signoff_2`
+   * - signoff-2
+     - 84f6603
+     - top
+     - the same build, the slice of signoff-2, margins of 65, 35 and 35 ps; incremental ECO (28 cells, 54 nets);
+       release 1.0
+     - +19.9 routed and extracted (+19.9 in sign-off); +36.0 at global route, +1.0 after its margin
+     - 0
+     - +6.4
+     - 0
+     - 0 router markers; sign-off DRC and LVS pass
+     - 78.4% of the core with the slices
+     - :doc:`signoff_2`
 
 Trials on the databases of route-3 and top-2 ahead of signoff-1, in scratch folders: the clock sink balancing
 (:doc:`clock_balance`), the incremental ECO route (:doc:`eco_incremental`) and the top's placement endpoints against
-their routed slack (:doc:`top_placement_margin`).
+their routed slack (:doc:`top_placement_margin`). The layer RC of both levels was fitted again on signoff-1's
+routed databases ahead of signoff-2 (:doc:`rc_refit`).
 
 RTL freeze
 ----------
