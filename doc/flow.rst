@@ -24,8 +24,8 @@ appends its run time and peak memory to ``build/LEVEL/logs/times.txt``.
 
 ``NUM_THREADS`` sets the thread count of synthesis and of the placement stages, and ``ROUTE_THREADS`` (default 8)
 that of the stages from the clock tree on. Pin both on the command line, since the detailed router's result depends on
-its thread count. The release build signoff-2 ran with ``NUM_THREADS=14 ROUTE_THREADS=14 SIGNOFF_CORES=14``. The top's stages need
-the slice's abstract, which ``make abstract-slice`` writes from the slice's ``6_final`` database.
+its thread count. The release build signoff-2 ran with ``NUM_THREADS=14 ROUTE_THREADS=14 SIGNOFF_CORES=14``. The
+top's stages need the slice's abstract, which ``make abstract-slice`` writes from the slice's ``6_final`` database.
 ``PNR_ABSTRACT_SOURCE=3_place`` lets the top start from the placed slice instead, with an estimated clock latency.
 
 Stages
@@ -306,10 +306,10 @@ from the platform.
 
 Each level reads a fitted set of its own, ``flow/rc/layer_rc_LEVEL.tcl``, which the set-up checks and copies as
 ``build/tech/layer_rc_LEVEL.tcl``. Both sets were fitted to OpenRCX on the routed levels of the clean build signoff-1
-(the slice 36,112 nets and 231,096 um of wire, the top 23,282 nets and 280,361 um). R is fitted by least squares of each net's total, C
-by least squares of each net's relative error (each net weighted by the inverse of its extracted C), since a path's
-delay sums its nets' errors as fractions of each net; a fit of absolute C followed the long nets and read the top's
-short key-table nets up to 19% high (*Layer RC refit by relative error*). Layers and vias with less than 2,000 um of
+(the slice 36,112 nets and 231,096 um of wire, the top 23,282 nets and 280,361 um). R is fitted by least squares of
+each net's total, C by least squares of each net's relative error (each net weighted by the inverse of its extracted
+C), since a path's delay sums its nets' errors as fractions of each net. A fit of absolute C followed the long nets
+and read the top's short key-table nets up to 19% high (*Layer RC refit by relative error*). Layers and vias with less than 2,000 um of
 wire or 2,000 vias keep the first set's values, which leaves M1 and M7 to M9 unfitted at both levels (the top routes
 1,565 um on M7).
 
@@ -397,8 +397,8 @@ A new block takes this block's sets as its first ones, routes once, and fits aga
    (``make extract-rc`` extracts a database that the final stage has not, such as an unfilled one).
 2. ``make fit-rc RC_LEVEL=LEVEL RC_LAYER_RC=build/rc/trial.tcl`` measures each net's routed length on each layer
    and its vias (``flow/rc/routed_wires.py``) and fits R by least squares over the nets against their
-   extracted totals, and C against each net's relative error (``flow/rc/fit_layer_rc.py``). Without ``RC_LAYER_RC`` it writes over the level's file in
-   ``flow/rc``. It prints the residuals: R should fit to well under 1%, and C scatters by 15 to 20% from net to
+   extracted totals, and C against each net's relative error (``flow/rc/fit_layer_rc.py``). Without
+   ``RC_LAYER_RC`` it writes over the level's file in ``flow/rc``. It prints the residuals: R should fit to well under 1%, and C scatters by 15 to 20% from net to
    net, since coupling depends on the neighbours.
 3. ``make correlate-rc RC_LEVEL=LEVEL RC_LAYER_RC=build/rc/trial.tcl`` must pass.
 4. Copy the trial file over ``flow/rc/layer_rc_LEVEL.tcl``. The set-up then changes, so all stages of all levels

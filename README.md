@@ -15,11 +15,12 @@ The design has two levels: the top `anomaly_detector` with its own logic and fou
 notes for chip integration are [doc/integration.rst](doc/integration.rst) and the flow is described in
 [doc/flow.rst](doc/flow.rst).
 
-**Release 1.0 is commit 84f6603.** From a fresh clone of it with an empty build folder, `make signoff
-NUM_THREADS=14 ROUTE_THREADS=14 SIGNOFF_CORES=14` (run signoff-2) built both levels from synthesis to GDS and ended
-`17 passed, 0 failed`: both levels `SIGNOFF PASS` (slice 29 checks, top 31) and every project check passing. `make
-handoff` then wrote and read back all 82 hand-off views, and `signoff run --release` ended `SIGNOFF PASS` at both levels (slice 29 checks, top 31). The
-record is [runs/signoff_2.rst](runs/signoff_2.rst).
+**Release 1.0 is commit 84f6603, and the block is signed off at both levels.** From a fresh
+clone of that commit with an empty build folder, `make signoff NUM_THREADS=14 ROUTE_THREADS=14 SIGNOFF_CORES=14`
+(run signoff-2) built both levels from synthesis to GDS and ended `17 passed, 0 failed`, with both levels `SIGNOFF
+PASS` (slice 29 checks, top 31) and every project check passing. `make handoff` then wrote and read back all 82
+hand-off views, and `signoff run --release` ended `SIGNOFF PASS` at both levels. The record is
+[runs/signoff_2.rst](runs/signoff_2.rst).
 
 ## Targets and measured results
 
