@@ -110,7 +110,7 @@ The test command is `bash .ci/run`, which installs what it uses and runs `make c
 tests, the four-state reset simulation and its self-test, the latency check's self-test, the bench, coverage and
 mutants at both levels, the flow through global placement of the slice, the floorplan and scan check with its
 self-test, and `signoff run --early` at both levels. It ends with a line `N passed, N failed`. The run on a fresh
-clone with an empty HOME at commit b348f0b passed all 13 steps in about 15 minutes at 8 threads.
+clone with an empty HOME at commit 775bcb6 passed all 13 steps in about 18 minutes at 8 threads.
 
 | Command | Result |
 |---|---|
