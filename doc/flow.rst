@@ -535,7 +535,10 @@ RC fitted by each net's relative error, and the stages now lose much less to rou
      - met, 18.8 to 23.2 ps under
 
 The first try of signoff-2 (commit 474c9dc) was stopped once the slice was routed, since the slice missed the bar
-there; signoff-2 then ran from the start with the margins above (commit 84f6603).
+there; signoff-2 then ran from the start with the margins above (commit 84f6603). Read with the layer RC fitted by relative
+error (``flow/rc/stage_wns.tcl``), signoff-1's top stage databases give +99.3, +59.9 and +60.4 ps against +87.1,
++51.4 and +60.3 ps with the set they were built with, so that set moves placement and the clock tree about 10 ps up
+and leaves global route where it was.
 
 Traps met on this block
 -----------------------

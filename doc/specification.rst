@@ -1007,68 +1007,12 @@ routed WNS of about 20 to 45 ps.
      - 35 ps
      - the resistance of a large fanout net's routed tree to its far sinks, which the global routes' tree misses
 
-The margins come from these runs (stage WNS at SS before the margin, then the routed, extracted WNS):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 16 12 12 12 12 14
-
-   * - Run, level
-     - Margins
-     - Placement
-     - Clock tree
-     - Global route
-     - Routed
-     - Bar
-   * - signoff-1, slice
-     - 90, 60, 55 ps
-     - +89.6 ps
-     - +60.0 ps
-     - +61.3 ps
-     - +43.3 ps
-     - met, 37.1 to 43.8 ps under
-   * - signoff-2 first try, slice
-     - 90, 60, 55 ps
-     - +88.9 ps
-     - +61.4 ps
-     - +55.3 ps
-     - +52.2 ps
-     - missed, 50.8 to 53.3 ps under
-   * - top-2, top
-     - 90, 60, 55 ps
-     - +20.7 ps
-     - +56.1 ps
-     - +56.0 ps
-     - +39.1 ps
-     - missed at placement, 108.4 ps under
-   * - signoff-1, top
-     - 90, 60, 55 ps
-     - +87.1 ps
-     - +51.4 ps
-     - +60.3 ps
-     - +60.9 ps
-     - missed, 55.6 to 69.6 ps under
-   * - signoff-2, slice
-     - 75, 45, 40 ps
-     - +73.0 ps
-     - +45.5 ps
-     - +40.8 ps
-     - +37.3 ps
-     - met, 36.5 to 39.3 ps under
-   * - signoff-2, top
-     - 65, 35, 35 ps
-     - +63.9 ps
-     - +31.6 ps
-     - +36.0 ps
-     - +19.9 ps
-     - met, 18.8 to 23.2 ps under
-
-The first try of signoff-2 ran with the layer RC fitted by relative error; read with that set, signoff-1's top stage
-databases give +99.3, +59.9 and +60.4 ps, so the set moves placement and the clock tree about 10 ps up and leaves
-global route where it was. The margins in the first table were then set from these runs, and signoff-2 met the bar
-at both levels with them (the last two rows), with the routed WNS at +37.3 ps on the slice and +19.9 ps on the top.
-The derivation, the trials behind the slice's earlier margins and how to set margins for
-a new block are in *Anomaly detector implementation flow*, section Stage margins.
+The margins come from the clean builds. At the earlier margins of 90, 60 and 55 ps on both levels, signoff-1's top
+routed at +60.9 ps and its stages lay 55.6 to 69.6 ps under it, and a first try of signoff-2 routed the slice at
++52.2 ps, 50.8 to 53.3 ps under its stages. With the margins above, signoff-2 routed the slice at +37.3 ps and the
+top at +19.9 ps, and their stages lay 36.5 to 39.3 ps and 18.8 to 23.2 ps under them. The stage figures of every run,
+the trials behind the slice's first margins and how to set margins for a new block are in *Anomaly detector
+implementation flow*, section Stage margins.
 
 Sizes and margins
 -----------------

@@ -84,8 +84,9 @@ Closed:
 - Integration notes and the flow document (doc/integration.rst, doc/flow.rst), with the figures of signoff-2.
 
 Open (no row in `signoff/pending`, since no check misses):
-- The ECO stage leaves hold under its own 10 ps target: at the top its extraction reads +11.2 ps before the ECO and
-  +6.4 ps after it (signoff-2), and sign-off reads +6.4 ps. Its repairs of new and resized nets run on wire-load
+- The ECO stage leaves hold under its own 10 ps target: at the top its extraction reads +11.2 ps hold and +14.8 ps
+  setup before the ECO and +6.4 and +19.9 ps after it (signoff-2), so its setup sizing took hold down, and sign-off
+  reads +6.4 ps. Its repairs of new and resized nets run on wire-load
   estimates (EST-0027 in the stage's log). Sign-off's hold passes at every corner.
 - The top's setup WNS is +19.9 ps and its register spread 68.8 ps in signoff-2 (+57.6 and 44.4 ps in signoff-1), the
   price of margins low enough for the correlation bar.
