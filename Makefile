@@ -18,6 +18,8 @@ all: place
 -include flow/measures.mk
 -include flow/correlation.mk
 -include flow/handoff.mk
+-include flow/census.mk
+-include flow/hold_margins.mk
 
 # protocol model checks, outside CI
 model:

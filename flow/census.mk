@@ -1,0 +1,39 @@
+# hold cells of one stage by the endpoints that they serve, scan links by clock leaf and the slack of each
+# repaired endpoint at FF; it reads finished databases and builds none
+
+BUILD ?= build
+
+CENSUS_STAGE ?= 6_final
+CENSUS_LEVELS ?= anomaly_slice anomaly_detector
+CENSUS_DIR ?= $(BUILD)/census/$(CENSUS_STAGE)
+CENSUS_THREADS ?= 4
+
+census = python3 scripts/hold_census.py --threads $(CENSUS_THREADS)
+
+.PHONY: hold-census hold-census-self-test
+
+hold-census:
+	$(census) --build $(BUILD) --stage $(CENSUS_STAGE) --levels $(CENSUS_LEVELS) --out $(CENSUS_DIR)
+
+# the census on copies of the slice's routed stage: one with a hold cell's output moved onto a net without
+# a load, and one without its extraction
+census_self_test = $(CENSUS_DIR)/self-test
+census_level = anomaly_slice
+
+hold-census-self-test:
+	rm -rf $(census_self_test)
+	@mkdir -p $(census_self_test)/unloaded/$(census_level) $(census_self_test)/no_spef/$(census_level)
+	for case in unloaded no_spef; do \
+	  ln -s $(abspath $(BUILD))/tech $(census_self_test)/$$case/tech || exit 1; \
+	done
+	INPUT=$(BUILD)/$(census_level)/6_final.odb OUTPUT=$(census_self_test)/unloaded/$(census_level)/6_final.odb \
+	  openroad -exit -no_init -log $(census_self_test)/unload.log flow/report/unload_hold_cell.tcl > /dev/null
+	ln -s $(abspath $(BUILD))/$(census_level)/6_final.spef $(census_self_test)/unloaded/$(census_level)/6_final.spef
+	ln -s $(abspath $(BUILD))/$(census_level)/6_final.odb $(census_self_test)/no_spef/$(census_level)/6_final.odb
+	! $(census) --build $(census_self_test)/unloaded --stage 6_final --levels $(census_level) \
+	  --out $(census_self_test)/unloaded/census > $(census_self_test)/unloaded.log 2>&1
+	grep "FAIL: hold cell .* drives no load on net hold_census_unloaded" $(census_self_test)/unloaded.log
+	! $(census) --build $(census_self_test)/no_spef --stage 6_final --levels $(census_level) \
+	  --out $(census_self_test)/no_spef/census > $(census_self_test)/no_spef.log 2>&1
+	grep "FAIL: .*/6_final.spef is missing" $(census_self_test)/no_spef.log
+	@echo "hold-census-self-test: the census fails on a hold cell without a load and on a missing extraction"
