@@ -14,6 +14,7 @@ scan_flush = python3 scripts/scan_flush.py --build $(BUILD) --out $(SCAN_FLUSH_D
 scan-flush: $(SCAN_FLUSH_PLACE)
 	$(scan_flush)
 
-# the same simulation on two broken copies of the slice netlist, which must both fail
+# the same simulation on two broken copies of the slice netlist, and the chain trace on an unbalanced
+# chain and on a chain that ends on a synchronizer's first stage, which must all fail
 scan-flush-self-test: $(SCAN_FLUSH_PLACE)
 	$(scan_flush) --self-test

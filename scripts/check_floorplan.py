@@ -75,6 +75,7 @@ class Check:
         self.values = values
         self.dbu = block.getDbUnitsPerMicron()
         self.failures = []
+        self.chains = {}
 
     def fail(self, message):
         self.failures.append(message)
@@ -268,18 +269,19 @@ class Check:
         if tied:
             self.fail(f"{tied} of {len(scan_flops)} scan flops have no chain")
         def next_stop(net, end):
-            """The scan input or the chain's own scan_out that a net reaches through buffers and inverters."""
-            frontier, seen = [net], set()
+            """The scan input or the chain's own scan_out that a net reaches through buffers and inverters, and
+            whether the way there runs through a hardened block's chain."""
+            frontier, seen = [(net, False)], set()
             while frontier:
-                net = frontier.pop(0)
+                net, crossed = frontier.pop(0)
                 if net.getId() in seen:
                     continue
                 seen.add(net.getId())
                 if end.getNet() is not None and end.getNet().getId() == net.getId():
-                    return "end"
+                    return "end", crossed
                 for iterm in net.getITerms():
                     if iterm.isInputSignal() and iterm.getMTerm().getName() == "SI":
-                        return iterm.getInst()
+                        return iterm.getInst(), crossed
                 for iterm in net.getITerms():
                     inst = iterm.getInst()
                     # a hardened block carries its own chain from scan_in[j] to scan_out[j]
@@ -287,12 +289,12 @@ class Check:
                     if iterm.isInputSignal() and inst.getMaster().isBlock() and through:
                         output = inst.findITerm(f"scan_out[{through.group(1)}]")
                         if output is not None and output.getNet() is not None:
-                            frontier.append(output.getNet())
+                            frontier.append((output.getNet(), True))
                     if iterm.isInputSignal() and base_name(inst.getMaster()).startswith(("BUF", "INV", "HB")):
                         output = [it for it in inst.getITerms() if it.isOutputSignal()][0]
                         if output.getNet() is not None:
-                            frontier.append(output.getNet())
-            return None
+                            frontier.append((output.getNet(), crossed))
+            return None, crossed
 
         def clock_port(inst):
             net = inst.findITerm("CLK").getNet()
@@ -312,27 +314,43 @@ class Check:
             end = self.block.findBTerm(f"scan_out[{match.group(1)}]") if match else None
             if end is None or bterm.getNet() is None:
                 continue
-            net, length, clocks = bterm.getNet(), 0, set()
+            index = match.group(1)
+            net, clocks, flops = bterm.getNet(), set(), []
             while True:
-                stop = next_stop(net, end)
+                stop, crossed = next_stop(net, end)
                 if stop is None:
-                    self.fail(f"chain {match.group(1)} breaks after {length} flops")
+                    self.fail(f"chain {index} breaks after {len(flops)} flops")
                     break
                 if stop == "end":
-                    print(f"chain {match.group(1)}: {length} flops on {' '.join(sorted(clocks)) or 'no clock of its own'}")
+                    print(f"chain {index}: {len(flops)} flops on {' '.join(sorted(clocks)) or 'no clock of its own'}")
                     if len(clocks) > 1:
-                        self.fail(f"chain {match.group(1)} mixes the clocks {' '.join(sorted(clocks))}")
+                        self.fail(f"chain {index} mixes the clocks {' '.join(sorted(clocks))}")
+                    if flops and not crossed and flops[-1].endswith(self.values["SYNC_FIRST_STAGE"]):
+                        self.fail(f"chain {index} ends on {flops[-1]}, the first stage of a synchronizer")
+                    self.chains[index] = flops
                     break
                 if stop.getName() in on_chain:
-                    self.fail(f"chain {match.group(1)} loops at {stop.getName()}")
+                    self.fail(f"chain {index} loops at {stop.getName()}")
                     break
                 on_chain.add(stop.getName())
                 clocks.add(clock_port(stop))
-                length += 1
+                flops.append(stop.getName())
                 net = stop.findITerm("QN").getNet()
                 if net is None:
-                    self.fail(f"chain {match.group(1)} ends at {stop.getName()}, which drives nothing")
+                    self.fail(f"chain {index} ends at {stop.getName()}, which drives nothing")
                     break
+
+        # the chains of one clock differ by at most one flop
+        groups = {}
+        for entry in self.values["SCAN_CHAINS"].split():
+            index, clock = entry.split(":")
+            if index in self.chains:
+                groups.setdefault(clock, []).append((len(self.chains[index]), int(index)))
+        for clock, lengths in sorted(groups.items()):
+            shortest, longest = min(lengths), max(lengths)
+            if longest[0] - shortest[0] > 1:
+                self.fail(f"chains on {clock} differ by {longest[0] - shortest[0]} flops: chain {longest[1]} has"
+                          f" {longest[0]}, chain {shortest[1]} has {shortest[0]}")
         missed = len(scan_flops) - len(on_chain)
         if missed:
             self.fail(f"{missed} scan flops are on no chain from a scan_in port")
@@ -386,8 +404,48 @@ def self_test(block, level, values):
 
         stitched = [inst for inst in flops if stitched_input(inst)]
         if not stitched:
-            return "not stitched"
+            return "the chains are not stitched in this database"
         stitched[len(stitched) // 2].findITerm("SI").disconnect()
+
+    def rewire(moves):
+        for pin, net in moves:
+            pin.disconnect()
+            pin.connect(net)
+
+    # a flop of a shortest chain moves into a longest one of the same clock
+    def unbalanced_chain():
+        if not chains:
+            return "the chains are not stitched in this database"
+        groups = {}
+        for entry in values["SCAN_CHAINS"].split():
+            index, clock = entry.split(":")
+            groups.setdefault(clock, []).append((len(chains[index]), index))
+        groups = [sorted(lengths) for lengths in groups.values() if len(lengths) > 1]
+        if not groups:
+            return "no clock has two chains at this level"
+        source, target = chains[groups[0][0][1]], chains[groups[0][-1][1]]
+        moved = block.findInst(source[len(source) // 2])
+        after = block.findInst(source[len(source) // 2 + 1])
+        into = block.findInst(target[len(target) // 2])
+        rewire([(after.findITerm("SI"), moved.findITerm("SI").getNet()),
+                (moved.findITerm("SI"), into.findITerm("SI").getNet()),
+                (into.findITerm("SI"), moved.findITerm("QN").getNet())])
+
+    # a synchronizer's first stage taken out of its chain and put back at the end
+    def sync_at_end():
+        if not chains:
+            return "the chains are not stitched in this database"
+        first_stages = [(index, position) for index, flops in chains.items()
+                        for position, name in enumerate(flops[:-1]) if name.endswith(values["SYNC_FIRST_STAGE"])]
+        if not first_stages:
+            return f"no flop of this level ends in {values['SYNC_FIRST_STAGE']}"
+        index, position = first_stages[0]
+        moved = block.findInst(chains[index][position])
+        after = block.findInst(chains[index][position + 1])
+        scan_out = block.findBTerm(f"scan_out[{index}]")
+        rewire([(after.findITerm("SI"), moved.findITerm("SI").getNet()),
+                (moved.findITerm("SI"), scan_out.getNet()),
+                (scan_out, moved.findITerm("QN").getNet())])
 
     def higher_layer():
         block.setMaxRoutingLayer(block.getMaxRoutingLayer() + 1)
@@ -395,24 +453,30 @@ def self_test(block, level, values):
     def utilization_target():
         values["UTILIZATION"] = str(float(values["UTILIZATION"]) + 20)
 
-    changes = [row_in_halo, pin_north, turned_macro, plain_flop, broken_chain, higher_layer]
+    changes = [row_in_halo, pin_north, turned_macro, plain_flop, broken_chain, unbalanced_chain, sync_at_end, higher_layer]
     if level == SLICE:
         changes.append(utilization_target)
-    baseline = Check(block, level, values).run()
+    # the chain rules must fail for their own reason, the other changes for any
+    reasons = {"unbalanced_chain": " differ by ", "sync_at_end": "the first stage of a synchronizer"}
+    check = Check(block, level, values)
+    baseline = check.run()
     if baseline:
         raise SystemExit(f"the self-test needs a database that passes, this one fails: {baseline[0]}")
+    chains = check.chains
     missed = []
     for change in changes:
         block = load(arguments.odb)
         values = settings(level)
-        if change() == "not stitched":
-            print(f"self-test {change.__name__}: not run, the chains are not stitched in this database")
+        reason = change()
+        if reason:
+            print(f"self-test {change.__name__}: not run, {reason}")
             continue
         failures = Check(block, level, values).run()
-        print(f"self-test {change.__name__}: {'caught' if failures else 'MISSED'}")
+        caught = any(reasons.get(change.__name__, "") in failure for failure in failures)
+        print(f"self-test {change.__name__}: {'caught' if caught else 'MISSED'}")
         for failure in failures:
             print(f"  {failure}")
-        if not failures:
+        if not caught:
             missed.append(change.__name__)
     return missed
 

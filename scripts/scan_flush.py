@@ -32,7 +32,8 @@ parser.add_argument("--out", help="folder for netlists, benches and responses (d
 parser.add_argument("--threads", type=int, default=int(os.environ.get("NUM_THREADS", "4")))
 parser.add_argument("--timeout", type=int, default=900, help="seconds for each tool run")
 parser.add_argument("--self-test", action="store_true",
-                    help="simulate two broken copies of the slice netlist and expect both to fail")
+                    help="simulate two broken copies of the slice netlist and trace edited copies of both databases,"
+                         " and expect each to fail")
 arguments = parser.parse_args()
 slice_db = arguments.slice_db or os.path.join(arguments.build, SLICE, "3_place.odb")
 top_db = arguments.top_db or os.path.join(arguments.build, TOP, "3_place.odb")
@@ -290,19 +291,22 @@ def judge(name, record, result):
 
 # chains from the databases, the slice's first so that the top can follow chains through it
 print(f"tracing chains in {slice_db} and {top_db}", flush=True)
-extra = []
+slice_extra = []
+top_extra = []
 if arguments.self_test:
-    extra = ["--swap-netlist", os.path.join(work, SLICE, "swapped.v"), "--break-netlist", os.path.join(work, SLICE, "broken.v")]
-slice_record, slice_netlist = trace(SLICE, slice_db, *extra)
+    slice_extra = ["--swap-netlist", os.path.join(work, SLICE, "swapped.v"),
+                   "--break-netlist", os.path.join(work, SLICE, "broken.v"), "--unbalance"]
+    top_extra = ["--unbalance", "--end-on-sync"]
+slice_record, slice_netlist = trace(SLICE, slice_db, *slice_extra)
+top_record, top_netlist = trace(TOP, top_db, "--block-chains", f"{SLICE}={os.path.join(work, SLICE, 'chains.json')}",
+                                *top_extra)
+records = [slice_record, top_record]
 jobs = {SLICE: (SLICE, [slice_netlist], slice_record)}
 if arguments.self_test:
     jobs["self_test_swapped"] = (SLICE, [os.path.join(work, SLICE, "swapped.v")], slice_record)
     jobs["self_test_broken"] = (SLICE, [os.path.join(work, SLICE, "broken.v")], slice_record)
-    records = [slice_record]
 else:
-    top_record, top_netlist = trace(TOP, top_db, "--block-chains", f"{SLICE}={os.path.join(work, SLICE, 'chains.json')}")
     jobs[TOP] = (TOP, [top_netlist, slice_netlist], top_record)
-    records = [slice_record, top_record]
 for record in records:
     for error in record["errors"]:
         fail(f"{record['design']} database: {error}")
@@ -335,6 +339,21 @@ for name, chains in expected.items():
             fail(f"{name}: chain {key} was broken but did not fail with '{chains[key]}'")
         if key not in chains and found_problems:
             fail(f"{name}: chain {key} was left intact but failed")
+
+# the database edits must break the chain rules, and nothing else, where the unmodified databases pass
+rules = {"unbalance": " differ by ", "end_on_sync": "the first stage of a synchronizer"}
+for record, names in ((slice_record, ["unbalance"]), (top_record, ["unbalance", "end_on_sync"])):
+    for name in names:
+        change = record["changes"].get(name)
+        if change is None or not change["errors"]:
+            fail(f"{record['design']} {name}: the chain trace did not fail after the edit"
+                 f" ({change['edit'] if change else 'not made'})")
+            continue
+        print(f"{record['design']} {name}: {change['edit']}")
+        for error in change["errors"]:
+            print(f"  {error}")
+            if rules[name] not in error:
+                fail(f"{record['design']} {name}: the trace also failed on {error}")
 verdict = "SELF-TEST PASS" if not failures else f"{len(failures)} failures, SELF-TEST FAIL"
 print(f"\nself-test in {elapsed:.0f} s: {verdict}")
 sys.exit(1 if failures else 0)

@@ -1,5 +1,6 @@
 import argparse
 import json
+import os
 import re
 import sys
 
@@ -12,12 +13,27 @@ parser.add_argument("netlist")
 parser.add_argument("--block-chains", action="append", default=[], metavar="MASTER=JSON")
 parser.add_argument("--swap-netlist")
 parser.add_argument("--break-netlist")
+parser.add_argument("--unbalance", action="store_true",
+                    help="move a flop between two chains of one clock and trace again, which must break the length rule")
+parser.add_argument("--end-on-sync", action="store_true",
+                    help="make a synchronizer's first stage the last flop of its chain and trace again")
 arguments = parser.parse_args()
 
 tech = Tech()
 design = Design(tech)
 design.readDb(arguments.database)
 block = design.getBlock()
+
+# the level's chain settings, as the placement stage stitched them
+settings = {}
+with open(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow", "place", block.getName() + ".cfg")) as handle:
+    for line in handle:
+        line = line.strip()
+        if line and not line.startswith("#"):
+            key, value = line.split("=", 1)
+            settings[key] = value.strip('"')
+first_stage = settings["SYNC_FIRST_STAGE"]
+chain_clocks = dict(entry.split(":") for entry in settings["SCAN_CHAINS"].split())
 
 # chains of hard blocks, as traced in their own databases
 block_chains = {}
@@ -117,20 +133,46 @@ def trace(index):
     }
 
 
-# chains by scan_out port
-outputs = sorted(int(b.getName()[len("scan_out["):-1]) for b in block.getBTerms() if b.getName().startswith("scan_out["))
-chains = {}
-for index in outputs:
-    try:
-        chain = trace(index)
-    except ValueError as error:
-        errors.append(str(error))
-        continue
-    if chain["scan_in"] != f"scan_in[{index}]":
-        errors.append(f"scan_out[{index}] is fed from {chain['scan_in']}")
-    if len(chain["clocks"]) != 1:
-        errors.append(f"chain {index} has flops on clocks {chain['clocks']}")
-    chains[str(index)] = chain
+def own_flops(chain):
+    return [name for name in chain["flops"] if "/" not in name]
+
+
+def survey():
+    """Every chain traced from its scan_out port, and what breaks the chain rules."""
+    outputs = sorted(int(b.getName()[len("scan_out["):-1]) for b in block.getBTerms() if b.getName().startswith("scan_out["))
+    chains = {}
+    problems = []
+    for index in outputs:
+        try:
+            chain = trace(index)
+        except ValueError as error:
+            problems.append(str(error))
+            continue
+        if chain["scan_in"] != f"scan_in[{index}]":
+            problems.append(f"scan_out[{index}] is fed from {chain['scan_in']}")
+        if len(chain["clocks"]) != 1:
+            problems.append(f"chain {index} has flops on clocks {chain['clocks']}")
+        chains[str(index)] = chain
+
+    # the chains of one clock differ by at most one flop of this level
+    by_clock = {}
+    for index, clock in chain_clocks.items():
+        if index in chains:
+            by_clock.setdefault(clock, []).append((len(own_flops(chains[index])), int(index)))
+    for clock, lengths in sorted(by_clock.items()):
+        shortest, longest = min(lengths), max(lengths)
+        if longest[0] - shortest[0] > 1:
+            problems.append(f"chains on {clock} differ by {longest[0] - shortest[0]} flops: chain {longest[1]} has"
+                            f" {longest[0]}, chain {shortest[1]} has {shortest[0]}")
+
+    # a synchronizer's first stage never drives scan_out
+    for index, chain in chains.items():
+        if chain["flops"] and chain["flops"][-1].endswith(first_stage):
+            problems.append(f"chain {index} ends on {chain['flops'][-1]}, the first stage of a synchronizer")
+    return chains, problems
+
+
+chains, errors = survey()
 
 # a net that keeps a port's name but not its pin merges with the port in any netlist written from the database
 for bterm in block.getBTerms():
@@ -156,10 +198,6 @@ for bterm in block.getBTerms():
         continue
     ports.append({"name": bterm.getName(), "direction": bterm.getIoType()})
 
-with open(arguments.chains, "w") as handle:
-    json.dump({"design": block.getName(), "ports": ports, "chains": chains, "errors": errors,
-               "scan_flops": len(own)}, handle, indent=1)
-
 # physical-only cells have no model
 physical = sorted({inst.getMaster().getName() for inst in block.getInsts()
                    if not any(mterm.getSigType() == "SIGNAL" for mterm in inst.getMaster().getMTerms())})
@@ -169,32 +207,86 @@ design.evalTclString(f"write_verilog -remove_cells {remove} {arguments.netlist}"
 
 def own_flop(chain, share):
     """The flop at share of the length of chain, counting only the flops of this level."""
-    names = [name for name in chains[str(chain)]["flops"] if "/" not in name]
+    names = own_flops(chains[str(chain)])
     return block.findInst(names[int(len(names) * share)])
 
 
-# bad netlists for the self-test, written from the same database after the good one
+def rewire(moves):
+    """Connect each pin to its new net, all nets taken before the first move; returns the moves that undo it."""
+    undo = [(pin, pin.getNet()) for pin, net in moves]
+    for pin, net in moves:
+        pin.disconnect()
+        if net is not None:
+            pin.connect(net)
+    return undo
+
+
+def retrace(name, moves, edit):
+    """Trace again with moves made, record what breaks, and put the database back."""
+    undo = rewire(moves)
+    found = survey()[1]
+    rewire(undo)
+    changes[name] = {"edit": edit, "errors": found}
+    print(f"{name}: {edit}")
+    for problem in found:
+        print(f"  {problem}")
+
+
+# bad netlists and edits for the self-test, made on the same database after the good trace
+changes = {}
 if arguments.swap_netlist:
     first = own_flop(0, 1 / 3).findITerm("SI")
     second = own_flop(1, 2 / 3).findITerm("SI")
-    first_net = first.getNet()
-    second_net = second.getNet()
-    first.disconnect()
-    second.disconnect()
-    first.connect(second_net)
-    second.connect(first_net)
+    undo = rewire([(first, second.getNet()), (second, first.getNet())])
     design.evalTclString(f"write_verilog -remove_cells {remove} {arguments.swap_netlist}")
-    second.disconnect()
-    first.disconnect()
-    first.connect(first_net)
-    second.connect(second_net)
+    rewire(undo)
     print(f"swapped SI of {first.getInst().getName()} and {second.getInst().getName()}")
+
+# a flop of a shortest chain moves into a longest one of the same clock
+if arguments.unbalance:
+    groups = {}
+    for index, clock in chain_clocks.items():
+        if index in chains:
+            groups.setdefault(clock, []).append((len(own_flops(chains[index])), index))
+    groups = [sorted(lengths) for lengths in groups.values() if len(lengths) > 1]
+    if not groups:
+        changes["unbalance"] = {"edit": "none, no clock has two chains", "errors": []}
+    else:
+        source, target = groups[0][0][1], groups[0][-1][1]
+        names = own_flops(chains[source])
+        moved = block.findInst(names[len(names) // 2])
+        after = block.findInst(names[len(names) // 2 + 1])
+        into = own_flop(target, 1 / 2)
+        retrace("unbalance", [(after.findITerm("SI"), moved.findITerm("SI").getNet()),
+                              (moved.findITerm("SI"), into.findITerm("SI").getNet()),
+                              (into.findITerm("SI"), moved.findITerm("QN").getNet())],
+                f"moved {moved.getName()} from chain {source} to chain {target}")
+
+# a first stage taken out of its chain and put back at the end, in front of scan_out
+if arguments.end_on_sync:
+    first_stages = [(index, position, name) for index in chain_clocks if index in chains
+                    for position, name in enumerate(chains[index]["flops"][:-1]) if name.endswith(first_stage)]
+    if not first_stages:
+        changes["end_on_sync"] = {"edit": f"none, no flop of this level ends in {first_stage}", "errors": []}
+    else:
+        index, position, name = first_stages[0]
+        moved = block.findInst(name)
+        after = block.findInst(chains[index]["flops"][position + 1])
+        scan_out = block.findBTerm(f"scan_out[{index}]")
+        retrace("end_on_sync", [(after.findITerm("SI"), moved.findITerm("SI").getNet()),
+                                (moved.findITerm("SI"), scan_out.getNet()),
+                                (scan_out, moved.findITerm("QN").getNet())],
+                f"moved {name} to the end of chain {index}")
 
 if arguments.break_netlist:
     open_pin = own_flop(2, 1 / 2).findITerm("SI")
     open_pin.disconnect()
     design.evalTclString(f"write_verilog -remove_cells {remove} {arguments.break_netlist}")
     print(f"left SI of {open_pin.getInst().getName()} open")
+
+with open(arguments.chains, "w") as handle:
+    json.dump({"design": block.getName(), "ports": ports, "chains": chains, "errors": errors,
+               "scan_flops": len(own), "changes": changes}, handle, indent=1)
 
 for error in errors:
     print(f"chain error: {error}")
