@@ -456,8 +456,11 @@ So for a new block:
    (``make correlate-margins`` prints them).
 2. Set global route's margin so that its WNS less the routed loss lands at 20 to 45 ps, the clock tree's at that
    plus what global route lost, and placement's at that plus what the tree lost.
-3. A change of the layer RC moves the stages' reading; time the stage databases of the last build with the new set
-   (``flow/rc/stage_wns.tcl``) before choosing.
+3. A change of the layer RC moves the stages' reading, so the stage databases of the last build are timed with the
+   new set before choosing. ``make stage-wns STAGE_WNS_LEVEL=LEVEL STAGE_WNS_LAYER_RC=build/rc/trial.tcl`` prints
+   each stage's setup WNS at SS (``flow/rc/stage_wns.tcl``), with the margins of ``STAGE_WNS_MARGINS`` when it names
+   a file under trial, and writes the stage metrics to ``build/stage_wns/LEVEL``, which ``make correlate-margins
+   RC_REPORTS=build/stage_wns/LEVEL`` reads.
 
 Since the set-up is an input of all stages, a change of any margin reruns both levels. ``make
 correlate-margins-self-test`` shows the check failing on a stage moved 1,000 ps either way and on a missing metrics

@@ -17,7 +17,7 @@ RC_REPORTS ?= $(BUILD)/$(RC_LEVEL)/reports
 RC_SLICE_VIEWS ?= $(BUILD)/anomaly_slice/abstract
 
 .PHONY: extract-rc fit-rc correlate-rc correlate-margins
-.PHONY: fit-rc-self-test correlate-rc-self-test correlate-margins-self-test correlation-self-test
+.PHONY: fit-rc-self-test correlate-rc-self-test correlate-rc-est-self-test correlate-margins-self-test correlation-self-test
 
 # extraction of a routed database that the final stage has not extracted, such as an unfilled one
 extract-rc:
@@ -44,6 +44,30 @@ correlate-rc:
 correlate-margins:
 	python3 scripts/correlate_margins.py --reports $(RC_REPORTS)
 
+# setup WNS of each stage database of a level, read with a layer RC and margins under trial (the set-up's
+# margins when STAGE_WNS_MARGINS is empty); the reports folder can be given to correlate-margins as RC_REPORTS
+STAGE_WNS_LEVEL ?= $(RC_LEVEL)
+STAGE_WNS_STAGES ?= 3_place 4_cts 5_1_groute 6_final
+STAGE_WNS_LAYER_RC ?= flow/rc/layer_rc_$(STAGE_WNS_LEVEL).tcl
+STAGE_WNS_MARGINS ?=
+STAGE_WNS_REPORTS ?= $(BUILD)/stage_wns/$(STAGE_WNS_LEVEL)
+
+.PHONY: stage-wns
+stage-wns:
+	@for stage in $(STAGE_WNS_STAGES); do \
+	  test -f $(BUILD)/$(STAGE_WNS_LEVEL)/$$stage.odb || { echo "stage-wns: $(BUILD)/$(STAGE_WNS_LEVEL)/$$stage.odb is missing"; exit 1; }; \
+	done
+	@mkdir -p $(STAGE_WNS_REPORTS)
+	@for stage in $(STAGE_WNS_STAGES); do \
+	  rm -f $(STAGE_WNS_REPORTS)/$${stage}_metrics.json; \
+	  TECH=$(RC_TECH) INPUT=$(BUILD)/$(STAGE_WNS_LEVEL)/$$stage.odb SPEF=$(call rc_spef,$(STAGE_WNS_LEVEL)) STAGE=$$stage \
+	    LEVEL=$(STAGE_WNS_LEVEL) SLICE=anomaly_slice SLICE_VIEWS=$(RC_SLICE_VIEWS) SDC=constraints/$(STAGE_WNS_LEVEL).sdc \
+	    LAYER_RC=$(STAGE_WNS_LAYER_RC) $(if $(STAGE_WNS_MARGINS),MARGINS=$(STAGE_WNS_MARGINS)) REPORTS=$(STAGE_WNS_REPORTS) \
+	    openroad -exit -no_init -threads $(RC_THREADS) flow/rc/stage_wns.tcl > $(STAGE_WNS_REPORTS)/$$stage.log 2>&1 \
+	    && test -f $(STAGE_WNS_REPORTS)/$${stage}_metrics.json && grep "^$$stage: setup WNS" $(STAGE_WNS_REPORTS)/$$stage.log \
+	    || { echo "stage-wns: $$stage failed, see $(STAGE_WNS_REPORTS)/$$stage.log"; exit 1; }; \
+	done
+
 # each check on a bad input, where it must fail for the stated reason
 RC_SELF_TEST := $(RC_DIR)/self-test
 
@@ -68,6 +92,19 @@ correlate-rc-self-test:
 	grep "FAIL: .*under 95%" $(RC_SELF_TEST)/correlate_rc.log
 	@echo "correlate-rc-self-test: the check fails on the layer RC scaled by 1.3"
 
+# a pin without a route in a net whose driver the estimate annotates in full, printed by a copy of the layer RC,
+# which only the global routes' run sources
+correlate-rc-est-self-test:
+	@mkdir -p $(RC_SELF_TEST)
+	cp $(RC_LAYER_RC) $(RC_SELF_TEST)/layer_rc_est.tcl
+	echo 'puts {[WARNING EST-0026] Missing route to pin window_tick in net window_tick.}' >> $(RC_SELF_TEST)/layer_rc_est.tcl
+	! python3 scripts/correlate_rc.py --level $(RC_LEVEL) --database $(call rc_database,$(RC_LEVEL)) \
+	  --spef $(call rc_spef,$(RC_LEVEL)) --layer-rc $(RC_SELF_TEST)/layer_rc_est.tcl --tech $(RC_TECH) \
+	  --slice-views $(RC_SLICE_VIEWS) --work $(RC_SELF_TEST)/correlate_est --threads $(RC_THREADS) > $(RC_SELF_TEST)/correlate_rc_est.log 2>&1
+	grep "FAIL: EST-0026 names window_tick in window_tick, but its driver window_tick is not partly annotated" \
+	  $(RC_SELF_TEST)/correlate_rc_est.log
+	@echo "correlate-rc-est-self-test: the check fails on a pin without a route whose driver is annotated in full"
+
 # the global route stage's WNS moved well past the routed WNS in each direction
 rc_shift = python3 -c 'import json, sys; metrics = json.load(open(sys.argv[1])); \
   metrics["setup_wns_ps"] += float(sys.argv[2]); json.dump(metrics, open(sys.argv[3], "w"))'
@@ -89,7 +126,7 @@ correlate-margins-self-test:
 	grep "FAIL: .*6_final_metrics.json is missing" $(RC_SELF_TEST)/missing.log
 	@echo "correlate-margins-self-test: the check fails on a shifted WNS either way and on a missing file"
 
-correlation-self-test: fit-rc-self-test correlate-rc-self-test correlate-margins-self-test
+correlation-self-test: fit-rc-self-test correlate-rc-self-test correlate-rc-est-self-test correlate-margins-self-test
 
 # both levels, each with its own fit; the slice's miss does not stop the top's check
 .PHONY: correlate-rc-levels correlate-margins-levels

@@ -78,6 +78,25 @@ def read_unannotated(path):
     return sorted(sections["unannotated"]), sorted(sections["partially unannotated"])
 
 
+# the driving pins of the named nets in a SPEF written by routed_wires.py, names without their escapes
+def read_drivers(path, nets):
+    names = {}
+    drivers = {}
+    net = None
+    for line in open(path):
+        fields = line.split()
+        if net is None and len(fields) == 2 and re.match(r"^\*\d+$", fields[0]):
+            names[fields[0]] = fields[1].replace("\\", "")
+        elif fields[:1] == ["*D_NET"]:
+            net = names.get(fields[1], fields[1])
+        elif net in nets and len(fields) > 2 and (fields[0], fields[2]) == ("*I", "O"):
+            instance, pin = fields[1].rsplit(":", 1)
+            drivers.setdefault(net, []).append((names.get(instance, instance) + "/" + pin).replace("\\", ""))
+        elif net in nets and len(fields) > 2 and (fields[0], fields[2]) == ("*P", "I"):
+            drivers.setdefault(net, []).append(fields[1].replace("\\", ""))
+    return drivers
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", default="anomaly_slice")
@@ -129,15 +148,26 @@ def main():
         missing_routes)
 
     unannotated, partial = read_unannotated(os.path.join(ROOT, work, "extracted_unannotated.txt"))
+    missing_nets = set(net.replace("\\", "") for pin, net in missing_routes)
+    route_drivers = read_drivers(os.path.join(ROOT, files["fitted.spef"]), missing_nets) if missing_nets else {}
+    allowed = set(driver for drivers in route_drivers.values() for driver in drivers)
     for name in ("fitted", "global_route"):
         other, other_partial = read_unannotated(os.path.join(ROOT, work, name + "_unannotated.txt"))
         if other != unannotated:
             fail("%d drivers without parasitics with the %s RC, %d with the extraction" % (len(other), name.replace("_", " "), len(unannotated)))
-        # each net with a pin that the global routes miss may leave its driver partly annotated there, and only there
-        extra = sorted(set(other_partial) - set(partial))
-        allowed = len(set(net for pin, net in missing_routes)) if name == "global_route" else 0
-        if set(partial) - set(other_partial) or len(extra) > allowed:
+        # the driver of a net with a pin that the global routes miss may be partly annotated there, and only there
+        extra = set(driver.replace("\\", "") for driver in set(other_partial) - set(partial))
+        if set(partial) - set(other_partial) or extra - (allowed if name == "global_route" else set()):
             fail("%d drivers partly without parasitics with the %s RC, %d with the extraction" % (len(other_partial), name.replace("_", " "), len(partial)))
+
+    # a pin without a route leaves its net's driver partly annotated, neither whole nor missing
+    route_partial = set(driver.replace("\\", "") for driver in other_partial)
+    for pin, net in missing_routes:
+        drivers = route_drivers.get(net.replace("\\", ""))
+        if not drivers:
+            fail("EST-0026 names %s in %s, a net without a driver in the routed wires' parasitics" % (pin, net))
+        if not set(drivers) & route_partial:
+            fail("EST-0026 names %s in %s, but its driver %s is not partly annotated on the global routes" % (pin, net, " ".join(drivers)))
 
     print("correlate_rc: %s, %d worst setup paths at SS, extraction %s, layer RC %s" % (database, PATH_COUNT, spef, args.layer_rc))
     print("%-24s %8s %10s %10s %10s" % ("layer RC on", "within", "mean", "lowest", "highest"))
