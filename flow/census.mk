@@ -7,16 +7,19 @@ CENSUS_STAGE ?= 6_final
 CENSUS_LEVELS ?= anomaly_slice anomaly_detector
 CENSUS_DIR ?= $(BUILD)/census/$(CENSUS_STAGE)
 CENSUS_THREADS ?= 4
+# the specification's limit on hold cells in each level
+CENSUS_LIMIT ?= 2500
 
 census = python3 scripts/hold_census.py --threads $(CENSUS_THREADS)
 
 .PHONY: hold-census hold-census-self-test
 
 hold-census:
-	$(census) --build $(BUILD) --stage $(CENSUS_STAGE) --levels $(CENSUS_LEVELS) --out $(CENSUS_DIR)
+	$(census) --build $(BUILD) --stage $(CENSUS_STAGE) --levels $(CENSUS_LEVELS) --out $(CENSUS_DIR) \
+	  $(if $(CENSUS_LIMIT),--limit $(CENSUS_LIMIT))
 
 # the census on copies of the slice's routed stage: one with a hold cell's output moved onto a net without
-# a load, and one without its extraction
+# a load, and one without its extraction; and on the slice itself with a limit of one cell
 census_self_test = $(CENSUS_DIR)/self-test
 census_level = anomaly_slice
 
@@ -36,4 +39,7 @@ hold-census-self-test:
 	! $(census) --build $(census_self_test)/no_spef --stage 6_final --levels $(census_level) \
 	  --out $(census_self_test)/no_spef/census > $(census_self_test)/no_spef.log 2>&1
 	grep "FAIL: .*/6_final.spef is missing" $(census_self_test)/no_spef.log
-	@echo "hold-census-self-test: the census fails on a hold cell without a load and on a missing extraction"
+	! $(census) --build $(BUILD) --stage 6_final --levels $(census_level) --limit 1 \
+	  --out $(census_self_test)/limit/census > $(census_self_test)/limit.log 2>&1
+	grep "FAIL: $(census_level) holds .* hold cells, over the limit of 1" $(census_self_test)/limit.log
+	@echo "hold-census-self-test: the census fails on a hold cell without a load, on a missing extraction and over its limit"

@@ -540,6 +540,7 @@ def main():
     parser.add_argument("--tech", help="BUILD/tech/tech.tcl by default")
     parser.add_argument("--out", help="BUILD/census/STAGE by default")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--limit", type=int, help="hold cells allowed in each level")
     args = parser.parse_args()
     build = os.path.abspath(args.build)
     out = os.path.abspath(args.out or os.path.join(build, "census", args.stage))
@@ -568,6 +569,21 @@ def main():
                 result["level"], row["endpoint"], row["mode"], summary["count"], figure(summary["median_ps"]),
                 figure(summary["minimum_ps"]), ", ".join("%s %d" % item for item in without["bins"].items())))
     print("hold_census: reports in %s" % out)
+
+    # the targets: at most the limit in each level, and no cell shared by a scan input and functional logic
+    failures = []
+    for result in results:
+        if args.limit is not None and result["hold_cells"] > args.limit:
+            failures.append("%s holds %d hold cells, over the limit of %d" % (result["level"], result["hold_cells"], args.limit))
+        shared = sum(row["cells"] for row in result["classes"] if row["class"] == "scan SI and functional logic on one net")
+        if shared:
+            failures.append("%s has %d hold cells that drive both a scan input and functional logic" % (result["level"], shared))
+    for failure in failures:
+        print("hold_census: FAIL: %s" % failure)
+    if failures:
+        sys.exit(1)
+    if args.limit is not None:
+        print("hold_census: PASS, every level within %d hold cells and none shared by scan and functional logic" % args.limit)
 
 
 if __name__ == "__main__":

@@ -3,6 +3,7 @@ source [file dirname [info script]]/check_latency.tcl
 source [file dirname [info script]]/../pdn/check_supply.tcl
 source [file dirname [info script]]/../report/stage_metrics.tcl
 source [file dirname [info script]]/balance_sinks.tcl
+source [file dirname [info script]]/scan_order.tcl
 
 read_db $::env(INPUT)
 read_corners {SS FF}
@@ -75,6 +76,10 @@ if {[info exists ::env(CTS_DETAIL_DISPLACEMENT)]} {
 set_placement_padding -global -left $::env(DETAIL_PADDING) -right $::env(DETAIL_PADDING)
 detailed_placement {*}$displacement
 
+# chains again on the tree's leaves, before any hold repair
+order_scan_chains $::env(SCAN_STRIP) $::env(SYNC_FIRST_STAGE) $::env(SCAN_CHAINS)
+detailed_placement {*}$displacement
+
 # the port budgets now count from the registers' mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -88,7 +93,7 @@ report_corners "after the tree"
 
 # setup at SS with the stage margin, then hold at FF with the listed hold cells
 repair_timing -setup -setup_margin $::setup_margin(cts) -verbose
-repair_hold $::env(HOLD_MARGIN) $::setup_margin(cts)
+repair_hold $::scan_hold_margin(cts) $::hold_margin(cts) $::setup_margin(cts) hold_cts {} {estimate_parasitics -placement}
 
 detailed_placement {*}$displacement
 check_placement -verbose

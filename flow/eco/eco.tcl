@@ -12,38 +12,42 @@ set block [ord::get_db_block]
 # timing from the routed wires, as the final stage extracts them; the extractor rewrites each
 # wire as a tree from its driver and drops the router's patches, and the detailed router then
 # breaks the nets whose wires it keeps, so every wire is copied first and put back after
-set routed_wires {}
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL" && ![$net isSpecial]} {
-    set copy [odb::dbWire_create $block]
-    $copy append [$net getWire]
-    dict set routed_wires [$net getName] $copy
-  }
-}
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::rcx_rules
-set spef [file rootname $::env(OUTPUT)]_before.spef
-write_spef $spef
-read_spef -corner SS $spef
-read_spef -corner FF $spef
-file mkdir $::env(REPORTS)
-report_corners "before the ECO"
-$block destroyParasitics [$block getNets]
-dict for {name copy} $routed_wires {
-  set net [$block findNet $name]
-  odb::dbWire_destroy [$net getWire]
-  $copy attach $net
-  $net setWireOrdered 0
+proc extract_timing {spef} {
+  set block [ord::get_db_block]
+  set routed_wires {}
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" && ![$net isSpecial]} {
+      set copy [odb::dbWire_create $block]
+      $copy append [$net getWire]
+      dict set routed_wires [$net getName] $copy
+    }
+  }
+  extract_parasitics -ext_model_file $::rcx_rules
+  write_spef $spef
+  $block destroyParasitics [$block getNets]
+  dict for {name copy} $routed_wires {
+    set net [$block findNet $name]
+    odb::dbWire_destroy [$net getWire]
+    $copy attach $net
+    $net setWireOrdered 0
+  }
+  set ::eco_spef $spef
+  eco_parasitics
+}
+
+# the extraction over placement estimates, so that a net which a repair makes or splits gets an
+# estimate of its own and the rest keep their extracted values
+proc eco_parasitics {} {
+  estimate_parasitics -placement
+  read_spef -corner SS $::eco_spef
+  read_spef -corner FF $::eco_spef
 }
 
 # cells, connections and guides as routed, to tell changed nets afterwards
 proc net_terms {net} {
   set terms [lmap term [$net getITerms] {list [[$term getInst] getName] [[$term getMTerm] getName]}]
   return [lsort [concat $terms [lmap term [$net getBTerms] {$term getName}]]]
-}
-set cells [dict create]
-foreach inst [$block getInsts] {
-  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 proc net_guides {net} {
   set boxes {}
@@ -53,14 +57,190 @@ proc net_guides {net} {
   }
   return [lsort $boxes]
 }
-set connections [dict create]
-set guides [dict create]
-foreach net [$block getNets] {
-  dict set connections [$net getName] [net_terms $net]
-  dict set guides [$net getName] [net_guides $net]
+proc record_routing {} {
+  set ::routed_cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set ::routed_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set ::routed_connections [dict create]
+  set ::routed_guides [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    dict set ::routed_connections [$net getName] [net_terms $net]
+    dict set ::routed_guides [$net getName] [net_guides $net]
+  }
 }
 
-# global route of the edited nets only, on the guides that the routed wires follow
+# the kept wires of the clock roots drop their double-spacing rule while the router runs, since
+# it applies the rule to them by the pins and rails and flags about 200 markers on the slice
+proc route_details {drc_report} {
+  set_routing_layers -signal $::signal_layers($::env(LEVEL)) -clock $::clock_layers($::env(LEVEL))
+  detailed_route -output_drc $drc_report -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
+  set handle [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  return $violations
+}
+
+# only new and resized cells move in legalization, and every net whose pins changed or moved is
+# routed again: new, resized and moved cells, split nets, and pins that a repair swapped
+proc route_edits {round} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::routed_cells $name] && [lindex [dict get $::routed_cells $name] 0] eq [[$inst getMaster] getName] && \
+        [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global -left $::env(DETAIL_PADDING) -right $::env(DETAIL_PADDING)
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set edited_cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::routed_cells $name] || [dict get $::routed_cells $name] ne \
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      dict set edited_cells $name 1
+    }
+  }
+  set rerouted {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set edited [expr {![dict exists $::routed_connections [$net getName]] || \
+      [dict get $::routed_connections [$net getName]] ne [net_terms $net]}]
+    foreach term [$net getITerms] {
+      if {[dict exists $edited_cells [[$term getInst] getName]]} {
+        set edited 1
+      }
+    }
+    if {$edited} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend rerouted $net
+    }
+  }
+  puts "$round: [dict size $edited_cells] cells new, resized or moved, [llength $rerouted] nets routed again"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_3_eco_${round}_congestion.rpt -verbose
+
+  # the incremental global route may also move a net that crosses an overflowed edge, and that
+  # net is routed again too, so that every kept wire lies in its own guides
+  set kept_rules {}
+  foreach net [$block getNets] {
+    if {[$net getWire] eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    if {[dict get $::routed_guides [$net getName]] ne [net_guides $net]} {
+      puts "[$net getName] has new guides, routed again"
+      odb::dbWire_destroy [$net getWire]
+      lappend rerouted $net
+    } elseif {[$net getNonDefaultRule] ne "NULL"} {
+      dict set kept_rules [$net getName] [$net getNonDefaultRule]
+    }
+  }
+
+  set drc_report $::env(REPORTS)/5_3_eco_${round}_drc.rpt
+  if {![llength $rerouted]} {
+    puts "$round: no net changed, the routing stands"
+    return
+  }
+  dict for {name rule} $kept_rules {
+    [$block findNet $name] setNonDefaultRule NULL
+  }
+  if {[catch {route_details $drc_report} violations]} {
+    puts "$round: incremental route stopped: $violations"
+    set violations -1
+  } else {
+    puts "$round: $violations routing violations after the incremental route"
+  }
+  dict for {name rule} $kept_rules {
+    [$block findNet $name] setNonDefaultRule $rule
+  }
+
+  # whole reroute as the fallback
+  if {$violations} {
+    puts "$round: incremental route not clean, every signal net routed again"
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    pin_access
+    global_route -congestion_report_file $::env(REPORTS)/5_3_eco_${round}_congestion.rpt -verbose
+    puts "$round: [route_details $drc_report] routing violations after the whole reroute"
+  }
+}
+
+proc run_root {name} {
+  upvar run_of run_of
+  while {[dict get $run_of $name] ne $name} {
+    set name [dict get $run_of $name]
+  }
+  return $name
+}
+
+# the flops of a leaf that follow each other in a scan chain, as runs in chain order, so that a
+# split of the leaf keeps neighbours together and adds no skew to a shift path
+proc chain_runs {sinks} {
+  set run_of [dict create]
+  set sink_of [dict create]
+  foreach sink $sinks {
+    set name [[[lindex $sink 0] getInst] getName]
+    dict set run_of $name $name
+    dict set sink_of $name $sink
+  }
+  set follower [dict create]
+  foreach sink $sinks {
+    set inst [[lindex $sink 0] getInst]
+    set scan_input [$inst findITerm SI]
+    if {$scan_input eq "NULL" || [$scan_input getNet] eq "NULL"} {
+      continue
+    }
+    set source [[$scan_input getNet] getFirstOutput]
+    while {$source ne "NULL" && [regexp {^(BUF|HB)} [[[$source getInst] getMaster] getName]]} {
+      set source [[[[$source getInst] findITerm A] getNet] getFirstOutput]
+    }
+    if {$source ne "NULL" && [dict exists $run_of [[$source getInst] getName]]} {
+      dict set follower [[$source getInst] getName] [$inst getName]
+      dict set run_of [run_root [$inst getName]] [run_root [[$source getInst] getName]]
+    }
+  }
+  set followed [dict create]
+  dict for {source name} $follower {
+    dict set followed $name 1
+  }
+  set runs {}
+  dict for {name sink} $sink_of {
+    if {[dict exists $followed $name]} {
+      continue
+    }
+    set run {}
+    while {1} {
+      lappend run [dict get $sink_of $name]
+      if {![dict exists $follower $name]} {
+        break
+      }
+      set name [dict get $follower $name]
+    }
+    lappend runs $run
+  }
+  return $runs
+}
+
+set spef [file rootname $::env(OUTPUT)]_before.spef
+extract_timing $spef
+file mkdir $::env(REPORTS)
+report_corners "before the ECO"
+
+# round one: ports, clock slew, slew and capacitance, and setup, with no hold repair
+record_routing
 remove_fillers
 foreach layer [split $::env(GROUTE_ADJUSTMENTS) ,] {
   lassign [split $layer :] name adjustment
@@ -96,8 +276,9 @@ dict for {name inst} $slow_buffers {
     continue
   }
 
-  # the largest buffer already: a copy of it takes the half of the sinks, split at the median
-  # along the longer side of their box, whose centroid lies further from it
+  # the largest buffer already: a copy of it takes half of the sinks, split at the median along
+  # the longer side of their box with each scan run kept whole, the half whose centroid lies
+  # further from it
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
   set sinks {}
@@ -110,14 +291,31 @@ dict for {name inst} $slow_buffers {
   set ys [lmap sink $sinks {lindex $sink 2}]
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set runs {}
+  foreach run [chain_runs $sinks] {
+    set mean [expr {[tcl::mathop::+ {*}[lmap sink $run {lindex $sink $axis}]] / double([llength $run])}]
+    lappend runs [list $mean $run]
+  }
+  set near {}
+  set far {}
+  foreach run [lsort -real -index 0 $runs] {
+    if {[llength $near] < [llength $sinks] / 2} {
+      lappend near {*}[lindex $run 1]
+    } else {
+      lappend far {*}[lindex $run 1]
+    }
+  }
+
+  # a leaf that is one run is cut at its middle in chain order, which breaks a single link
+  if {![llength $far]} {
+    set half [expr {[llength $near] / 2}]
+    set far [lrange $near $half end]
+    set near [lrange $near 0 [expr {$half - 1}]]
+  }
   lassign [$inst getLocation] x0 y0
-  set sorted [lsort -integer -index $axis $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  set near [lrange $sorted 0 [expr {$half - 1}]]
-  set far [lrange $sorted $half end]
   set origin [expr {$axis == 1 ? $x0 : $y0}]
   set near_mean [expr {[tcl::mathop::+ {*}[lmap sink $near {lindex $sink $axis}]] / double([llength $near])}]
-  set far_mean [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink $axis}]] / double([llength $far])}]
+  set far_mean [expr {[llength $far] ? [tcl::mathop::+ {*}[lmap sink $far {lindex $sink $axis}]] / double([llength $far]) : $origin}]
   if {abs($near_mean - $origin) > abs($far_mean - $origin)} {
     lassign [list $far $near] near far
   }
@@ -137,124 +335,31 @@ dict for {name inst} $slow_buffers {
   }
   $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
   $copy setPlacementStatus PLACED
-  puts "clock slew: $name split, [llength $far] of [llength $sinks] sinks on [$copy getName]"
+  puts "clock slew: $name split, [llength $far] of [llength $sinks] sinks in [llength $runs] scan runs on [$copy getName]"
 }
+# the edits above change nets outside the resizer, which stops on them (EST-0104) until they
+# have an estimate of their own
+eco_parasitics
+
 # slew and capacitance first where the level asks for it; the top's routed nets broke the 320 ps
 # slew limit on 21 pins at SS that global route parasitics had left within it
 if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 }
 
-# hold at FF and then setup at SS, with the hold cells only for hold
-repair_hold $::env(ECO_HOLD_MARGIN) 0
 # sizing and flavour swaps only, since a cloned gate or a new buffer lands where legalization
 # finds room, which on the top put one 250 ps away from its loads
 repair_timing -setup -setup_margin 0 -skip_gate_cloning -skip_buffering -verbose
+route_edits setup
 
-# only new and resized cells move in legalization
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName] && \
-      [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -global -left $::env(DETAIL_PADDING) -right $::env(DETAIL_PADDING)
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# new wires for every net whose pins changed or moved: new, resized and moved cells, split nets,
-# and pins that the repair swapped or reconnected
-set edited_cells {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells $name] || [dict get $cells $name] ne \
-      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    dict set edited_cells $name 1
-  }
-}
-set rerouted {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-    continue
-  }
-  set edited [expr {![dict exists $connections [$net getName]] || \
-    [dict get $connections [$net getName]] ne [net_terms $net]}]
-  foreach term [$net getITerms] {
-    if {[dict exists $edited_cells [[$term getInst] getName]]} {
-      set edited 1
-    }
-  }
-  if {$edited} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    lappend rerouted $net
-  }
-}
-puts "[dict size $edited_cells] cells new, resized or moved, [llength $rerouted] nets routed again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_3_eco_congestion.rpt -verbose
-
-# the incremental global route may also move a net that crosses an overflowed edge, and that
-# net is routed again too, so that every kept wire lies in its own guides
-set kept_rules {}
-foreach net [$block getNets] {
-  if {[$net getWire] eq "NULL" || [$net isSpecial]} {
-    continue
-  }
-  if {[dict get $guides [$net getName]] ne [net_guides $net]} {
-    puts "[$net getName] has new guides, routed again"
-    odb::dbWire_destroy [$net getWire]
-    lappend rerouted $net
-  } elseif {[$net getNonDefaultRule] ne "NULL"} {
-    dict set kept_rules [$net getName] [$net getNonDefaultRule]
-  }
-}
-
-# the kept wires of the clock roots drop their double-spacing rule while the router runs, since
-# it applies the rule to them by the pins and rails and flags about 200 markers on the slice
-proc route_details {drc_report} {
-  set_routing_layers -signal $::signal_layers($::env(LEVEL)) -clock $::clock_layers($::env(LEVEL))
-  detailed_route -output_drc $drc_report -droute_end_iter $::env(DROUTE_END_ITERATION) -verbose 1
-  set handle [open $drc_report]
-  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-  return $violations
-}
-set drc_report $::env(REPORTS)/5_3_eco_drc.rpt
-if {[llength $rerouted]} {
-  dict for {name rule} $kept_rules {
-    [$block findNet $name] setNonDefaultRule NULL
-  }
-  if {[catch {route_details $drc_report} violations]} {
-    puts "incremental route stopped: $violations"
-    set violations -1
-  } else {
-    puts "$violations routing violations after the incremental route"
-  }
-  dict for {name rule} $kept_rules {
-    [$block findNet $name] setNonDefaultRule $rule
-  }
-
-  # whole reroute as the fallback
-  if {$violations} {
-    puts "incremental route not clean, every signal net routed again"
-    foreach net [$block getNets] {
-      if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    pin_access
-    global_route -congestion_report_file $::env(REPORTS)/5_3_eco_congestion.rpt -verbose
-    puts "[route_details $drc_report] routing violations after the whole reroute"
-  }
-} else {
-  puts "no net changed, the routing stands"
-}
+# round two: hold last, on the extraction of round one's routes, since setup sizing shortens
+# paths
+extract_timing [file rootname $::env(OUTPUT)]_setup.spef
+report_corners "after the setup round"
+record_routing
+global_route -start_incremental
+repair_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_MARGIN) 0 hold_eco {} eco_parasitics
+route_edits hold
 
 filler_placement $::fill_cells
 check_placement -verbose
@@ -270,4 +375,7 @@ write_spef $spef
 read_spef -corner SS $spef
 read_spef -corner FF $spef
 report_corners "after the ECO"
+set hold_wns [corner_slack FF min]
+puts [format "ECO hold target of %s ps %s: hold WNS %.1f ps at FF" $::env(ECO_HOLD_MARGIN) \
+  [expr {$hold_wns >= $::env(ECO_HOLD_MARGIN) ? "met" : "missed"}] $hold_wns]
 report_clock_spread 5_3_eco SS

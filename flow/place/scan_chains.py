@@ -96,9 +96,11 @@ for clock, indices in chains.items():
     flops = sorted(domains.get(clock, []), key=serpentine)
     if not flops:
         raise SystemExit(f"no scan flops on {clock}")
-    share = -(-len(flops) // len(indices))
+    start = 0
     for number, index in enumerate(indices):
-        chain = flops[number * share:(number + 1) * share]
+        length = len(flops) // len(indices) + (1 if number < len(flops) % len(indices) else 0)
+        chain = flops[start:start + length]
+        start += length
 
         # a chain never ends on the first stage of a synchronizer, which must drive nothing else
         for _ in chain:

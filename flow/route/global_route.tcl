@@ -21,10 +21,17 @@ report_corners "global route"
 
 report_clock_spread 5_1_groute SS
 
-# setup at SS and hold at FF with global-route parasitics, then the moved cells' nets again
+# setup at SS and hold at FF with global-route parasitics, then the moved cells' nets again; the
+# hold cells on scan inputs are routed in an incremental session of their own, which leaves their
+# nets marked as changed, and the resizer stops on such nets (EST-0104) until a placement estimate
+# has cleared them
 repair_design
 repair_timing -setup -setup_margin $::setup_margin(grt) -verbose
-repair_hold $::env(HOLD_MARGIN) $::setup_margin(grt)
+repair_hold $::scan_hold_margin(grt) $::hold_margin(grt) $::setup_margin(grt) hold_grt {global_route -start_incremental} {
+  global_route -end_incremental
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+}
 global_route -start_incremental
 set_placement_padding -global -left $::env(DETAIL_PADDING) -right $::env(DETAIL_PADDING)
 detailed_placement

@@ -31,10 +31,34 @@ set setup_margins(anomaly_detector,place) 65
 set setup_margins(anomaly_detector,cts) 35
 set setup_margins(anomaly_detector,grt) 35
 
+# hold margin in ps beyond the 10 ps of uncertainty for the tree and global route stages, to which
+# their hold repair brings every endpoint at FF, the scan inputs and the functional endpoints each
+# to their own; an endpoint left at its margin lands at the ECO's 10 ps or above after routing,
+# extraction and flat timing in 95% of cases, as fitted on signoff-2 (the fit's 95% figures, scan
+# and functional: slice tree 13.8 and 13.7 ps, global route 12.3 and 14.2 ps; top tree 13.5 and
+# 11.1 ps, global route 12.6 and 12.4 ps)
+#
+# the tree stage leaves the scan inputs to global route, whose estimate is closer to the routed
+# result, since a shift link has no setup path that a hold cell could harm; at the tree's margin
+# of 14 ps, 590 of the slice's 721 scan inputs under it needed under 5 ps, and global route at
+# 13 ps then added only 39 cells
+set scan_hold_margins(anomaly_slice,cts) ""
+set scan_hold_margins(anomaly_detector,cts) ""
+set scan_hold_margins(anomaly_slice,grt) 13
+set scan_hold_margins(anomaly_detector,grt) 13
+set hold_margins(anomaly_slice,cts) 14
+set hold_margins(anomaly_slice,grt) 15
+set hold_margins(anomaly_detector,cts) 12
+set hold_margins(anomaly_detector,grt) 13
+
 if {[info exists ::env(LEVEL)]} {
   foreach margin_stage {floorplan place cts grt} {
     if {[info exists setup_margins($::env(LEVEL),$margin_stage)]} {
       set setup_margin($margin_stage) $setup_margins($::env(LEVEL),$margin_stage)
+    }
+    if {[info exists hold_margins($::env(LEVEL),$margin_stage)]} {
+      set hold_margin($margin_stage) $hold_margins($::env(LEVEL),$margin_stage)
+      set scan_hold_margin($margin_stage) $scan_hold_margins($::env(LEVEL),$margin_stage)
     }
   }
 }
