@@ -575,7 +575,7 @@ def main():
     for result in results:
         if args.limit is not None and result["hold_cells"] > args.limit:
             failures.append("%s holds %d hold cells, over the limit of %d" % (result["level"], result["hold_cells"], args.limit))
-        shared = sum(row["cells"] for row in result["classes"] if row["class"] == "scan SI and functional logic on one net")
+        shared = sum(row["cells"] for row in result["classes"] if row["class"] == "scan SI and functional")
         if shared:
             failures.append("%s has %d hold cells that drive both a scan input and functional logic" % (result["level"], shared))
     for failure in failures:
