@@ -86,9 +86,8 @@ is a run of the top-level testbench from the top's design description.
      - The limit is split into 0.5% for a slice and 2.5% for the top, each bump is given as several source points on
        the M9 straps under its pad, and the run-time kit gives M8 and M9 their resistance.
      - ``signoff`` ir check at both levels
-     - the slice drops 0.38% and 0.37% (VDD, VSS) on run route-3; the top's rebuilt grid drops 1.58% and 1.45% on
-       run top-2, against 9.7% on top-1, whose grid reached the spine through the M7 straps alone; both sign-off ir
-       checks pass
+     - in the clean build signoff-2 the slice drops 0.38% and the top 1.58%, and both sign-off ir checks pass; the
+       top's grid had dropped 9.7% on run top-1, when it reached the spine through the M7 straps alone
    * - R10
      - A port split of 0.55 ns outside and 0.42 ns inside uses the whole period after uncertainty, so OCV and the offset
        between the levels give about -80 ps of flat slack while both levels pass. A driving cell on the clock in the
@@ -97,9 +96,9 @@ is a run of the top-level testbench from the top's design description.
      - 0.50 ns outside and 0.40 ns inside, a slice insertion delay target for the top's tree, and slice views written
        from an SDC with no driving cell on the clock.
      - flat timing script in every mode and corner
-     - flat timing of run top-2 with the slice of route-3 (``make flat-timing``): setup +39.1 ps and hold +3.1 ps
-       in every mode and corner, so the split holds; the core skew across both levels is 106.9 ps against 100, a
-       miss of the clock tree, not of the split
+     - flat timing of signoff-2 (``make flat-timing``): setup +19.7 ps and hold +6.4 ps in every mode and corner,
+       so the split holds, and the core skew across both levels is 82.0 ps against 100 (106.9 ps on run top-2, before
+       the tree's balancing)
    * - R11
      - With no sweep, every update of a flood takes the slot, so the write of one op and the read of a later op meet at
        one counter address in one cycle.
@@ -121,8 +120,9 @@ is a run of the top-level testbench from the top's design description.
      - The slice core allows for them, the HB cells are hold-fix cells, and the SRAM clock pins hang on the register
        tree.
      - utilization of the routed slice, cell count of the trial synthesis
-     - the routed slice (run eco-1) holds 3,760 hold cells and fills 55.1% of its core with cells, taps and macros,
-       against the 54% it was sized for; the slice signs off
+     - the routed slice of signoff-2 holds 4,309 hold cells and fills 55.4% of its core with cells, taps and macros,
+       against the 54% it was sized for, and signs off; the census of that build (*Hold cell census of release 1.0*)
+       puts 148 of them at SRAM inputs and 3,352 on scan links, so the shift path, not the macros, drove the count
    * - R14
      - Macro stacks of 151 um leave a south band of about 15 um in a slice, against about 23 um that the buffer and the
        alarm flops need.
@@ -155,8 +155,51 @@ is a run of the top-level testbench from the top's design description.
      - bench run ``+test=keywrite``
      - bench run passes on the RTL at commit 688f592
 
-R9 and R10 rest on runs route-3 and top-2 of *Runs*, R13 on run eco-1, and the others on these runs at commit
-688f592. The sign-off command's bench check ran the twelve bench runs of
+   * - R18
+     - A functional load on a hold cell that a scan link needs has hold slack under the repair margin, so the repair
+       moves it behind that cell, and the cell then serves a functional path that passes sign-off without it.
+     - minor
+     - Scan inputs get delay cells of their own, on their own branch, and the margins are fitted to the routed result.
+     - ``make hold-census`` (no cell drives both a scan input and functional logic), *Hold margin fit*
+     - the census of signoff-3's routed slice finds no cell shared by a scan input and functional logic (1,335 in
+       release 1.0) and passes
+   * - R19
+     - An ECO split of a clock leaf at the median of its sinks puts two chain neighbours on the two halves, and the
+       shift link between them loses hold to the skew of the halves.
+     - minor
+     - The split keeps each run of chain neighbours on one half, and the link census is taken on the final database.
+     - ``make hold-census`` at ``6_final``
+     - signoff-3's slice ECO split no leaf, and its link census at ``6_final`` counts 330 links between leaves; the
+       split was run on signoff-2's routed top (run eco-2), where it kept seven and five scan runs whole
+   * - R20
+     - The ECO sizes cells for setup after its hold repair, and a faster launching flop shortens its scan link, so
+       the routed database ends under the ECO's own hold target (+6.4 ps against 10 at the top in signoff-2).
+     - minor
+     - Hold is the ECO's last edit, on an extraction of the setup round's routes, and the stage reads its own result
+       against the target.
+     - the ECO stage's extraction of its result
+     - the slice's ECO in signoff-3 took hold from +5.5 to +10.0 ps and met its target; on signoff-2's top (run
+       eco-2) the setup round left +7.7 ps and the hold round +10.8 ps, against +6.4 ps in release 1.0
+   * - R21
+     - A new hold allowance in the floorplan settings would size the core again and move the frozen outline.
+     - minor
+     - ``HOLD_BUFFERS`` and ``HOLD_BUFFER_CELL`` stay as frozen, and the census reports them beside the cells placed.
+     - sign-off's die area goal at both levels
+     - the slice's outline stays 86.076 x 188.19 um in signoff-3 and its sign-off die area goal passes
+   * - R22
+     - A chain order that unbalances the chains of a clock, or ends one on a synchronizer's first stage, passes every
+       check of the routed database.
+     - minor
+     - The scan flush's chain trace and the placement check hold both rules, and each fails on such a chain in its
+       self-test.
+     - ``make scan-flush SCAN_FLUSH_STAGE=6_final`` and ``make scan-flush-self-test``, ``check_floorplan.py
+       --self-test``
+     - the scan flush's self-test caught both on copies of signoff-2's databases with their chains rebalanced by
+       script; the placement check's self-test caught the unbalanced chain in CI at e44221a, and its synchronizer case
+       can run only at the top, since a slice has no synchronizer
+
+R9, R10 and R13 rest on the clean build signoff-2 of *Runs*, R18 to R22 on signoff-3 and the trials of *Hold cell
+recovery trials*, and R1 to R8, R11, R12 and R14 to R17 on the runs at commit 688f592 below. The sign-off command's bench check ran the twelve bench runs of
 the top's design description on the RTL (Verilator), and all passed. Both protocol models (``make model``) ended with
 no error, the handshake model after 15,048 states and the counter store model after 1,121,876. The floorplan check
 passed on the globally placed slice, and the global route of the placed slice reported no overflow (28.5% of M2 and

@@ -178,7 +178,36 @@ brings the registers behind each clock gate, each SRAM clock pin and, at the top
 slice's insertion delay from its Liberty view) to the registers' mean arrival, with delay buffers ahead of an early
 group; a late gate's clock pin moves one level up the tree, and a late SRAM leaf or slice pin only loses delay buffers
 of its own. The global route stage repeats the balancing on
-global-route parasitics. Setup is then repaired at SS to the stage margin and hold at FF, with the hold cells alone. In
+global-route parasitics.
+
+Before any repair, ``scan_order.tcl`` orders the chains again on the built tree. The location stitch of placement
+knows nothing of the leaves, so in release 1.0 3,192 of the slice's 4,490 scan links joined two leaves, and 2,741 of
+them carried hold cells (*Hold cell census of release 1.0*). The new order takes each clock's scan flops leaf by leaf,
+the leaves along the placement's serpentine by their flops' centroid and the flops of a leaf along the same strip
+direction, and cuts it into the clock's chains with lengths that differ by at most one flop. A chain whose last flop
+is a synchronizer's first stage swaps its last two flops. The chain ports, their buffers and the net that feeds each
+chain's first scan input stay, and a buffer that fed only a scan input is removed. The slice's chains then cross a
+leaf 330 times.
+
+Setup is then repaired at SS to the stage margin and hold at FF to the stage's hold margins, with the hold cells
+alone, in four steps (``repair_hold`` in ``corners.tcl``):
+
+1. Each scan input under its margin gets delay cells of its own, in front of that input only, so that a shift repair
+   never delays functional logic. The added delay of each size is measured in front of the input of median slack,
+   and each input takes the largest size while its need exceeds that size's delay and then the smallest size that
+   covers the rest. Up to six rounds grow the cells of inputs still short.
+2. The resizer repairs the functional endpoints. Where the scan inputs have a lower margin, or none at this stage,
+   their hold checks are set false in the session while it works and restored after, because the resizer moves every
+   load under its margin behind its cell.
+3. A scan input that the resizer still placed behind one of its cells beside functional loads is moved back ahead of
+   that cell's chain and repaired as in step 1.
+4. Every new hold cell is swapped for the smallest size that keeps its paths' hold margin and loses no setup under the
+   setup margin, since the resizer inserts only the size with the best delay per area (``HB4xp67``).
+
+The tree stage repairs no scan input. A shift link has no setup path that a hold cell could harm, and the tree's
+placement estimate reads hold a few ps low: in a trial the tree placed 734 scan cells at its 14 ps, 590 of them for
+inputs that needed under 5 ps, while global route alone, at 13 ps, found 281 scan inputs short in signoff-3
+(*Hold cell recovery trials*). In
 route-3 and top-2 the SRAM clock pins hung on the nearest existing leaf, and only the slices' clock pins were
 balanced, by placement parasitics. The stage stops when the registers' mean arrival at SS exceeds
 ``CLOCK_LATENCY_TARGET``.
@@ -190,12 +219,17 @@ Global route keeps a share of each layer's capacity for pin access, repairs setu
 and stops on an antenna violation, since the set-up lists no diode. The kit has no antenna rules, so none has been
 found. Detailed routing runs up to 64 iterations and places fill.
 
-The ECO stage works on the routed database with an OpenRCX extraction of it. It buffers output ports that still share
-their net with logic, upsizes or splits each clock buffer whose sinks see more than ``ECO_CLOCK_SLEW`` at SS, repairs
-slew and capacitance where the level asks for it, repairs hold at FF and repairs setup at SS by sizing and flavour
-swaps only. The edits sit between ``global_route -start_incremental`` and ``-end_incremental``, and only the nets whose
-pins changed, or whose cells are new, resized or moved, lose their wires before the detailed router runs; every other
-wire stays. ``extract_parasitics`` rewrites every routed wire as a tree from its driver and drops the router's patches,
+The ECO stage works on the routed database with an OpenRCX extraction of it, in two rounds. The first buffers output
+ports that still share their net with logic, upsizes or splits each clock buffer whose sinks see more than
+``ECO_CLOCK_SLEW`` at SS, repairs slew and capacitance where the level asks for it and repairs setup at SS by sizing
+and flavour swaps only. A split keeps each run of chain neighbours on one half of the leaf, so that it adds no skew to
+a shift link. The second round, on a new extraction of the first round's routes, repairs hold at FF to
+``ECO_HOLD_MARGIN`` in the three steps of the clock tree stage and sizes only its own new cells. Hold comes last
+because setup sizing shortens paths, which took the top's hold from +11.2 to +6.4 ps in signoff-2. In both rounds the
+extraction is read over placement estimates, so that a net which a repair makes or splits gets an estimate of its own
+and not a wire load model (EST-0027). Each round's edits sit between ``global_route -start_incremental`` and
+``-end_incremental``, and only the nets whose pins changed, or whose cells are new, resized or moved, lose their
+wires before the detailed router runs; every other wire stays. ``extract_parasitics`` rewrites every routed wire as a tree from its driver and drops the router's patches,
 which broke the kept wires in the first incremental trials (``checkConnectivity break`` on 4,039 nets, then signal
 11), so the stage copies each signal wire before the extraction and puts it back after. The clock root nets lose
 their double-spacing rule while the router runs, which otherwise flagged about 200 spacing markers on the kept roots.
@@ -404,8 +438,9 @@ A new block takes this block's sets as its first ones, routes once, and fits aga
 4. Copy the trial file over ``flow/rc/layer_rc_LEVEL.tcl``. The set-up then changes, so all stages of all levels
    rerun, and the stage margins must be checked again.
 
-``make fit-rc-self-test`` and ``make correlate-rc-self-test`` show each check failing on a bad input (an extraction cut
-in half, and the layer RC scaled by 1.3). The set-up names the levels whose files it copies
+``make fit-rc-self-test``, ``make correlate-rc-self-test`` and ``make correlate-rc-est-self-test`` show each check
+failing on a bad input (an extraction cut in half, the layer RC scaled by 1.3, and a missing-route warning whose net's
+driver is annotated in full). The set-up names the levels whose files it copies
 (``LEVELS`` in ``make_tech.py``), so a new level is added there.
 
 Stage margins
@@ -542,6 +577,46 @@ there; signoff-2 then ran from the start with the margins above (commit 84f6603)
 error (``flow/rc/stage_wns.tcl``), signoff-1's top stage databases give +99.3, +59.9 and +60.4 ps against +87.1,
 +51.4 and +60.3 ps with the set they were built with, so that set moves placement and the clock tree about 10 ps up
 and leaves global route where it was.
+
+Hold margins
+------------
+
+The clock tree and global route stages repair hold at FF to a hold margin beyond the 10 ps of hold uncertainty, and
+the ECO repairs the routed database to its own target of 10 ps (``ECO_HOLD_MARGIN``). A stage's margin is the one at
+which an endpoint left there lands at 10 ps or more after routing, extraction and flat timing in 95% of cases, for
+the scan inputs and the functional endpoints each. ``make
+fit-hold-margins`` (``scripts/fit_hold_margins.py``) measures each endpoint's change of hold slack from each stage's
+estimate to the routed extraction on one netlist, adds flat timing's loss, and prints the margins for 90, 95 and 99%.
+On signoff-2 (*Hold margin fit*) the 95% figures were these, and ``flow/tech/margins.tcl`` takes them rounded up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 16 16
+
+   * - Level
+     - Tree, scan
+     - Tree, functional
+     - Global route, scan
+     - Global route, functional
+   * - slice
+     - 13.8 ps (none used)
+     - 13.7 ps, 14 ps
+     - 12.3 ps, 13 ps
+     - 14.2 ps, 15 ps
+   * - top
+     - 13.5 ps (none used)
+     - 11.1 ps, 12 ps
+     - 12.6 ps, 13 ps
+     - 12.4 ps, 13 ps
+
+Before the fit both stages used 15 ps. Flat timing takes almost nothing from hold near the margin, so the figures are
+set by the estimates' spread. The 99% figures are 20 ps at the tree and 16 ps at global route, since 1% of the
+placement estimates read 8 to 10 ps optimistic. ``make fit-hold-margins-self-test`` shows the fit failing on a missing
+file, a cut line and a file of another mode.
+
+``make hold-census`` counts the hold cells of a stage by the endpoints that they serve, the scan links by clock leaf,
+and each repaired endpoint's slack with and without its cells (``scripts/hold_census.py``). ``make
+hold-census-self-test`` shows it failing on a hold cell without a load and on a missing extraction.
 
 Traps met on this block
 -----------------------
@@ -758,10 +833,6 @@ The settings of each stage, as this block has them:
      -
      - 200 and 100 um
      - legalizer window after the tree
-   * - ``HOLD_MARGIN``
-     - 15 ps
-     - 15 ps
-     - hold repair at FF beyond the 10 ps of uncertainty, at the tree and global route
 
 .. list-table::
    :header-rows: 1

@@ -878,9 +878,10 @@ between neighbouring scan flops is fixed at the fast corner in ``scan_shift``.
 Synthesis maps every flop to a scan flop, and until the chains are stitched each scan input takes its own flop's
 output, so that it stays a constrained endpoint and no tie cell is placed for it. The flow stitches the chains by
 location after global placement. It orders the scan flops of each clock along a serpentine over vertical strips of the
-core (10 um wide in a slice, 20 um in the top) and cuts the order into chains of equal length, and no chain ends on
-the first stage of a synchronizer. The placement run on the trial synthesis of 2026-12-25 at commit 688f592 gave
-these chains.
+core (10 um wide in a slice, 20 um in the top) and cuts the order into chains whose lengths differ by at most one
+flop, and no chain ends on the first stage of a synchronizer. Once the clock tree is built, the chains are ordered
+again under the same rules, leaf by leaf, so that neighbours in a chain share a clock leaf and a shift link sees no
+skew. The placement run on the trial synthesis of 2026-12-25 at commit 688f592 gave these chains.
 
 .. list-table::
    :header-rows: 1
@@ -1007,7 +1008,15 @@ routed WNS of about 20 to 45 ps.
      - 35 ps
      - the resistance of a large fanout net's routed tree to its far sinks, which the global routes' tree misses
 
-The margins come from the clean builds. At the earlier margins of 90, 60 and 55 ps on both levels, signoff-1's top
+The clock tree and global route stages also repair hold at FF to a hold margin beyond the 10 ps of uncertainty, so
+that an endpoint left at the margin lands at the ECO's own target of 10 ps or more once routed, extracted and timed
+flat. The margins are the 95% figures of the measured change from each stage's estimate to that result on signoff-2,
+rounded up, for scan inputs and functional endpoints each. Functional endpoints are repaired to 14 ps at the slice's
+tree and 15 ps at its global route, and to 12 and 13 ps at the top. Scan inputs are repaired at global route only, to
+13 ps at both levels, each with delay cells of its own. The fit is in
+*Anomaly detector implementation flow*, section Hold margins.
+
+The setup margins come from the clean builds. At the earlier margins of 90, 60 and 55 ps on both levels, signoff-1's top
 routed at +60.9 ps and its stages lay 55.6 to 69.6 ps under it, and a first try of signoff-2 routed the slice at
 +52.2 ps, 50.8 to 53.3 ps under its stages. With the margins above, signoff-2 routed the slice at +37.3 ps and the
 top at +19.9 ps, and their stages lay 36.5 to 39.3 ps and 18.8 to 23.2 ps under them. The stage figures of every run,
@@ -1064,12 +1073,15 @@ fakeregfile Liberty views are typical only, and they carry a 10% derate.
 SRAM hold
 ~~~~~~~~~
 
-The macro inputs need 50 ps of hold, 55 ps with the derate, against a flop's clock to output of 29 to 39 ps at FF,
-so every macro input needs about five hold buffers. A counter macro has 80 driven inputs (its write mask is constant)
-and a baseline macro 74, 616 a slice, which gives about 3,100 hold buffers a slice. The top's key and log macros have
-436 driven inputs and need about 2,200. These are estimates, and the slice floorplan allows area for 3,500 buffers.
-The HB cells are in the hold-fix cell list, and the SRAM clock pins hang on the register tree so that the launching
-flops and the macros share most of their clock path.
+The macro inputs need 50 ps of hold, 55 ps with the derate, against a flop's clock to output of 29 to 39 ps at FF.
+A counter macro has 80 driven inputs (its write mask is constant) and a baseline macro 74, 616 a slice, and the top's
+key and log macros have 436. The plan took about five hold buffers an input, about 3,100 a slice and 2,200 at the
+top, and the slice floorplan allows area for 3,500 buffers of ``BUFx2`` size. That allowance sized the frozen core
+and stays as it is. The HB cells are in the hold-fix cell list, and the SRAM clock pins hang on the register tree so
+that the launching flops and the macros share most of their clock path, so the macro inputs need far fewer cells
+than planned. The routed slice of signoff-3 holds 175 hold cells at SRAM inputs and 2,280 in all, against 148 and
+4,309 in release 1.0, where most of the cells served scan links (*Anomaly detector integration notes*, section Hold
+cells). A level holds at most 2,500 hold cells, and none drives both a scan input and functional logic.
 
 Coalescing depth
 ~~~~~~~~~~~~~~~~

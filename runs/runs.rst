@@ -1,10 +1,10 @@
 Runs
 ====
 
-Every run was made on this machine with the project's own flow at 8 threads. Timing is at the SS corner with 5%
-derates and 10% on the typical-only SRAM views, so every figure that involves a macro path is an estimate. WNS is
-before the stage margin unless the column says otherwise. Placement figures come from placement parasitics with
-ideal clocks.
+Every run was made on this machine with the project's own flow at 8 threads unless its row says otherwise. Timing is
+at the SS corner with 5% derates and 10% on the typical-only SRAM views, so every figure that involves a macro path is
+an estimate. WNS is before the stage margin unless the column says otherwise. Placement figures come from placement
+parasitics with ideal clocks.
 
 .. list-table::
    :header-rows: 1
@@ -237,6 +237,64 @@ ideal clocks.
      - 0 router markers; sign-off DRC and LVS pass
      - 78.4% of the core with the slices
      - :doc:`signoff_2`
+   * - hold-1
+     - ahead of f6a71bc
+     - slice
+     - scan chains ordered on the tree, scan cells of their own sized by need, one hold margin a stage (14 and
+       15 ps), in a build folder of its own
+     - +20.8 routed and extracted; +40.7 at global route
+     - 0
+     - +10.2
+     - 0
+     - not signed off (sign-off ran, only its record check failed)
+     - 3,166 hold cells
+     - :doc:`hold_recovery`
+   * - hold-2
+     - ahead of f6a71bc
+     - slice
+     - scan inputs at 13 ps at global route, hidden from the resizer by ``set_disable_timing``; to global route
+     - +41.1 at global route
+     - 0
+     - +14.0
+     - 0
+     - not routed
+     - 3,139 hold cells, 28 shared by scan and functional loads
+     - :doc:`hold_recovery`
+   * - hold-3
+     - f6a71bc
+     - slice
+     - no scan repair at the tree, scan inputs hidden by a session false path, taken back from the resizer's cells;
+       to global route
+     - +41.1 at global route
+     - 0
+     - +7.2
+     - 0
+     - not routed
+     - 2,263 hold cells, none shared
+     - :doc:`hold_recovery`
+   * - eco-2
+     - ahead of e44221a
+     - top
+     - the two-round ECO on signoff-2's routed top, 4 threads
+     - +16.4 routed and extracted (+14.8 before)
+     - 0
+     - +10.8 (+11.2 before, +7.7 after the setup round)
+     - 0
+     - 0 violations after both incremental routes
+     - 19 cells and 40 nets, then 3 cells and 6 nets
+     - :doc:`hold_recovery`
+   * - signoff-3
+     - f6a71bc
+     - slice
+     - clean ``make signoff`` at 12 threads; ECO added 17 hold cells; sign-off at e44221a on its build with
+       ``--record``
+     - +16.2 routed and extracted (+16.2 in sign-off); +41.1 at global route, +1.1 after its margin
+     - 0
+     - +10.0
+     - 0
+     - 0 router markers; sign-off DRC and LVS pass
+     - 53.7% utilization, 2,280 hold cells
+     - :doc:`signoff_3`
 
 Trials on the databases of route-3 and top-2 ahead of signoff-1, in scratch folders: the clock sink balancing
 (:doc:`clock_balance`), the incremental ECO route (:doc:`eco_incremental`) and the top's placement endpoints against
