@@ -186,8 +186,7 @@ proc run_root {name} {
   return $name
 }
 
-# the flops of a leaf that follow each other in a scan chain, as runs in chain order, so that a
-# split of the leaf keeps neighbours together and adds no skew to a shift path
+# the flops of a leaf that follow each other in a scan chain, as runs in chain order
 proc chain_runs {sinks} {
   set run_of [dict create]
   set sink_of [dict create]
@@ -276,9 +275,8 @@ dict for {name inst} $slow_buffers {
     continue
   }
 
-  # the largest buffer already: a copy of it takes half of the sinks, split at the median along
-  # the longer side of their box with each scan run kept whole, the half whose centroid lies
-  # further from it
+  # the largest buffer already: a copy of it takes part of the sinks, split along the longer side
+  # of their box, the part whose centroid lies further from it
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
   set sinks {}
@@ -291,26 +289,40 @@ dict for {name inst} $slow_buffers {
   set ys [lmap sink $sinks {lindex $sink 2}]
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set runs {}
-  foreach run [chain_runs $sinks] {
-    set mean [expr {[tcl::mathop::+ {*}[lmap sink $run {lindex $sink $axis}]] / double([llength $run])}]
-    lappend runs [list $mean $run]
-  }
-  set near {}
-  set far {}
-  foreach run [lsort -real -index 0 $runs] {
-    if {[llength $near] < [llength $sinks] / 2} {
-      lappend near {*}[lindex $run 1]
-    } else {
-      lappend far {*}[lindex $run 1]
+  # the cut along that side that leaves the shorter of the two spans at its longest, which is the
+  # median for evenly spread sinks and the gap between two clusters of them
+  set sorted [lsort -integer -index $axis $sinks]
+  set positions [lmap sink $sorted {lindex $sink $axis}]
+  set count [llength $positions]
+  set cut [expr {$count / 2}]
+  set best ""
+  for {set index 1} {$index < $count} {incr index} {
+    set span [expr {max([lindex $positions $index-1] - [lindex $positions 0], \
+      [lindex $positions end] - [lindex $positions $index])}]
+    if {$best eq "" || $span < $best || ($span == $best && abs($index - $count / 2) < abs($cut - $count / 2))} {
+      set best $span
+      set cut $index
     }
   }
+  set near [lrange $sorted 0 [expr {$cut - 1}]]
+  set far [lrange $sorted $cut end]
 
-  # a leaf that is one run is cut at its middle in chain order, which breaks a single link
-  if {![llength $far]} {
-    set half [expr {[llength $near] / 2}]
-    set far [lrange $near $half end]
-    set near [lrange $near 0 [expr {$half - 1}]]
+  # chain neighbours that the cut puts on two halves; the hold round repairs their links on its
+  # extraction, since keeping whole runs together left sinks 170 um apart on one buffer
+  set far_names [dict create]
+  foreach sink $far {
+    dict set far_names [[[lindex $sink 0] getInst] getName] 1
+  }
+  set broken 0
+  foreach run [chain_runs $sinks] {
+    set previous ""
+    foreach sink $run {
+      set side [dict exists $far_names [[[lindex $sink 0] getInst] getName]]
+      if {$previous ne "" && $previous != $side} {
+        incr broken
+      }
+      set previous $side
+    }
   }
   lassign [$inst getLocation] x0 y0
   set origin [expr {$axis == 1 ? $x0 : $y0}]
@@ -335,7 +347,7 @@ dict for {name inst} $slow_buffers {
   }
   $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
   $copy setPlacementStatus PLACED
-  puts "clock slew: $name split, [llength $far] of [llength $sinks] sinks in [llength $runs] scan runs on [$copy getName]"
+  puts "clock slew: $name split, [llength $far] of [llength $sinks] sinks on [$copy getName], $broken scan links across it"
 }
 # the edits above change nets outside the resizer, which stops on them (EST-0104) until they
 # have an estimate of their own
