@@ -444,8 +444,61 @@ behavioural SRAM models, and are estimates:
 - the power, current and IR figures, through the 3 mW a macro
 - DRC and LVS, which take each macro as its LEF pins
 - the simulations of the bench and of the netlists, which use the behavioural models of the two macros
-- the hold buffers counted in the slice's area (4,309 hold cells in signoff-2), which follow from the macros' hold
-  times.
+- the hold cells at the SRAM inputs (175 of the slice's 2,280 in signoff-3), which follow from the macros' typical
+  hold times.
+
+Hold cells
+----------
+
+The census of the routed levels (``make hold-census``) sorts the hold cells by the endpoints that their chains reach.
+In release 1.0 most of them served the scan shift path. The chains had been stitched by location before the clock
+tree existed, so two thirds of the scan links joined two clock leaves, and every repair placed the largest delay cell.
+From release 1.1 the chains are ordered again on the built tree, scan inputs get cells of their own, and every cell is
+sized to its need.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 14 14
+
+   * - Hold cells, routed
+     - Slice, signoff-2
+     - Slice, signoff-3
+     - Top, signoff-2
+     - Top, signoff-3
+   * - scan inputs only
+     - 2,017
+     - 292
+     - 1,798
+     - 652
+   * - scan inputs and functional logic on one net
+     - 1,335
+     - 0
+     - 1,877
+     - 0
+   * - functional logic
+     - 643
+     - 1,635
+     - 519
+     - 827
+   * - flop D inputs
+     - 166
+     - 178
+     - 89
+     - 77
+   * - SRAM inputs
+     - 148
+     - 175
+     - 145
+     - 135
+   * - all
+     - 4,309
+     - 2,280
+     - 4,428
+     - 1,691
+
+The top's figures count its own logic. In signoff-3 the slice's chains cross a clock leaf 330 times and the top's 665
+times, and 287 and 624 scan links carry cells, most of them one ``HB1xp67``. The slice's floorplan still allows area for 3,500 hold buffers of ``BUFx2`` size
+(``HOLD_BUFFERS``, ``HOLD_BUFFER_CELL``), the frozen input that sized its core.
 
 Not analysed
 ------------
@@ -477,9 +530,10 @@ The make of the clean build signoff-2 ended ``17 passed, 0 failed``, and the sig
    * - Item
      - Figure and cause
    * - hold after the ECO
-     - The ECO stage leaves hold under its own 10 ps target at the top. Its extraction reads +11.2 ps before the ECO
-       and +6.4 ps after it, and sign-off reads +6.4 ps at FF (``u_dispatch.desc_prefix[4]_reg`` to the scan input
-       of ``u_dispatch.desc_prefix[2]_reg``). The slice ends at +11.3 ps in sign-off (signoff-2).
+     - In signoff-2 the ECO stage left hold under its own 10 ps target at the top (+11.2 ps before the ECO, +6.4 ps
+       after it and in sign-off), since its setup sizing came after its hold repair. In signoff-3 it repairs hold
+       last, on an extraction of its setup round, and ends at +10.0 ps at both levels (top: +2.5 ps after the setup
+       round).
    * - global-route estimate of the layer RC check
      - The estimate from global routes can miss a pin whose cell the ECO resized across a GCell edge (EST-0026,
        ``hold4900/Y`` in signoff-1). The check lists such a pin beside the global-route figure, which no limit holds.

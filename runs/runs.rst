@@ -295,6 +295,18 @@ parasitics with ideal clocks.
      - 0 router markers; sign-off DRC and LVS pass
      - 53.7% utilization, 2,280 hold cells
      - :doc:`signoff_3`
+   * - signoff-3
+     - f6a71bc
+     - top
+     - the same build; the ECO split one leaf, then 23 cells and 50 nets, 8 hold cells and 16 nets; sign-off at
+       e44221a
+     - +38.1 routed and extracted (+38.1 in sign-off); +66.5 at global route, +31.5 after its margin
+     - 0
+     - +10.0
+     - 0
+     - 0 router markers; sign-off fails on clock slew at TT (3 pins, 88.8 ps)
+     - 1,691 hold cells
+     - :doc:`signoff_3`
 
 Trials on the databases of route-3 and top-2 ahead of signoff-1, in scratch folders: the clock sink balancing
 (:doc:`clock_balance`), the incremental ECO route (:doc:`eco_incremental`) and the top's placement endpoints against

@@ -15,42 +15,58 @@ The design has two levels: the top `anomaly_detector` with its own logic and fou
 notes for chip integration are [doc/integration.rst](doc/integration.rst) and the flow is described in
 [doc/flow.rst](doc/flow.rst).
 
-**Release 1.0 is commit 84f6603, and the block is signed off at both levels.** From a fresh
+**Release 1.0 is the build of commit 84f6603, recorded at commit 775bcb6, and the block is signed off at both
+levels.** From a fresh
 clone of that commit with an empty build folder, `make signoff NUM_THREADS=14 ROUTE_THREADS=14 SIGNOFF_CORES=14`
 (run signoff-2) built both levels from synthesis to GDS and ended `17 passed, 0 failed`, with both levels `SIGNOFF
 PASS` (slice 29 checks, top 31) and every project check passing. `make handoff` then wrote and read back all 82
 hand-off views, and `signoff run --release` ended `SIGNOFF PASS` at both levels. The record is
 [runs/signoff_2.rst](runs/signoff_2.rst).
 
+**Release 1.1, the hold-fix area recovery, is not recorded yet.** Its flow is commit f6a71bc, which orders the scan
+chains again on the built clock tree, gives scan inputs delay cells of their own, sizes every hold cell to its need,
+takes each stage's hold margins from a fit to the routed result, and makes hold the ECO's last edit. In its clean build signoff-3 the slice signs off
+(2,280 hold cells against 4,309), and the top meets every hold-fix target but fails sign-off on the clock slew of
+three pins at TT (88.8 ps against 60), which an ECO clock leaf split caused; the fix (commit c076752) has not been
+built yet.
+The record so far is [runs/signoff_3.rst](runs/signoff_3.rst), the trials behind the flow are in
+[runs/hold_recovery.rst](runs/hold_recovery.rst), and the census of the hold cells is in
+[runs/hold_census_1_0.rst](runs/hold_census_1_0.rst) and [runs/hold_census_signoff_3.rst](runs/hold_census_signoff_3.rst).
+
 ## Targets and measured results
 
-Figures are from the clean build signoff-2 at commit 84f6603 ([runs/signoff_2.rst](runs/signoff_2.rst)). Timing is
-at SS (0.63 V, 100 C) with 5% OCV, hold also at FF, with parasitics that sign-off extracts from the routed layout.
-Every figure on a path that touches an SRAM rests on the typical-only macro views with a 10% derate, and every power
-and IR figure on 3 mW a macro, so these are estimates.
+Figures are from the clean build signoff-2 at commit 84f6603 ([runs/signoff_2.rst](runs/signoff_2.rst)), release 1.0,
+and from signoff-3 at commit f6a71bc ([runs/signoff_3.rst](runs/signoff_3.rst)), whose sign-off runs used the
+scripts of e44221a; a blank cell was not measured there. Timing is at SS
+(0.63 V, 100 C) with 5% OCV, hold also at FF, with parasitics that sign-off extracts from the routed layout. Every
+figure on a path that touches an SRAM rests on the typical-only macro views with a 10% derate, and every power and IR
+figure on 3 mW a macro, so these are estimates.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| core clock, slice | 1.0 GHz, setup uncertainty 30 ps, hold 10 ps | setup +37.3 ps, hold +11.3 ps, every mode and corner; `SIGNOFF PASS` | slice sign-off, signoff-2 |
-| core clock, top | 1.0 GHz | setup +19.9 ps, hold +6.4 ps, every mode and corner; `SIGNOFF PASS` | top sign-off, signoff-2 |
-| fabric clock | 400 MHz, asynchronous, 75 ps uncertainty | crossings bounded and passing | top sign-off, signoff-2 |
-| flat timing across the hierarchy | no negative slack in any mode or corner | setup +19.7 ps (SS), hold +6.4 ps (FF), every driver annotated | `make flat-timing`, signoff-2 |
-| core skew across the hierarchy | at most 100 ps | 82.0 ps at worst (SS, late), 69.7 ps early, 81.2 ps late at FF, over all 22,018 flops | `make flat-timing`, signoff-2 |
-| throughput | one descriptor per cycle | 1.0 descriptors a cycle over a 50,515-cycle window | bench `+test=workload`, signoff-2 |
-| descriptor latency | fixed, at most 12 cycles | 10 cycles, spread 0, in every bench run | top sign-off goals and `make latency`, signoff-2 |
-| slice cells | estimate 25,000 (limit 50,000) | 31,263 synthesized | slice sign-off, signoff-2 |
-| top cells, own logic | estimate 13,000 (limit 26,000) | 15,799 synthesized | top sign-off, signoff-2 |
-| slice utilization | 54% | 55.4% routed | `make measures`, signoff-2 |
-| SLVT share | at most 35% of cells | 19.89% (slice), 10.31% (top) | `make measures`, signoff-2 |
-| channels between slices | at most 12 um | 11.988 um | `make measures`, signoff-2 |
-| outline | frozen at RTL freeze | top 384.912 x 240.57 um (92,598 um2); slice 86.076 x 188.19 um (16,199 um2) | sign-off goals, signoff-2 |
-| routing layers | slice M1-M6, top M1-M7, M8-M9 power | sign-off's routing check passes at both | sign-off, signoff-2 |
-| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.38%, top 1.58% | sign-off, signoff-2 |
-| power | estimate | slice 64.1 mW, top 294.4 mW | sign-off, signoff-2 |
-| layer RC correlation | within 5% on 95% of the worst 1,000 paths | slice 99.5%, top 98.6% on the routed wires | `make correlate-rc-levels`, signoff-2 |
-| stage margin correlation | no more optimistic than routed, at most 50 ps pessimistic | slice 36.5 to 39.3 ps, top 18.8 to 23.2 ps pessimistic | `make correlate-margins-levels`, signoff-2 |
-| coverage | 90% of lines and branches | 100% of lines and branches at both levels, with reasoned exclusions | sign-off, signoff-2 |
-| mutants | 85% of 30 and 70% of 20 in control logic | slice 28 of 30 and 18 of 20, top 27 of 30 and 19 of 20 | sign-off, signoff-2 |
+| Target | Specification | Release 1.0 (signoff-2) | Signoff-3 | Run |
+|---|---|---|---|---|
+| core clock, slice | 1.0 GHz, setup uncertainty 30 ps, hold 10 ps | setup +37.3 ps, hold +11.3 ps; `SIGNOFF PASS` | setup +16.2 ps, hold +10.0 ps; `SIGNOFF PASS` (28 checks and the record) | slice sign-off |
+| core clock, top | 1.0 GHz | setup +19.9 ps, hold +6.4 ps; `SIGNOFF PASS` | top: setup +38.1 ps, hold +10.0 ps; `SIGNOFF FAIL` on clock slew at TT (3 pins) | top sign-off |
+| fabric clock | 400 MHz, asynchronous, 75 ps uncertainty | crossings bounded and passing | slice has none | top sign-off |
+| flat timing across the hierarchy | no negative slack in any mode or corner | setup +19.7 ps (SS), hold +6.4 ps (FF), every driver annotated | setup +19.3 ps, hold +0.6 ps | `make flat-timing` |
+| core skew across the hierarchy | at most 100 ps | 82.0 ps at worst (SS, late) over all 22,018 flops | 90.7 ps | `make flat-timing` |
+| throughput | one descriptor per cycle | 1.0 descriptors a cycle over a 50,515-cycle window | 1.0 | bench `+test=workload` |
+| descriptor latency | fixed, at most 12 cycles | 10 cycles, spread 0 | 10 cycles | sign-off goals, `make latency` |
+| slice cells | estimate 25,000 (limit 50,000) | 31,263 synthesized | 31,263 synthesized, 33,637 placed (35,673) | slice sign-off |
+| top cells, own logic | estimate 13,000 (limit 26,000) | 15,799 synthesized | 15,799 synthesized, 19,644 placed (22,242) | top sign-off |
+| slice utilization | 54%, and within one point of it routed | 55.4% routed | 53.7% routed | slice sign-off |
+| hold cells routed | at most 2,500 a level | slice 4,309, top 4,428 | slice 2,280, top 1,691 | `make hold-census` |
+| hold cells shared by a scan input and functional logic | none unless the functional path needs it | slice 1,335, top 1,877 | none at either level | `make hold-census` |
+| ECO's own hold target | 10 ps after the ECO | slice +11.3 ps, top +6.4 ps (missed) | +10.0 ps at both levels | ECO stage |
+| power | not above release 1.0 | slice 64.1 mW, top 294.4 mW | slice 64.06 mW, top 294.59 mW (0.19 mW over) | sign-off |
+| SLVT share | at most 35% of cells | 19.89% (slice), 10.31% (top) | | `make measures` |
+| channels between slices | at most 12 um | 11.988 um | unchanged floorplan | `make measures` |
+| outline | frozen at RTL freeze | top 384.912 x 240.57 um; slice 86.076 x 188.19 um | unchanged, goals pass | sign-off goals |
+| routing layers | slice M1-M6, top M1-M7, M8-M9 power | sign-off's routing check passes at both | passes | sign-off |
+| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.38%, top 1.58% | slice 0.38%, top 1.58% | sign-off |
+| layer RC correlation | within 5% on 95% of the worst 1,000 paths | slice 99.5%, top 98.6% | slice 98.3% | `make correlate-rc-levels` |
+| stage margin correlation | no more optimistic than routed, at most 50 ps pessimistic | slice 36.5 to 39.3 ps, top 18.8 to 23.2 ps pessimistic | slice 15.1 to 18.2 ps pessimistic | `make correlate-margins-levels` |
+| coverage | 90% of lines and branches | 100% at both levels | 100% at both levels | sign-off |
+| mutants | 85% of 30 and 70% of 20 in control logic | slice 28 of 30 and 18 of 20, top 27 of 30 and 19 of 20 | slice 28 of 30 and 18 of 20, top 27 of 30 and 19 of 20 | sign-off |
 
 In signoff-2 the scan flush of both routed levels passes for all 21 chains and the four-state reset simulation
 passes.
@@ -64,35 +80,46 @@ Floorplan and the locked limits (die area of each level).
 ## What is closed and what is open
 
 Closed:
-- Specification, interface document and review table (R1 to R17), the two Murphi models (`make model`), the Python
+- Specification, interface document and review table (R1 to R22), the two Murphi models (`make model`), the Python
   reference model and its vectors, the full-size RTL (frozen), and the self-checking testbench with 100% line and
-  branch coverage and the mutant bars met at both levels.
-- One clean `make signoff` at one commit (signoff-2, 84f6603) with both levels `SIGNOFF PASS` and every project check
-  passing, `make handoff` and the release runs on its build.
-- Core clock skew across the hierarchy: 82.0 ps at worst in signoff-2 (106.9 ps in top-2). The SRAM clock pins have
-  leaves of their own, and the registers behind each clock gate, each SRAM clock pin and each slice clock pin are
-  balanced to the registers' mean after the tree and again on global-route parasitics
-  ([runs/clock_balance.rst](runs/clock_balance.rst)). A tree buffer that the balancing leaves without a load is
-  removed, so flat timing's annotation check passes.
+  branch coverage and the mutant bars met at both levels. The testbench and its cases are locked as released.
+- Release 1.0: one clean `make signoff` at one commit (signoff-2, 84f6603) with both levels `SIGNOFF PASS` and every
+  project check passing, `make handoff` and the release runs on its build.
+- Core clock skew across the hierarchy: 82.0 ps at worst in signoff-2 (106.9 ps in top-2)
+  ([runs/clock_balance.rst](runs/clock_balance.rst)).
 - Stage margins of each level (slice 75, 45 and 40 ps, top 65, 35 and 35 ps), derived in the specification's
-  section Stage margins from route-3, top-2, signoff-1 and a first try of signoff-2.
+  section Stage margins.
+- Hold margins of each stage, for scan inputs and functional endpoints each, fitted on signoff-2 (`make
+  fit-hold-margins`, [runs/hold_margin_fit.rst](runs/hold_margin_fit.rst)).
 - Layer RC of each level fitted to that level's own extraction by each net's relative error
   ([runs/rc_refit.rst](runs/rc_refit.rst)); M7 keeps the rules' values (specification, section Layer RC).
-- The ECO stage routes only the nets that it changed ([runs/eco_incremental.rst](runs/eco_incremental.rst)).
-- `make handoff` writes the hand-off views of both levels and reads them back (82 files in signoff-2); its self-test
-  fails on a cut SPEF and a missing Liberty view.
-- Integration notes and the flow document (doc/integration.rst, doc/flow.rst), with the figures of signoff-2.
+- The hold cell census (`make hold-census`), which fails over 2,500 cells in a level or on a cell shared by a scan
+  input and functional logic; the chain rules (balanced lengths, no chain ending on a synchronizer's first stage) in
+  the scan flush and in the placement check; a self-test for each, and for the layer RC check's allowance of pins
+  without a global route; `make stage-wns` for a layer RC under trial.
+- The hold-fix flow of release 1.1, on the slice: 2,280 hold cells routed against 4,309, none shared, 53.7%
+  utilization against 55.4%, 64.06 mW, and the ECO's own target met (signoff-3).
+- `make handoff` writes the hand-off views of both levels and reads them back; its self-test fails on a cut SPEF and a
+  missing Liberty view.
 
-Open (no row in `signoff/pending`, since no check misses):
-- The ECO stage leaves hold under its own 10 ps target: at the top its extraction reads +11.2 ps hold and +14.8 ps
-  setup before the ECO and +6.4 and +19.9 ps after it (signoff-2), so its setup sizing took hold down, and sign-off
-  reads +6.4 ps. Its repairs of new and resized nets run on wire-load
-  estimates (EST-0027 in the stage's log). Sign-off's hold passes at every corner.
-- The top's setup WNS is +19.9 ps and its register spread 68.8 ps in signoff-2 (+57.6 and 44.4 ps in signoff-1), the
-  price of margins low enough for the correlation bar.
-- The estimate from global routes can miss a pin whose cell the ECO resized across a GCell edge (EST-0026, seen once
-  in signoff-1, not in signoff-2); the layer RC check lists such a pin beside that leg's figure, which no limit holds.
-  The global router itself gave the same miss on a fresh route, so the ECO's guides are not the only cause.
+Open:
+- Release 1.1 is not recorded. In signoff-3 the top fails sign-off on the clock slew of three pins at TT (88.8 ps
+  against 60): the ECO split a leaf whose one scan run it kept whole, so both halves kept flops 170 um apart. The
+  split of commit c076752 cuts at the gap between the sinks instead; it was checked on that top's routed database
+  only, and needs a clean build, `make handoff` and the release runs. Release 1.0 stays the signed-off release.
+- The top's power in signoff-3 is 294.59 mW, 0.19 mW over release 1.0's, a miss of that target on one build; the
+  cause was not analysed.
+- Flat hold at FF fell to +0.6 ps (+6.4 ps in release 1.0) on a path from the top's dispatch register to a slice's
+  port register, with +10.0 ps at each level alone; the path was not read further.
+- The slice's routed setup WNS fell from +37.3 to +16.2 ps, while global route read about the same (+41.1 against
+  +40.8 ps). The worst path starts and ends where release 1.0's did but passes a select net of 80 loads, which the
+  routed extraction reads slower than the global routes; the cause was not analysed. The stage margin check still
+  passes (15.1 to 18.2 ps pessimistic).
+- Most of the slice's hold cells now serve functional paths (1,988 of 2,280, against 957 in release 1.0), since the
+  cells that had served a scan input and its flop's functional loads at once are split. Why so many functional paths
+  need hold cells was not analysed; the tree stage found 1,286 functional endpoints under its margin.
+- The census of the release's own commit f6a71bc did not check shared cells (a wrong class name, found by its new
+  self-test); the census of e44221a ran on signoff-3's slice and passed.
 - The fitted layer RC reads the total C of all nets 6.6% (slice) and 7.7% (top) under the extraction, since it fits
   each net's relative error; long nets read optimistic by about that much.
 - The M7 layer RC keeps the rules' values, since the top routes only 1,464 um on it.
@@ -125,6 +152,8 @@ clone with an empty HOME at commit 775bcb6 passed all 13 steps in about 18 minut
 | `make latency` | the descriptor latency that the bench measures |
 | `make fit-rc`, `correlate-rc`, `correlate-margins` | the layer RC fit and both correlation results of one level (`RC_LEVEL`); `correlate-rc-levels` and `correlate-margins-levels` run both |
 | `make handoff` | the hand-off views of both levels with their read-back (`handoff-self-test` shows it failing) |
+| `make hold-census` | hold cells by the endpoints that they serve, scan links by clock leaf, repaired endpoints' slack, at any stage (`CENSUS_STAGE`); fails over 2,500 cells a level or on a shared cell |
+| `make fit-hold-margins`, `make stage-wns` | the hold margin fit of each stage from a build, and each stage's setup WNS with a layer RC under trial |
 | `make scan-flush` | the scan shift simulation of both levels (`SCAN_FLUSH_STAGE=6_final` for the routed ones) |
 | `make reset-x` | the four-state reset simulation |
 | `make function` | `signoff run --only lock,design,bench,mutants,coverage` at both levels |
