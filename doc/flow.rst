@@ -439,7 +439,7 @@ A new block takes this block's sets as its first ones, routes once, and fits aga
    rerun, and the stage margins must be checked again.
 
 ``make fit-rc-self-test``, ``make correlate-rc-self-test`` and ``make correlate-rc-est-self-test`` show each check
-failing on a bad input (an extraction cut in half, the layer RC scaled by 1.3, and a missing-route warning whose net's
+failing on a bad input (an extraction cut in half, the layer RC scaled by 2, and a missing-route warning whose net's
 driver is annotated in full). The set-up names the levels whose files it copies
 (``LEVELS`` in ``make_tech.py``), so a new level is added there.
 
