@@ -16,22 +16,21 @@ notes for chip integration are [doc/integration.rst](doc/integration.rst) and th
 [doc/flow.rst](doc/flow.rst).
 
 **Release 1.0 is the build of commit 84f6603, recorded at commit 775bcb6, and the block is signed off at both
-levels.** From a fresh
-clone of that commit with an empty build folder, `make signoff NUM_THREADS=14 ROUTE_THREADS=14 SIGNOFF_CORES=14`
-(run signoff-2) built both levels from synthesis to GDS and ended `17 passed, 0 failed`, with both levels `SIGNOFF
-PASS` (slice 29 checks, top 31) and every project check passing. `make handoff` then wrote and read back all 82
-hand-off views, and `signoff run --release` ended `SIGNOFF PASS` at both levels. The record is
+levels.** From a fresh clone of that commit with an empty build folder, `make signoff NUM_THREADS=14 ROUTE_THREADS=14
+SIGNOFF_CORES=14` (run signoff-2) built both levels from synthesis to GDS and ended `17 passed, 0 failed`, with both
+levels `SIGNOFF PASS` (slice 29 checks, top 31) and every project check passing. `make handoff` then wrote and read
+back all 82 hand-off views, and `signoff run --release` ended `SIGNOFF PASS` at both levels. The record is
 [runs/signoff_2.rst](runs/signoff_2.rst).
 
 **Release 1.1, the hold-fix area recovery, is not recorded yet.** Its flow is commit f6a71bc, which orders the scan
 chains again on the built clock tree, gives scan inputs delay cells of their own, sizes every hold cell to its need,
-takes each stage's hold margins from a fit to the routed result, and makes hold the ECO's last edit. In its clean build signoff-3 the slice signs off
-(2,280 hold cells against 4,309), and the top meets every hold-fix target but fails sign-off on the clock slew of
-three pins at TT (88.8 ps against 60), which an ECO clock leaf split caused; the fix (commit c076752) has not been
-built yet.
-The record so far is [runs/signoff_3.rst](runs/signoff_3.rst), the trials behind the flow are in
-[runs/hold_recovery.rst](runs/hold_recovery.rst), and the census of the hold cells is in
-[runs/hold_census_1_0.rst](runs/hold_census_1_0.rst) and [runs/hold_census_signoff_3.rst](runs/hold_census_signoff_3.rst).
+takes each stage's hold margins from a fit to the routed result, and makes hold the ECO's last edit. In its clean
+build signoff-3 the slice signs off (2,280 hold cells against 4,309), and the top meets the hold cell and ECO targets
+but fails sign-off on the clock slew of three pins at TT (88.8 ps against 60), which an ECO clock leaf split caused;
+the fix (commit c076752) has not been built yet. The record so far is [runs/signoff_3.rst](runs/signoff_3.rst), the
+trials behind the flow are in [runs/hold_recovery.rst](runs/hold_recovery.rst), and the census of the hold cells is in
+[runs/hold_census_1_0.rst](runs/hold_census_1_0.rst) and
+[runs/hold_census_signoff_3.rst](runs/hold_census_signoff_3.rst).
 
 ## Targets and measured results
 
@@ -123,7 +122,7 @@ Open:
   cells that had served a scan input and its flop's functional loads at once are split. Why so many functional paths
   need hold cells was not analysed; the tree stage found 1,286 functional endpoints under its margin.
 - The census of the release's own commit f6a71bc did not check shared cells (a wrong class name, found by its new
-  self-test); the census of e44221a ran on signoff-3's slice and passed.
+  self-test); the census of e44221a ran on both levels of signoff-3 and passed.
 - The fitted layer RC reads the total C of all nets 6.6% (slice) and 7.7% (top) under the extraction, since it fits
   each net's relative error; long nets read optimistic by about that much.
 - The M7 layer RC keeps the rules' values, since the top routes only 1,464 um on it.
@@ -142,7 +141,8 @@ The test command is `bash .ci/run`, which installs what it uses and runs `make c
 tests, the four-state reset simulation and its self-test, the latency check's self-test, the bench, coverage and
 mutants at both levels, the flow through global placement of the slice, the floorplan and scan check with its
 self-test, and `signoff run --early` at both levels. It ends with a line `N passed, N failed`. The run on a fresh
-clone with an empty HOME at commit 775bcb6 passed all 13 steps in about 18 minutes at 8 threads.
+clone with an empty HOME at commit c076752 passed all 13 steps in about 18 minutes at 8 threads; the later commits
+change documents and the correlation self-test, which CI does not run.
 
 | Command | Result |
 |---|---|
