@@ -49,8 +49,7 @@ proc repair_hold {scan_margin margin setup_margin prefix begin_edit end_edit} {
   # the scan inputs leave the resizer's view while it works to a higher margin than theirs, or
   # where a stage leaves them to a later one, or it would move them behind its cells; the false
   # path lives only in this session and is taken out again before anything else is timed
-  set scan_inputs [lsearch -all -inline -not [lmap pin [sta::all_registers -data_pins] {
-    expr {[[[sta::sta_to_db_pin $pin] getMTerm] getName] eq "SI" ? $pin : ""}}] {}]
+  set scan_inputs [scan_inputs]
   set hidden [expr {$scan_margin eq "" || $margin > $scan_margin}]
   if {$hidden} {
     set_false_path -hold -to $scan_inputs
@@ -170,14 +169,18 @@ proc insert_hold_cell {iterm master name} {
   return $inst
 }
 
-proc scan_inputs_under {margin} {
+proc scan_inputs {} {
   set pins {}
   foreach pin [sta::all_registers -data_pins] {
-    if {[[[sta::sta_to_db_pin $pin] getMTerm] getName] eq "SI" && [hold_slack $pin] < $margin} {
+    if {[[[sta::sta_to_db_pin $pin] getMTerm] getName] eq "SI"} {
       lappend pins $pin
     }
   }
   return $pins
+}
+
+proc scan_inputs_under {margin} {
+  return [lmap pin [scan_inputs] {expr {[hold_slack $pin] < $margin ? $pin : [continue]}}]
 }
 
 # scan inputs under the margin get delay cells of their own, sized by the delay that each size

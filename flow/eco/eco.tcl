@@ -178,22 +178,11 @@ proc route_edits {round} {
   }
 }
 
-proc run_root {name} {
-  upvar run_of run_of
-  while {[dict get $run_of $name] ne $name} {
-    set name [dict get $run_of $name]
-  }
-  return $name
-}
-
 # the flops of a leaf that follow each other in a scan chain, as runs in chain order
 proc chain_runs {sinks} {
-  set run_of [dict create]
   set sink_of [dict create]
   foreach sink $sinks {
-    set name [[[lindex $sink 0] getInst] getName]
-    dict set run_of $name $name
-    dict set sink_of $name $sink
+    dict set sink_of [[[lindex $sink 0] getInst] getName] $sink
   }
   set follower [dict create]
   foreach sink $sinks {
@@ -206,9 +195,8 @@ proc chain_runs {sinks} {
     while {$source ne "NULL" && [regexp {^(BUF|HB)} [[[$source getInst] getMaster] getName]]} {
       set source [[[[$source getInst] findITerm A] getNet] getFirstOutput]
     }
-    if {$source ne "NULL" && [dict exists $run_of [[$source getInst] getName]]} {
+    if {$source ne "NULL" && [dict exists $sink_of [[$source getInst] getName]]} {
       dict set follower [[$source getInst] getName] [$inst getName]
-      dict set run_of [run_root [$inst getName]] [run_root [[$source getInst] getName]]
     }
   }
   set followed [dict create]
