@@ -11,7 +11,11 @@ at 3 cores, CI at 8 threads for 18 minutes).
 Slice
 -----
 
-The slice was built from synthesis to GDS by 21:55. Its sign-off ran on that build folder from a clone of commit
+.. image:: anomaly_slice_signoff_3.png
+   :width: 30%
+
+The routed slice (cell and macro outlines with M4, drawn by ``flow/report/write_def.tcl`` and
+``flow/report/layout_picture.py`` as ``make pictures`` does) was built from synthesis to GDS by 21:55. Its sign-off ran on that build folder from a clone of commit
 e44221a with ``--record`` (``-j 3``), since release 1.0's recorded figures (``runs/signoff.csv``) no longer hold for
 a slice with 263 um\ :sup:`2` less cell area. It ended ``SIGNOFF PASS anomaly_slice: 28 passed; not applicable:
 frozen, antenna, rebuilt, levels, faults, record`` and wrote the slice's rows of ``runs/signoff.csv``.

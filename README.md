@@ -101,7 +101,7 @@ Closed:
 - `make handoff` writes the hand-off views of both levels and reads them back; its self-test fails on a cut SPEF and a
   missing Liberty view.
 
-Open:
+Open (the top's clock slew and power stand in `signoff/pending`):
 - Release 1.1 is not recorded. In signoff-3 the top fails sign-off on the clock slew of three pins at TT (88.8 ps
   against 60): the ECO split a leaf whose one scan run it kept whole, so both halves kept flops 170 um apart. The
   split of commit c076752 cuts at the gap between the sinks instead; it was checked on that top's routed database
