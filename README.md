@@ -142,7 +142,8 @@ tests, the four-state reset simulation and its self-test, the latency check's se
 mutants at both levels, the flow through global placement of the slice, the floorplan and scan check with its
 self-test, and `signoff run --early` at both levels. It ends with a line `N passed, N failed`. The run on a fresh
 clone with an empty HOME at commit c076752 passed all 13 steps in about 18 minutes at 8 threads; the later commits
-change documents and the correlation self-test, which CI does not run.
+change documents, the pending list, the correlation self-test and the clock tree and ECO scripts, none of which
+the CI steps run (they stop at the slice's global placement).
 
 | Command | Result |
 |---|---|
