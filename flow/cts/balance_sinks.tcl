@@ -25,6 +25,11 @@ proc is_master {inst list} {
   return [expr {[lsearch -exact $list [[$inst getMaster] getName]] >= 0}]
 }
 
+# the tree's buffers and the delay buffer of this file, which is smaller than any of them
+proc tree_buffers {} {
+  return [concat $::clock_buffers $::env(CTS_DELAY_BUFFER)]
+}
+
 # the instance that drives the net of a pin, or "" for a port or an undriven net
 proc net_driver {iterm} {
   set driver [[$iterm getNet] getFirstOutput]
@@ -44,7 +49,7 @@ proc clock_sink_groups {corner registers} {
   set gate_of [dict create]
   foreach pin [dict keys $registers] {
     set inst [net_driver [sta::sta_to_db_pin $pin]]
-    while {$inst ne "" && [is_master $inst $::clock_buffers]} {
+    while {$inst ne "" && [is_master $inst [tree_buffers]]} {
       set inst [net_driver [input_term $inst]]
     }
     if {$inst ne "" && [is_master $inst $::clock_gates]} {
@@ -116,7 +121,7 @@ proc insert_clock_delay {root} {
 # round, since the net above is a long wire
 proc speed_clock_root {kind root far} {
   set driver [net_driver $root]
-  if {$driver eq "" || ![is_master $driver $::clock_buffers]} {
+  if {$driver eq "" || ![is_master $driver [tree_buffers]]} {
     return 0
   }
   set delay [string match *_clock_delay_* [$driver getName]]
