@@ -25,9 +25,18 @@ proc is_master {inst list} {
   return [expr {[lsearch -exact $list [[$inst getMaster] getName]] >= 0}]
 }
 
-# the tree's buffers and the delay buffer of this file, which is smaller than any of them
+# the tree's buffers and the delay buffers of this file: one for a gate's or an SRAM leaf's single
+# clock pin, smaller than any of the tree's, and one for a hardened block's clock pin, whose load
+# the small one drives too slowly (55 ps at TT against the limit of 60)
 proc tree_buffers {} {
-  return [concat $::clock_buffers $::env(CTS_DELAY_BUFFER)]
+  return [concat $::clock_buffers $::env(CTS_DELAY_BUFFER) [block_delay_buffer]]
+}
+
+proc block_delay_buffer {} {
+  if {[info exists ::env(CTS_BLOCK_DELAY_BUFFER)]} {
+    return $::env(CTS_BLOCK_DELAY_BUFFER)
+  }
+  return $::env(CTS_DELAY_BUFFER)
 }
 
 # the instance that drives the net of a pin, or "" for a port or an undriven net
@@ -93,7 +102,7 @@ proc group_arrival {pins corner registers} {
 }
 
 # a delay buffer between a root pin and its net
-proc insert_clock_delay {root} {
+proc insert_clock_delay {root kind} {
   set block [ord::get_db_block]
   set base [regsub -all {\W} "[[$root getInst] getName]_[[$root getMTerm] getName]" _]
   set index 0
@@ -101,7 +110,8 @@ proc insert_clock_delay {root} {
     incr index
   }
   set name ${base}_clock_delay_$index
-  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_DELAY_BUFFER)] $name]
+  set master [expr {$kind eq "block" ? [block_delay_buffer] : $::env(CTS_DELAY_BUFFER)}]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   set source [$root getNet]
@@ -165,7 +175,7 @@ proc balance_clock_sinks {stage corner rounds refresh} {
       }
       if {$off < -$step / 2.0} {
         for {set count 0} {$count < min(4, max(1, round(-$off / $step)))} {incr count} {
-          insert_clock_delay $root
+          insert_clock_delay $root $kind
           incr delayed
         }
       } elseif {$off > $step && [speed_clock_root $kind $root [expr {$off > 1.5 * $step}]]} {
