@@ -27,12 +27,9 @@ if {$sdc_mode eq "func"} {
   set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SE"]
 }
 
-# port environment; the timing views are written with sdc_views set and no
-# driving cell on the clock, because write_timing_model counts it into every arc
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
-if {!([info exists sdc_views] && $sdc_views)} {
-  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports core_clk]
-}
+# port environment; the timing views keep the clock's transition from this
+# driving cell but not its delay, which write_timing_model counts into every arc
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # derates, and 10% on the macros, whose Liberty is typical only
