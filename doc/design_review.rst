@@ -94,7 +94,7 @@ is a run of the top-level testbench from the top's design description.
        slice views also hides about 23 ps of hold.
      - serious
      - 0.50 ns outside and 0.40 ns inside, a slice insertion delay target for the top's tree, and slice views written
-       from an SDC with no driving cell on the clock.
+       with an ideal drive on the clock at its driving cell's transition.
      - flat timing script in every mode and corner
      - flat timing of signoff-2 (``make flat-timing``): setup +19.7 ps and hold +6.4 ps in every mode and corner,
        so the split holds, and the core skew across both levels is 82.0 ps against 100 (106.9 ps on run top-2, before

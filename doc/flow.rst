@@ -695,8 +695,9 @@ Traps met on this block
      - the case analysis goes on the scan flops' SE pins
      - the specification, section Modes
    * - A driving cell on the clock port counts into every arc of a written timing view and hides about 23 ps of
-       hold.
-     - the views are written with no driving cell on the clock
+       hold; an ideal clock with no transition runs the slice's first clock buffer fast and hid 9.4 ps of the top's
+       hold into the slice at FF on signoff-3.
+     - the views are written with an ideal drive on the clock at the transition that its driving cell gives
      - *Anomaly detector design review*, R10
 
 A new level
@@ -716,8 +717,8 @@ and a row of slices over a spine, so a new block changes those too.
      - the RTL files in order, clocks, reset and the bench, which synthesis and sign-off both read
    * - ``constraints/LEVEL.sdc``
      - one file with the modes ``func``, ``scan_shift`` and ``flow``, arranged by clock and interface, with the port
-       delays referred to the registers' mean arrival. A hardened level leaves out the clock's driving cell when
-       ``sdc_views`` is set.
+       delays referred to the registers' mean arrival. A hardened level gives its clock port a driving cell, whose
+       transition the timing views keep with an ideal drive.
    * - ``flow/floorplan/LEVEL.cfg``, ``LEVEL.py``
      - the floorplan settings, and the script that places macros, blockages and pins by query
    * - ``flow/pdn/LEVEL.tcl``

@@ -708,12 +708,17 @@ arrival of the level's registers at SS.
      - the registers' mean less the slice's insertion delay
      - delay buffers ahead of the pin / none
 
-The delay buffers are BUFx4, about 20 ps each at SS, and a group within 10 ps of its target is left alone. The free
+The delay buffers are BUFx2 (BUFx4 ahead of a slice's clock pin, whose load BUFx2 drives with 55 ps of slew at TT),
+counted at 20 ps each at SS (``CTS_DELAY_STEP``), and a group within 10 ps of its target is left alone. On signoff-3's
+routed top, 245 BUFx4 delay buffers averaged 28.3 ps at SS and drew 0.60 mW at TT; as BUFx2 they averaged 23.6 ps,
+with half the internal power. The free
 leaves, the SRAMs' leaves and the slices' pins are never moved up the tree, since the net above is a long wire and a
 trial of that swung their arrival by 40 to 140 ps from one round to the next. The clock
 tree, global route, ECO and final stages report the spread of each group. The core skew across the hierarchy must stay
-within 100 ps over every flop of both levels. The slice's timing views are written one corner a session, from an SDC
-with no driving cell on the clock.
+within 100 ps over every flop of both levels. The slice's timing views are written one corner a session, with an ideal
+drive on the clock port at the transition that its driving cell gives (28.3 ps rising at FF on signoff-3's slice): the
+driving cell's delay would land in every arc, and with no transition the view read the slice's input hold 9.4 ps
+better than flat timing did.
 
 Reset
 -----
