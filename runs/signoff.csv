@@ -25,15 +25,15 @@ anomaly_slice,bench_descriptor_latency_min_cycles,10
 anomaly_slice,bench_descriptors_per_cycle,1
 anomaly_slice,bench_workload_end_ns,59848
 anomaly_slice,bench_workload_start_ns,9333
-anomaly_slice,cell_area_um2,4671.75
+anomaly_slice,cell_area_um2,4669.48
 anomaly_slice,core_area_um2,16128.9
 anomaly_slice,die_area_um2,16198.6
 anomaly_slice,excepted_endpoints,0
 anomaly_slice,exceptions,2
-anomaly_slice,hold_slack_ns,0.010046
+anomaly_slice,hold_slack_ns,0.010048
 anomaly_slice,period_ns,1
-anomaly_slice,power_mw,64.0621
-anomaly_slice,setup_slack_ns,0.016165
+anomaly_slice,power_mw,64.051
+anomaly_slice,setup_slack_ns,0.03361
 anomaly_slice,synth_cells,31263
 anomaly_slice,timed_endpoints,19606
-anomaly_slice,wire_length_um,230420
+anomaly_slice,wire_length_um,230356
