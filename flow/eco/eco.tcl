@@ -361,6 +361,22 @@ global_route -start_incremental
 repair_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_MARGIN) 0 hold_eco {} eco_parasitics
 route_edits hold
 
+# more hold rounds, each on the extraction of the one before, while the target is missed: a round
+# repairs its new cells' nets on placement estimates, and its routes move neighbours (signoff-4's
+# top: +10.0 ps estimated after its one round, +6.0 ps extracted, at a log SRAM's data input)
+for {set round 2} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
+  extract_timing [file rootname $::env(OUTPUT)]_hold[expr {$round - 1}].spef
+  set hold_wns [corner_slack FF min]
+  if {$hold_wns >= $::env(ECO_HOLD_MARGIN)} {
+    break
+  }
+  report_corners "after hold round [expr {$round - 1}]"
+  record_routing
+  global_route -start_incremental
+  repair_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_MARGIN) 0 hold_eco$round {} eco_parasitics
+  route_edits hold$round
+}
+
 filler_placement $::fill_cells
 check_placement -verbose
 global_connect
