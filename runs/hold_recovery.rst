@@ -141,3 +141,10 @@ with no routing violation and no wire-load estimate (EST-0027).
 
 The setup round took 3.5 ps of hold, as release 1.0's setup sizing had taken 4.8 ps, and the hold round then
 brought it back over the 10 ps target.
+
+In the clean build signoff-4 (*Clean build signoff-4*) the top's ECO started at +8.3 ps of hold, split three clock
+leaves in its setup round and left -35.9 ps (TNS -311.0 ps), most of it at the log SRAMs' data inputs, whose clock
+leaf hangs on a slow net of the tree and arrives 140 ps after the staging registers at FF. The hold round inserted 65
+cells and read +10.0 ps on its estimates for their nets; the extraction of the routed result read +6.0 ps at
+``u_log.g_macro[0].u_log.u_macro/wd_in[41]``, where the cell at the SRAM pin drives 5.4 fF. The ECO of commit 428c396
+repeats the hold round on each new extraction, up to three rounds, while the target is missed; no stage has run it.

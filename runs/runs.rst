@@ -307,6 +307,29 @@ parasitics with ideal clocks.
      - 0 router markers; sign-off fails on clock slew at TT (3 pins, 88.8 ps)
      - 1,691 hold cells
      - :doc:`signoff_3`
+   * - signoff-4
+     - 3b702b6
+     - slice
+     - clean ``make signoff`` at 12 threads; ECO added 10 hold cells; sign-off with ``--record`` on its build
+     - +33.6 routed and extracted (+33.6 in sign-off); +41.9 at global route, +1.9 after its margin
+     - 0
+     - +10.0
+     - 0
+     - 0 router markers; sign-off DRC and LVS pass
+     - 53.69% utilization, 2,264 hold cells
+     - :doc:`signoff_4`
+   * - signoff-4
+     - 3b702b6
+     - top
+     - the same build; the ECO split three leaves, then 36 cells and 70 nets, 108 hold cells and 212 nets
+     - +52.4 routed and extracted (+52.4 in sign-off); +47.5 at global route, +12.5 after its margin
+     - 0
+     - +6.0 (ECO target of 10 missed)
+     - 0
+     - 0 router markers; sign-off fails on slew at two split leaves' inputs (329 ps against 320) and is open on clock
+       slew at TT (1 pin, 60.9 ps); flat timing fails (hold -13.1 ps, skew 184.9 ps)
+     - 2,251 hold cells, 294.395 mW
+     - :doc:`signoff_4`
 
 Trials on the databases of route-3 and top-2 ahead of signoff-1, in scratch folders: the clock sink balancing
 (:doc:`clock_balance`), the incremental ECO route (:doc:`eco_incremental`) and the top's placement endpoints against

@@ -22,53 +22,55 @@ levels `SIGNOFF PASS` (slice 29 checks, top 31) and every project check passing.
 back all 82 hand-off views, and `signoff run --release` ended `SIGNOFF PASS` at both levels. The record is
 [runs/signoff_2.rst](runs/signoff_2.rst).
 
-**Release 1.1, the hold-fix area recovery, is not recorded yet.** Its flow is commit f6a71bc, which orders the scan
-chains again on the built clock tree, gives scan inputs delay cells of their own, sizes every hold cell to its need,
-takes each stage's hold margins from a fit to the routed result, and makes hold the ECO's last edit. In its clean
-build signoff-3 the slice signs off (2,280 hold cells against 4,309), and the top meets the hold cell and ECO targets
-but fails sign-off on the clock slew of three pins at TT (88.8 ps against 60), which an ECO clock leaf split caused;
-the fix (commit c076752) has not been built yet. The record so far is [runs/signoff_3.rst](runs/signoff_3.rst), the
-trials behind the flow are in [runs/hold_recovery.rst](runs/hold_recovery.rst), and the census of the hold cells is in
+**Release 1.1, the hold-fix area recovery, is not recorded yet.** Its flow orders the scan chains again on the built
+clock tree, gives scan inputs delay cells of their own, sizes every hold cell to its need, takes each stage's hold
+margins from a fit to the routed result, and makes hold the ECO's last edit. Its latest clean build, signoff-4 at
+commit 3b702b6 ([runs/signoff_4.rst](runs/signoff_4.rst)), signs off the slice (2,264 hold cells against 4,309) and
+meets the hold cell, sharing and power targets at the top, but the top fails sign-off on slew at the inputs of two
+clock buffers that the ECO added (329 ps against 320) and on the clock slew of one pin at TT (60.9 ps against 60),
+and flat timing fails on hold (-13.1 ps) and on the core skew across the hierarchy (184.9 ps). All of it comes from
+the top's clock tree in that build (*What the top's clock tree shows* in the record). The earlier build signoff-3 is
+in [runs/signoff_3.rst](runs/signoff_3.rst), the trials behind the flow in
+[runs/hold_recovery.rst](runs/hold_recovery.rst), and the census of the hold cells in
 [runs/hold_census_1_0.rst](runs/hold_census_1_0.rst) and
 [runs/hold_census_signoff_3.rst](runs/hold_census_signoff_3.rst).
 
 ## Targets and measured results
 
 Figures are from the clean build signoff-2 at commit 84f6603 ([runs/signoff_2.rst](runs/signoff_2.rst)), release 1.0,
-and from signoff-3 at commit f6a71bc ([runs/signoff_3.rst](runs/signoff_3.rst)), whose sign-off runs used the
-scripts of e44221a; a blank cell was not measured there. Timing is at SS
-(0.63 V, 100 C) with 5% OCV, hold also at FF, with parasitics that sign-off extracts from the routed layout. Every
-figure on a path that touches an SRAM rests on the typical-only macro views with a 10% derate, and every power and IR
-figure on 3 mW a macro, so these are estimates.
+and from the clean build signoff-4 at commit 3b702b6 ([runs/signoff_4.rst](runs/signoff_4.rst)), whose sign-off runs
+read the same build folder. Timing is at SS (0.63 V, 100 C) with 5% OCV, hold also at FF, with parasitics that
+sign-off extracts from the routed layout. Every figure on a path that touches an SRAM rests on the typical-only macro
+views with a 10% derate, and every power and IR figure on 3 mW a macro, so these are estimates.
 
-| Target | Specification | Release 1.0 (signoff-2) | Signoff-3 | Run |
+| Target | Specification | Release 1.0 (signoff-2) | Signoff-4 | Run |
 |---|---|---|---|---|
-| core clock, slice | 1.0 GHz, setup uncertainty 30 ps, hold 10 ps | setup +37.3 ps, hold +11.3 ps; `SIGNOFF PASS` | setup +16.2 ps, hold +10.0 ps; `SIGNOFF PASS` (28 checks and the record) | slice sign-off |
-| core clock, top | 1.0 GHz | setup +19.9 ps, hold +6.4 ps; `SIGNOFF PASS` | top: setup +38.1 ps, hold +10.0 ps; `SIGNOFF FAIL` on clock slew at TT (3 pins) | top sign-off |
-| fabric clock | 400 MHz, asynchronous, 75 ps uncertainty | crossings bounded and passing | slice has none | top sign-off |
-| flat timing across the hierarchy | no negative slack in any mode or corner | setup +19.7 ps (SS), hold +6.4 ps (FF), every driver annotated | setup +19.3 ps, hold +0.6 ps | `make flat-timing` |
-| core skew across the hierarchy | at most 100 ps | 82.0 ps at worst (SS, late) over all 22,018 flops | 90.7 ps | `make flat-timing` |
+| core clock, slice | 1.0 GHz, setup uncertainty 30 ps, hold 10 ps | setup +37.3 ps, hold +11.3 ps; `SIGNOFF PASS` | setup +33.6 ps, hold +10.0 ps; `SIGNOFF PASS` (28 checks and the record) | slice sign-off |
+| core clock, top | 1.0 GHz | setup +19.9 ps, hold +6.4 ps; `SIGNOFF PASS` | setup +52.4 ps, hold +6.0 ps; `SIGNOFF FAIL`: slew at two ECO clock buffers' inputs (329 ps against 320), clock slew of one pin at TT (60.9 ps against 60) | top sign-off |
+| fabric clock | 400 MHz, asynchronous, 75 ps uncertainty | crossings bounded and passing | passing | top sign-off |
+| flat timing across the hierarchy | no negative slack in any mode or corner | setup +19.7 ps (SS), hold +6.4 ps (FF), every driver annotated | setup +36.8 ps; hold -13.1 ps at SS, -8.7 ps at FF (missed) | `make flat-timing` |
+| core skew across the hierarchy | at most 100 ps | 82.0 ps at worst (SS, late) over all 22,018 flops | 184.9 ps (missed) | `make flat-timing` |
 | throughput | one descriptor per cycle | 1.0 descriptors a cycle over a 50,515-cycle window | 1.0 | bench `+test=workload` |
-| descriptor latency | fixed, at most 12 cycles | 10 cycles, spread 0 | 10 cycles | sign-off goals, `make latency` |
-| slice cells | estimate 25,000 (limit 50,000) | 31,263 synthesized | 31,263 synthesized, 33,637 placed (35,673) | slice sign-off |
-| top cells, own logic | estimate 13,000 (limit 26,000) | 15,799 synthesized | 15,799 synthesized, 19,644 placed (22,242) | top sign-off |
-| slice utilization | 54%, and within one point of it routed | 55.4% routed | 53.7% routed | slice sign-off |
-| hold cells routed | at most 2,500 a level | slice 4,309, top 4,428 | slice 2,280, top 1,691 | `make hold-census` |
+| descriptor latency | fixed, at most 12 cycles | 10 cycles, spread 0 | 10 cycles, spread 0 | sign-off goals, `make latency` |
+| slice cells | estimate 25,000 (limit 50,000) | 31,263 synthesized | 31,263 synthesized, 33,624 placed (35,673) | slice sign-off |
+| top cells, own logic | estimate 13,000 (limit 26,000) | 15,799 synthesized | 15,799 synthesized, 20,125 placed (22,242) | top sign-off |
+| slice utilization | 54%, and within one point of it routed | 55.4% routed | 53.69% routed | `make measures` |
+| hold cells routed | at most 2,500 a level | slice 4,309, top 4,428 | slice 2,264, top 2,251 | `make hold-census` |
 | hold cells shared by a scan input and functional logic | none unless the functional path needs it | slice 1,335, top 1,877 | none at either level | `make hold-census` |
-| ECO's own hold target | 10 ps after the ECO | slice +11.3 ps, top +6.4 ps (missed) | +10.0 ps at both levels | ECO stage |
-| power | not above release 1.0 | slice 64.1 mW, top 294.4 mW | slice 64.06 mW, top 294.59 mW (0.19 mW over) | sign-off |
-| SLVT share | at most 35% of cells | 19.89% (slice), 10.31% (top) | slice 21.10%, top 11.54% | `make measures` |
+| ECO's own hold target | 10 ps after the ECO | slice +11.3 ps, top +6.4 ps (missed) | slice +10.0 ps, top +6.0 ps (missed) | ECO stage |
+| power | not above release 1.0 | slice 64.1 mW, top 294.4 mW | slice 64.05 mW, top 294.395 mW | sign-off |
+| SLVT share | at most 35% of cells | 19.89% (slice), 10.31% (top) | slice 21.11%, top 11.33% | `make measures` |
 | channels between slices | at most 12 um | 11.988 um | 11.988 um | `make measures` |
 | outline | frozen at RTL freeze | top 384.912 x 240.57 um; slice 86.076 x 188.19 um | unchanged, goals pass | sign-off goals |
 | routing layers | slice M1-M6, top M1-M7, M8-M9 power | sign-off's routing check passes at both | passes | sign-off |
 | static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.38%, top 1.58% | slice 0.38%, top 1.58% | sign-off |
-| layer RC correlation | within 5% on 95% of the worst 1,000 paths | slice 99.5%, top 98.6% | slice 98.3%, top 97.2% | `make correlate-rc-levels` |
-| stage margin correlation | no more optimistic than routed, at most 50 ps pessimistic | slice 36.5 to 39.3 ps, top 18.8 to 23.2 ps pessimistic | slice 15.1 to 18.2 ps, top 6.5 to 45.4 ps pessimistic | `make correlate-margins-levels` |
+| layer RC correlation | within 5% on 95% of the worst 1,000 paths | slice 99.5%, top 98.6% | slice 98.3%, top 89.4% (missed) | `make correlate-rc-levels` |
+| stage margin correlation | no more optimistic than routed, at most 50 ps pessimistic | slice 36.5 to 39.3 ps, top 18.8 to 23.2 ps pessimistic | slice 31.7 to 35.7 ps, top 39.9 to 67.3 ps (tree stage missed) | `make correlate-margins-levels` |
 | coverage | 90% of lines and branches | 100% at both levels | 100% at both levels | sign-off |
 | mutants | 85% of 30 and 70% of 20 in control logic | slice 28 of 30 and 18 of 20, top 27 of 30 and 19 of 20 | slice 28 of 30 and 18 of 20, top 27 of 30 and 19 of 20 | sign-off |
 
-In signoff-2 the scan flush of both routed levels passes for all 21 chains and the four-state reset simulation
-passes.
+In signoff-2 and signoff-4 the scan flush of both routed levels passes for all 21 chains and the four-state reset
+simulation passes.
 
 ## RTL freeze
 
@@ -96,33 +98,42 @@ Closed:
   input and functional logic; the chain rules (balanced lengths, no chain ending on a synchronizer's first stage) in
   the scan flush and in the placement check; a self-test for each, and for the layer RC check's allowance of pins
   without a global route; `make stage-wns` for a layer RC under trial.
-- The hold-fix flow of release 1.1, on the slice: 2,280 hold cells routed against 4,309, none shared, 53.7%
-  utilization against 55.4%, 64.06 mW, and the ECO's own target met (signoff-3).
+- The hold-fix flow of release 1.1, on the slice: 2,264 hold cells routed against 4,309, none shared, 53.69%
+  utilization against 55.4%, 64.05 mW, and the ECO's own target met (signoff-4; signoff-3 gave 2,280 cells).
+- The top's power target: clock balancing's delay buffers are BUFx2 (BUFx4 ahead of a slice's clock pin), which took
+  them from 0.60 mW (245 BUFx4, signoff-3) to 0.28 mW (150 BUFx2 and 8 BUFx4) and the top to 294.395 mW against
+  release 1.0's 294.4 (signoff-4).
 - `make handoff` writes the hand-off views of both levels and reads them back; its self-test fails on a cut SPEF and a
   missing Liberty view.
 
-Open (the top's clock slew and power stand in `signoff/pending`):
-- Release 1.1 is not recorded. In signoff-3 the top fails sign-off on the clock slew of three pins at TT (88.8 ps
-  against 60): the ECO split a leaf whose one scan run it kept whole, so both halves kept flops 170 um apart. The
-  split of commit c076752 cuts at the gap between the sinks instead; it was checked on that top's routed database
-  only, and needs a clean build, `make handoff` and the release runs. Release 1.0 stays the signed-off release.
-- The top's power in signoff-3 is 294.59 mW, 0.19 mW over release 1.0's, a miss of that target on one build; the
-  cause was not analysed.
-- The make of signoff-3 ended `16 passed, 3 failed`: both sign-off runs (the record check against release 1.0's
-  figures, and the top's clock slew) and `correlate-rc-self-test`, whose layer RC scaled by 1.3 still read 96.7% of
-  the slice's worst paths within 5%. The self-test now scales by 2 (1.1% within, fails as it should); the check takes
-  a 30% wire error on this slice without failing, since its worst paths are mostly cell delay.
-- Flat hold at FF fell to +0.6 ps (+6.4 ps in release 1.0) on a path from the top's dispatch register to a slice's
-  port register, with +10.0 ps at each level alone; the path was not read further.
-- The slice's routed setup WNS fell from +37.3 to +16.2 ps, while global route read about the same (+41.1 against
-  +40.8 ps). The worst path starts and ends where release 1.0's did but passes a select net of 80 loads, which the
-  routed extraction reads slower than the global routes; the cause was not analysed. The stage margin check still
-  passes (15.1 to 18.2 ps pessimistic).
-- Most of the slice's hold cells now serve functional paths (1,988 of 2,280, against 957 in release 1.0), since the
-  cells that had served a scan input and its flop's functional loads at once are split. Why so many functional paths
-  need hold cells was not analysed; the tree stage found 1,286 functional endpoints under its margin.
-- The census of the release's own commit f6a71bc did not check shared cells (a wrong class name, found by its new
-  self-test); the census of e44221a ran on both levels of signoff-3 and passed.
+Open (the top's clock slew and electrical slew stand in `signoff/pending`):
+- Release 1.1 is not recorded; release 1.0 stays the signed-off release. In signoff-4 the top's clock tree gave
+  level-3 nets that run 40 to 70 um from their driver to their leaves, with 182 ps of slew at SS routed (333 ps on the
+  tree stage's estimates) at `clknet_3_7_0_core_clk_regs`, and one leaf of 19 sinks over 116 um. The ECO split three
+  leaves, but a copy takes its input from the leaf's own input net, so the two copies on that slow net broke the 320
+  ps slew limit at their own inputs; one clock pin over 60 ps at TT hangs on a repair buffer (`wire4352`) that the
+  tree builder's clock net repair placed 80 um from its flop, which the ECO's clock slew step does not size. The
+  top's own flops then spread 131.6 ps late at SS (69.7 in signoff-3), so flat timing fails on the core skew (184.9
+  ps) and on hold from slice registers to late top registers (-13.1 ps at SS), and the top's layer RC (89.4%) and
+  tree-stage margin (67.3 ps) checks fail. None of this is fixed in a build; the trial of a lower slew limit for the
+  tree builder's characterization changed nothing. In signoff-3 the same split had broken the clock slew of three
+  pins.
+- The top's ECO hold target was missed in signoff-4 (+6.0 ps): the setup round's splits took hold to -35.9 ps, and
+  the one hold round read +10.0 ps on estimates for its 65 new cells' nets. Commit 428c396 repeats the hold round on
+  each new extraction while the target is missed (`ECO_HOLD_ROUNDS`); it ran in no stage. The worst path runs into a
+  log SRAM whose leaf hangs on the slow net above (137.8 ps at FF), 140 ps after the log's staging registers.
+- The slice's timing views now take the clock transition of the slice's driving cell (58.8 ps at SS, 38.7 at TT,
+  28.1 at FF), where the top delivers 46.2, 31.8 and 24.5 ps at the slices' pins (signoff-4), so the views put the
+  slices' registers a few picoseconds late; with no transition they had read the top's hold into the slice 9.4 ps
+  better than flat timing did (signoff-3).
+- The make of signoff-4 ended `14 passed, 5 failed` (top-signoff, flat-timing, flat-timing-self-test, whose good
+  input is this build, correlate-rc-levels and correlate-margins-levels, each by the top). `make handoff` and the
+  release runs did not run on it.
+- Most of the slice's hold cells serve functional paths (1,962 of 2,264 in signoff-4, against 957 in release 1.0),
+  since the cells that had served a scan input and its flop's functional loads at once are split. Why so many
+  functional paths need hold cells was not analysed.
+- The top's hold cells rose to 2,251 in signoff-4 (1,691 in signoff-3), within the limit of 2,500; the change of the
+  tree above and of the slices' views come with it, and the share of each was not separated.
 - The fitted layer RC reads the total C of all nets 6.6% (slice) and 7.7% (top) under the extraction, since it fits
   each net's relative error; long nets read optimistic by about that much.
 - The M7 layer RC keeps the rules' values, since the top routes only 1,464 um on it.
