@@ -215,6 +215,17 @@ A trial of ``configure_cts_characterization -max_slew 100e-12`` ahead of the tre
 at 4 threads, gave the same clustering, the same registers' mean (692.3 ps) and the same 130 delay buffers in its
 first balancing round, so it changes nothing here.
 
+A second trial on the same placed top (4 threads, not in the repository's flow) split each clock net of the tree
+whose loads saw more than 120 ps at SS on placement estimates, right after the tree builder: the loads beyond half the
+net's reach from its driver (all of them, where all lie beyond) moved onto a new BUFx24 at their centroid, driven from
+the same net. It split 9 nets. On the tree stage's estimates the worst slew at a leaf buffer's input fell from 342.9
+to 96.9 ps, the SRAM clock pins' spread from 29.8 to 12.3 ps and the first balancing round's delay buffers from 130
+to 65, while the registers still spread 159.6 ps (166.3) and register clock pins over 60 ps at SS went from 5 to 7.
+The rule also split the net of the slices' clock pins, whose two far loads (the pins of ``u_slice1`` and
+``u_slice2``) lie 200 um apart: the new buffer at their centroid drives each across 100 um, 195.7 ps at
+``u_slice1/core_clk``. So the far loads need grouping by place before they share a buffer, and slice pins keep their
+own branch. It was judged at the tree stage only.
+
 Not done in this run
 --------------------
 
