@@ -222,7 +222,7 @@ the same net. It split 9 nets. On the tree stage's estimates the worst slew at a
 to 96.9 ps, the SRAM clock pins' spread from 29.8 to 12.3 ps and the first balancing round's delay buffers from 130
 to 65, while the registers still spread 159.6 ps (166.3) and register clock pins over 60 ps at SS went from 5 to 7.
 The rule also split the net of the slices' clock pins, whose two far loads (the pins of ``u_slice1`` and
-``u_slice2``) lie 200 um apart: the new buffer at their centroid drives each across 100 um, 195.7 ps at
+``u_slice3``) lie 196 um apart: the new buffer at their centroid drives each across 100 um, 195.7 ps at
 ``u_slice1/core_clk``. So the far loads need grouping by place before they share a buffer, and slice pins keep their
 own branch. It was judged at the tree stage only.
 
