@@ -153,9 +153,9 @@ The test command is `bash .ci/run`, which installs what it uses and runs `make c
 tests, the four-state reset simulation and its self-test, the latency check's self-test, the bench, coverage and
 mutants at both levels, the flow through global placement of the slice, the floorplan and scan check with its
 self-test, and `signoff run --early` at both levels. It ends with a line `N passed, N failed`. The run on a fresh
-clone with an empty HOME at commit c076752 passed all 13 steps in about 18 minutes at 8 threads; the later commits
-change documents, the pending list, the correlation self-test and the clock tree and ECO scripts, none of which
-the CI steps run (they stop at the slice's global placement).
+clone with an empty HOME at commit e854e41 passed all 13 steps in about 12 minutes at 8 threads (07ebd78, the build
+commit 3b702b6 with documents and the slice's record figures, passed them too); the later commits change documents
+only.
 
 | Command | Result |
 |---|---|
@@ -179,5 +179,6 @@ the CI steps run (they stop at the slice's global placement).
 Each project check has a `-self-test` target that shows it failing on a bad input. Stages rerun only when the
 content of their inputs or their command line changes. `NUM_THREADS` pins the thread count of synthesis and the
 placement stages (default 4) and `ROUTE_THREADS` that of the stages from the clock tree on (default 8); the detailed
-router's result depends on it. Release 1.0 was built with `make signoff NUM_THREADS=14 ROUTE_THREADS=14
+router's result depends on it. A target that names a stage's database, such as `make pictures`, must be given the build's thread
+counts too, or it builds that stage again. Release 1.0 was built with `make signoff NUM_THREADS=14 ROUTE_THREADS=14
 SIGNOFF_CORES=14` in about 3 hours, then `make handoff` and `signoff run --release` at both levels.
