@@ -223,8 +223,42 @@ to 96.9 ps, the SRAM clock pins' spread from 29.8 to 12.3 ps and the first balan
 to 65, while the registers still spread 159.6 ps (166.3) and register clock pins over 60 ps at SS went from 5 to 7.
 The rule also split the net of the slices' clock pins, whose two far loads (the pins of ``u_slice1`` and
 ``u_slice3``) lie 196 um apart: the new buffer at their centroid drives each across 100 um, 195.7 ps at
-``u_slice1/core_clk``. So the far loads need grouping by place before they share a buffer, and slice pins keep their
-own branch. It was judged at the tree stage only.
+``u_slice1/core_clk``. A third trial moved only tree buffers (block pins and flops stay), cut the far ones into groups at gaps of more
+than 40 um, and gave each group its own buffer; it placed 8 buffers on the same nets, and was run on to global route
+at 12 threads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Global route, after repair (SS unless named)
+     - Signoff-4
+     - Third trial
+   * - worst slew at a leaf buffer's input
+     - 170.4 ps
+     - 45.7 ps
+   * - register clock pins over 60 ps, worst
+     - 17, 100.2 ps
+     - 17, 98.2 ps
+   * - registers' spread
+     - 96.7 ps
+     - 112.4 ps
+   * - SRAM clock pins' spread
+     - 23.2 ps
+     - 3.4 ps
+   * - slice clock pins' spread (with insertion)
+     - 25.0 ps
+     - 4.8 ps
+   * - setup WNS before and after repair
+     - -9.7 and +47.5 ps
+     - +25.0 and +38.2 ps
+   * - hold WNS at FF after repair
+     - +13.0 ps
+     - +11.9 ps
+
+It mends the upper nets, the SRAMs and the slice pins, but not the leaves: the 17 register clock pins over 60 ps at
+SS sit behind leaves whose own load or spread is too large (leaf 44's 19 sinks over 116 um among them), and the
+registers spread more. The leaves are the next cause to read; none of the trials is in the flow.
 
 Not done in this run
 --------------------
