@@ -258,7 +258,9 @@ at 12 threads:
 
 It mends the upper nets, the SRAMs and the slice pins, but not the leaves: the 17 register clock pins over 60 ps at
 SS sit behind leaves whose own load or spread is too large (leaf 44's 19 sinks over 116 um among them), and the
-registers spread more. The leaves are the next cause to read; none of the trials is in the flow.
+registers spread more. On the trial's global route five register leaves span more than 50 um, the tree builder's own
+cluster diameter: leaves 44 (19 sinks over 123 um), 56 (27 over 100 um, with ``wire4352`` on it), 15 (23 over 81 um),
+22 (11 over 65 um) and 40 (18 over 51 um). The leaves are the next cause to read; none of the trials is in the flow.
 
 Not done in this run
 --------------------
