@@ -260,7 +260,15 @@ It mends the upper nets, the SRAMs and the slice pins, but not the leaves: the 1
 SS sit behind leaves whose own load or spread is too large (leaf 44's 19 sinks over 116 um among them), and the
 registers spread more. On the trial's global route five register leaves span more than 50 um, the tree builder's own
 cluster diameter: leaves 44 (19 sinks over 123 um), 56 (27 over 100 um, with ``wire4352`` on it), 15 (23 over 81 um),
-22 (11 over 65 um) and 40 (18 over 51 um). The leaves are the next cause to read; none of the trials is in the flow.
+22 (11 over 65 um) and 40 (18 over 51 um).
+
+A fourth trial added to the third a split of each register leaf whose sinks span more than 50 um, cut along the
+longer side where the larger part is shortest, the copy at the far part's centroid on the leaf's input net (slice
+pins excluded). It split the five leaves above. At global route the register clock pins over 60 ps fell from 17 to
+9 at SS (16 to 9 at TT against signoff-4's global route), the registers spread 109.1 ps and the worst leaf input
+read 74.3 ps (the copy of leaf 44); setup +37.2 and hold +11.9 ps after repair. The worst clock pin,
+``u_window.window[19]_reg`` at 95.5 ps at TT, hangs on leaf 37, whose 24 sinks span 43 um: within the diameter, but
+too many for one leaf at this wire RC. The leaves are the next cause to read; none of the trials is in the flow.
 
 Not done in this run
 --------------------
