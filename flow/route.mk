@@ -40,7 +40,7 @@ gds-$(2): $(BUILD)/$(1)/6_final.gds
 
 # clock tree, then setup and hold repair with the tree's latencies
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/3_place.odb pnr-force
-	$$(call pnr_stage,$$@,$(BUILD)/$(1)/3_place.odb flow/cts/cts.tcl flow/cts/check_latency.tcl flow/cts/balance_sinks.tcl flow/cts/scan_order.tcl \
+	$$(call pnr_stage,$$@,$(BUILD)/$(1)/3_place.odb flow/cts/cts.tcl flow/cts/check_latency.tcl flow/cts/balance_sinks.tcl flow/cts/scan_order.tcl flow/cts/tree_repair.tcl \
 	  $$(call route_inputs,$(1)),$$(call route_stage,$(1),flow/cts/cts.tcl,3_place,4_cts,4_cts))
 
 # the clock groups balanced on global-route parasitics, then global route, antennas and timing

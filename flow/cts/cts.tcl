@@ -4,6 +4,7 @@ source [file dirname [info script]]/../pdn/check_supply.tcl
 source [file dirname [info script]]/../report/stage_metrics.tcl
 source [file dirname [info script]]/balance_sinks.tcl
 source [file dirname [info script]]/scan_order.tcl
+source [file dirname [info script]]/tree_repair.tcl
 
 read_db $::env(INPUT)
 read_corners {SS FF}
@@ -22,8 +23,13 @@ puts "[llength $macro_clocks] macro clock pins off the clock net"
 
 # register tree; the builder stops with CTS-0118 on its dummy loads, so it goes without them
 file mkdir $::env(REPORTS)
+# a level may bound the leaves' clusters, which the builder otherwise sizes by the buffers' load limit
+set clustering {}
+if {[info exists ::env(CTS_CLUSTER_SIZE)]} {
+  lappend clustering -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+}
 clock_tree_synthesis -buf_list $::clock_buffers -root_buf $::env(CTS_ROOT_BUFFER) \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable {*}$clustering -repair_clock_nets -dont_use_dummy_load
 
 # the free leaves: clock buffers that drive flops and have only buffers between them and a clock port
 proc ungated {inst} {
@@ -60,6 +66,13 @@ foreach inst [$block getInsts] {
 }
 puts "[llength $leaves] ungated leaf buffers"
 macro_clock_leaves $macro_clocks $leaves
+
+# slow upper nets and wide leaves of the tree, where the level asks for it
+set_propagated_clock [all_clocks]
+if {[info exists ::env(CTS_NET_SLEW)]} {
+  split_slow_clock_nets $::env(CTS_NET_SLEW) $::env(CTS_GROUP_GAP)
+  split_wide_leaves $::env(CTS_LEAF_SPAN)
+}
 
 # gated registers, SRAMs and blocks to the registers' mean, by placement parasitics
 set_propagated_clock [all_clocks]
