@@ -173,7 +173,12 @@ Clock tree
 ~~~~~~~~~~
 
 The clock tree stage takes the SRAM clock pins off the clock net, builds the register tree, and gives each SRAM
-clock pin a leaf buffer of its own fed from above the nearest free leaf of its clock. ``balance_sinks.tcl`` then
+clock pin a leaf buffer of its own fed from above the nearest free leaf of its clock. At the top, the leaves are
+bounded to 12 sinks within 30 um, and ``tree_repair.tcl`` then splits each upper net whose loads see more than 120
+ps at SS on placement estimates (its far tree buffers, in groups by place, move onto new buffers at their centroids)
+and each leaf wider than 50 um; signoff-4's top had 182 ps of slew routed at the leaves of one upper net and a leaf
+of 19 sinks over 116 um, and a trial on its placed top read no register clock pin over 60 ps at global route (17
+before). No build has run these past global route. ``balance_sinks.tcl`` then
 brings the registers behind each clock gate, each SRAM clock pin and, at the top, each slice clock pin (less the
 slice's insertion delay from its Liberty view) to the registers' mean arrival, with delay buffers ahead of an early
 group; a late gate's clock pin moves one level up the tree, and a late SRAM leaf or slice pin only loses delay buffers

@@ -268,7 +268,17 @@ pins excluded). It split the five leaves above. At global route the register clo
 9 at SS (16 to 9 at TT against signoff-4's global route), the registers spread 109.1 ps and the worst leaf input
 read 74.3 ps (the copy of leaf 44); setup +37.2 and hold +11.9 ps after repair. The worst clock pin,
 ``u_window.window[19]_reg`` at 95.5 ps at TT, hangs on leaf 37, whose 24 sinks span 43 um: within the diameter, but
-too many for one leaf at this wire RC. The leaves are the next cause to read; none of the trials is in the flow.
+too many for one leaf at this wire RC.
+
+A fifth trial bounded the tree builder's leaves as well (``-sink_clustering_size 12 -sink_clustering_max_diameter
+30``, 131 clusters against 66), then split 12 upper nets and 9 leaves. At global route no register clock pin read more
+than 60 ps at SS (worst 49.8 ps, at ``u_slice1/core_clk``) or at TT (43.6 ps); the worst leaf input read 78.6 ps, the
+registers spread 110.7 ps, the SRAM clock pins 31.4 ps and the slice pins 18.0 ps, with setup +37.3 and hold +12.1 ps
+after repair. Commit 90332c6 puts the fifth trial into the top's flow (``flow/cts/tree_repair.tcl`` and the top's
+clock tree settings); a run of its clock tree stage on the same placed top at 12 threads gave the trial's log line for line where
+compared: 12 buffers on slow nets, 9 leaves split, the registers' mean of 688.8 ps and spread of 171.4 ps at the
+tree stage, and 794 new hold cells there (1,398 in signoff-4). It
+has not been built past global route, and the registers' spread at global route stays above signoff-4's 96.7 ps. The leaves are the next cause to read; none of the trials is in the flow.
 
 Not done in this run
 --------------------

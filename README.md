@@ -120,7 +120,9 @@ Open (the top's clock slew and electrical slew stand in `signoff/pending`):
   worst leaf input slew at global route from 170 to 46 ps and the SRAM and slice pin spreads to 3 and 5 ps, but left
   17 register clock pins over 60 ps at SS behind wide or heavy leaves and spread the registers 112 ps against 97;
   splitting the five leaves wider than 50 um as well left 9 pins over 60 ps, the worst (95.5 ps at TT) on a leaf of
-  24 sinks within 43 um (trials, not in the flow; runs/signoff_4.rst). In signoff-3 the same split had broken the clock slew of three
+  24 sinks within 43 um (trials; runs/signoff_4.rst). Commit 90332c6 adds leaves bounded to 12 sinks within 30 um to
+  those two splits at the top's clock tree stage; on the same placed top that read no register clock pin over 60 ps
+  at global route (worst 49.8 ps at SS), with the registers spread 110.7 ps. It has run to global route only. In signoff-3 the same split had broken the clock slew of three
   pins.
 - The top's ECO hold target was missed in signoff-4 (+6.0 ps): the setup round's splits took hold to -35.9 ps, and
   the one hold round read +10.0 ps on estimates for its 65 new cells' nets. Commit 428c396 repeats the hold round on
