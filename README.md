@@ -122,8 +122,8 @@ Open (the top's clock slew and electrical slew stand in `signoff/pending`):
   splitting the five leaves wider than 50 um as well left 9 pins over 60 ps, the worst (95.5 ps at TT) on a leaf of
   24 sinks within 43 um (trials; runs/signoff_4.rst). Commit 90332c6 adds leaves bounded to 12 sinks within 30 um to
   those two splits at the top's clock tree stage; on the same placed top that read no register clock pin over 60 ps
-  at global route (worst 49.8 ps at SS), with the registers spread 110.7 ps. It has run to global route only. In signoff-3 the same split had broken the clock slew of three
-  pins.
+  at global route (worst 49.8 ps at SS), with the registers spread 110.7 ps. It has run to global route only. In
+  signoff-3 the ECO's leaf split had broken the clock slew of three pins.
 - The top's ECO hold target was missed in signoff-4 (+6.0 ps): the setup round's splits took hold to -35.9 ps, and
   the one hold round read +10.0 ps on estimates for its 65 new cells' nets. Commit 428c396 repeats the hold round on
   each new extraction while the target is missed (`ECO_HOLD_ROUNDS`); it ran in no stage. The worst path runs into a
