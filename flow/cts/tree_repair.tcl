@@ -2,6 +2,29 @@
 # rest on trials on signoff-4's placed top, judged at global route (Clean build signoff-4, section What
 # the top's clock tree shows)
 
+# a copy of a clock buffer on the net that feeds it, which takes the given sinks ({term x y} each)
+# and stands at their centroid; the tree repair below and the ECO's leaf split both make them
+proc clock_copy {master input sinks name net_name} {
+  set block [ord::get_db_block]
+  set copy [odb::dbInst_create $block $master $name]
+  set copy_net [odb::dbNet_create $block $net_name]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $input
+  [$copy findITerm Y] connect $copy_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    lassign $sink term x y
+    $term disconnect
+    $term connect $copy_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+  $copy setPlacementStatus PLACED
+  return $copy
+}
+
 # the tree builder's upper nets can run far from their driver to their loads (signoff-4's top: 153 um of
 # wire and 333 ps of slew at SS on placement estimates into seven leaves and two SRAM leaves); on such a
 # net, the tree buffers beyond half its reach from the driver are cut into groups at gaps of more than
@@ -54,22 +77,7 @@ proc split_slow_clock_nets {limit span} {
     foreach group $groups {
       set name [regsub -all {\W} [$net getName] _]_far$index
       incr index
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] $name]
-      set far_net [odb::dbNet_create $block ${name}_net]
-      $far_net setSigType CLOCK
-      [input_term $buffer] connect $net
-      [output_term $buffer] connect $far_net
-      set sum_x 0
-      set sum_y 0
-      foreach load $group {
-        lassign $load term x y
-        $term disconnect
-        $term connect $far_net
-        incr sum_x $x
-        incr sum_y $y
-      }
-      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-      $buffer setPlacementStatus PLACED
+      clock_copy [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] $net $group $name ${name}_net
       incr split
       puts [format "clock net %s: %.1f ps at its loads, %d of its tree buffers on %s" [$net getName] $worst [llength $group] $name]
     }
@@ -124,22 +132,7 @@ proc split_wide_leaves {limit} {
       lassign [list $far $near] near far
     }
     set name [$inst getName]_wide
-    set copy [odb::dbInst_create $block [$inst getMaster] $name]
-    set copy_net [odb::dbNet_create $block [$output getName]_wide]
-    $copy_net setSigType CLOCK
-    [input_term $copy] connect [[input_term $inst] getNet]
-    [output_term $copy] connect $copy_net
-    set sum_x 0
-    set sum_y 0
-    foreach sink $far {
-      lassign $sink term x y
-      $term disconnect
-      $term connect $copy_net
-      incr sum_x $x
-      incr sum_y $y
-    }
-    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-    $copy setPlacementStatus PLACED
+    clock_copy [$inst getMaster] [[input_term $inst] getNet] $far $name [$output getName]_wide
     incr split
     puts [format "wide leaf %s: %.1f um, %d of %d sinks on %s" [$inst getName] [expr {($dx + $dy) / 1000.0}] [llength $far] [llength $sinks] $name]
   }

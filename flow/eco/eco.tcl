@@ -3,6 +3,7 @@ source [file dirname [info script]]/../pdn/check_supply.tcl
 source [file dirname [info script]]/../report/stage_metrics.tcl
 source [file dirname [info script]]/../place/port_buffers.tcl
 source [file dirname [info script]]/../report/clock_spread.tcl
+source [file dirname [info script]]/../cts/tree_repair.tcl
 
 set ::clock_tree_built 1
 read_db $::env(INPUT)
@@ -319,22 +320,7 @@ dict for {name inst} $slow_buffers {
   if {abs($near_mean - $origin) > abs($far_mean - $origin)} {
     lassign [list $far $near] near far
   }
-  set copy [odb::dbInst_create $block [$inst getMaster] ${name}_split]
-  set copy_net [odb::dbNet_create $block [$output getName]_split]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect $input
-  [$copy findITerm Y] connect $copy_net
-  set sum_x 0
-  set sum_y 0
-  foreach sink $far {
-    lassign $sink term x y
-    $term disconnect
-    $term connect $copy_net
-    incr sum_x $x
-    incr sum_y $y
-  }
-  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  $copy setPlacementStatus PLACED
+  set copy [clock_copy [$inst getMaster] $input $far ${name}_split [$output getName]_split]
   puts "clock slew: $name split, [llength $far] of [llength $sinks] sinks on [$copy getName], $broken scan links across it"
 }
 # the edits above change nets outside the resizer, which stops on them (EST-0104) until they
