@@ -67,15 +67,15 @@ foreach inst [$block getInsts] {
 puts "[llength $leaves] ungated leaf buffers"
 macro_clock_leaves $macro_clocks $leaves
 
-# slow upper nets and wide leaves of the tree, where the level asks for it
 set_propagated_clock [all_clocks]
+
+# slow upper nets and wide leaves of the tree, where the level asks for it
 if {[info exists ::env(CTS_NET_SLEW)]} {
   split_slow_clock_nets $::env(CTS_NET_SLEW) $::env(CTS_GROUP_GAP)
   split_wide_leaves $::env(CTS_LEAF_SPAN)
 }
 
 # gated registers, SRAMs and blocks to the registers' mean, by placement parasitics
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_spread "4_cts before balancing" SS
 balance_clock_sinks 4_cts SS $::env(CTS_BALANCE_ROUNDS) {estimate_parasitics -placement}
