@@ -106,7 +106,8 @@ Closed:
 - `make handoff` writes the hand-off views of both levels and reads them back; its self-test fails on a cut SPEF and a
   missing Liberty view.
 
-Open (the top's clock slew and electrical slew stand in `signoff/pending`):
+Open (the top's clock and electrical slew, flat timing, the top's correlation checks and its ECO hold target stand in
+`signoff/pending`):
 - Release 1.1 is not recorded; release 1.0 stays the signed-off release. In signoff-4 the top's clock tree gave
   level-3 nets that run 40 to 70 um from their driver to their leaves, with 182 ps of slew at SS routed (333 ps on the
   tree stage's estimates) at `clknet_3_7_0_core_clk_regs`, and one leaf of 19 sinks over 116 um. The ECO split three
