@@ -277,7 +277,8 @@ registers spread 110.7 ps, the SRAM clock pins 31.4 ps and the slice pins 18.0 p
 after repair. Commit 90332c6 puts the fifth trial into the top's flow (``flow/cts/tree_repair.tcl`` and the top's
 clock tree settings); a run of its clock tree stage on the same placed top at 12 threads gave the trial's log line for line where
 compared: 12 buffers on slow nets, 9 leaves split, the registers' mean of 688.8 ps and spread of 171.4 ps at the
-tree stage, and 794 new hold cells there (1,398 in signoff-4). It
+tree stage, and 794 new hold cells there (1,398 in signoff-4). The same stage at commit abfcc52, where the three copies of the
+tree repair and the ECO's leaf split share one procedure, gave those figures again. It
 has not been built past global route, and the registers' spread at global route stays above signoff-4's 96.7 ps. The leaves are the next cause to read; none of the trials is in the flow.
 
 Not done in this run
