@@ -257,7 +257,7 @@ low whenever no transfer is in its data phase.
      - OKAY with no wait state
    * - core-side register while the fabric side sees the core domain not up
      - ERROR after two wait states
-   * - core-side register, when the core domain resets during the transfer
+   * - core-side register, when the core domain enters reset before the core side has taken the transfer
      - ERROR
    * - write of ``KEY_CMD``, ``ENTRY_CMD``, ``ENTRY_DATA_LO`` or ``ENTRY_DATA_HI`` while the command is busy, with
        any op
@@ -279,8 +279,8 @@ when the core side has answered. When it sees the core domain not up, before the
 including in the cycle in which it sees the acknowledge, the transfer ends with ERROR. The number of wait states
 depends on the phase of the two clocks and on the state of the previous handshake, so it is not fixed. Every accepted
 transfer completes exactly once unless a fabric reset abandons it. A core-side write that ends with OKAY has taken
-effect exactly once. One that ends with ERROR has taken no effect, or only one that the core reset behind the ERROR
-has undone.
+effect exactly once. For ``KEY_CMD`` and ``ENTRY_CMD`` the effect is that the command was taken. One that ends with
+ERROR has taken no effect, or only one that the core reset behind the ERROR has undone.
 
 Register map
 ~~~~~~~~~~~~
@@ -444,7 +444,8 @@ Every reset value applies after a core reset.
      - 4:1
      - sweep
      - 0
-     - Bit 1+\ *i* is high while slice *i* runs a sweep.
+     - Bit 1+\ *i* is high while slice *i* runs a sweep. Between a sweep and the held sweep that follows it, the
+       bit is low for one cycle.
    * - ``WINDOW``
      - 31:0
      - window
@@ -595,7 +596,8 @@ Key commands
 ~~~~~~~~~~~~
 
 A write of ``KEY_CMD`` ends with OKAY as soon as the core side has taken the command, and ``STATUS.busy`` is then high
-until the command has finished. The key is taken from ``KEY_PREFIX`` when the command is taken, so ``KEY_PREFIX`` can
+until the command has finished. A core reset ends a running key or entry command, and the steps that it has not yet
+done are not done. The key is taken from ``KEY_PREFIX`` when the command is taken, so ``KEY_PREFIX`` can
 be written again while the command is busy. The host polls ``STATUS.busy`` before the next command.
 
 .. list-table::
@@ -622,7 +624,8 @@ be written again while the command is busy. The host polls ``STATUS.busy`` befor
 
 Both initializations clear the four counters of the prefix, including amounts still buffered, and set its tracked
 bit. An initialization with cleared baselines writes each mean word as ``{L = LEARN, M = 0}`` and each variance word as
-0, and clears the four alarm bits. No initialization and no invalidation writes a log record.
+0, and clears the four alarm bits. A ``LEARN`` write while the command is busy may or may not apply to its
+initialization. No initialization and no invalidation writes a log record.
 
 A ``DISP`` write sets the displacement of one group. It is not refused while a command is busy, and it takes effect for
 every lookup whose hash stage is in a later core cycle. A key of that group whose set changes misses until the host has
@@ -705,7 +708,8 @@ and every output comes straight from a flop.
    * - ``core_rst_n``
      - in
      - 1
-     - synchronous reset, active low, synchronized by the top
+     - synchronous reset, active low, synchronized by the top. The slice ignores its inputs in the first cycle in
+       which ``core_rst_n`` is high at its port and takes them from the next.
    * - ``scan_en``
      - in
      - 1
@@ -817,7 +821,9 @@ Host operations
 The top starts an operation with a one-cycle ``host_valid`` pulse and starts the next one only after ``host_done``.
 ``host_rdata`` is 0 after reset and changes only when a read word or read state finishes. It is valid in the cycle of
 that operation's ``host_done`` and holds until the next read. An operation waits while a sweep runs or a tick waits
-for one, so its duration is not fixed. An initialization finishes one cycle after its counter store op issues.
+for one, so its duration is not fixed. A tick on ``window_tick`` in the cycle of ``host_valid`` or earlier starts its
+sweep first, and a tick in a later cycle is held until the operation ends. An initialization finishes one cycle after
+its counter store op issues.
 
 The slice takes ``host_k2``, ``host_shift``, ``host_floor`` and ``host_learn`` in every cycle in which no sweep runs
 and holds them for the whole of a sweep, so every entry of a sweep uses the values from before its start.
@@ -832,7 +838,8 @@ and holds them for the whole of a sweep, so every entry of a sweep uses the valu
    * - 0
      - init clear
      - Clears the four counters of the prefix and their buffered amounts, writes every mean word as
-       ``{L = host_learn, M = 0}`` and every variance word as 0, clears the four alarm bits and sets the tracked bit.
+       ``{L = host_learn, M = 0}``, with L from ``host_learn`` of a cycle from ``host_valid`` to ``host_done``, and
+       every variance word as 0, clears the four alarm bits and sets the tracked bit.
    * - 1
      - init keep
      - As init clear, but leaves the baseline words as they are and loads the alarm bits from ``host_wdata[3:0]``.
@@ -872,9 +879,14 @@ Sweeps
 ~~~~~~
 
 ``window_tick`` starts a sweep. ``status_busy`` is high from the start of the sweep until its last record has been
-taken. A tick is held, one deep, while a sweep or a host operation runs, and its sweep starts when that ends. A tick
-that arrives during a sweep gives a ``status_overrun`` pulse. A tick that finds another tick already held also gives
-a pulse and is lost. A tick held during a host operation alone is not an overrun.
+taken. A tick is held, one deep, while a sweep or a host operation runs, and its sweep starts when that ends. Between a
+sweep and the held sweep that follows it, ``status_busy``, and with it ``STATUS.sweep``, is low for one cycle. A tick
+that arrives during a sweep gives a ``status_overrun`` pulse. A tick that finds another tick already held also gives a
+pulse and is lost. A tick held during a host operation alone is not an overrun.
+
+A descriptor on ``desc_*`` 13 or more cycles before ``window_tick`` counts in the window that the tick closes, and one
+once ``status_busy`` has fallen counts in the next. These are the top's 16 cycles of *Window and reset* less the
+5 cycles from the top's pins to ``desc_*`` and plus the 2 cycles from the tick's pin to the slice's ``window_tick``.
 
 Window and reset
 ----------------
@@ -907,7 +919,8 @@ rises. In the cases below, a reset ends when its domain leaves reset.
        to its reset value. The macros keep their contents. The log reads as empty, and no descriptor reaches an entry
        until its key is written again. Descriptors are ignored while the core domain is in reset, and those already
        in the pipeline are discarded, so none of them leaves with ``out_valid``. The fabric side answers ERROR to
-       core-side transfers meanwhile.
+       core-side transfers meanwhile. A core reset ends a running key or entry command, and the steps that it has
+       not yet done are not done.
    * - fabric alone
      - The AHB side returns to idle and a transfer in its data phase is abandoned. The core-side state is kept.
    * - both
@@ -957,7 +970,8 @@ Outcomes of requests that meet
    * - command write while a command is busy
      - ERROR, and the write does nothing, whatever its op.
    * - core reset during a core-side transfer
-     - The transfer ends with ERROR.
+     - The transfer ends with ERROR when the core domain enters reset before the core side takes it, and with OKAY or
+       ERROR when the core side took it first.
    * - fabric reset during a core-side transfer
      - The AHB side goes idle with no response. The core side either never sees the request or completes the access
        once, and never repeats it.

@@ -915,7 +915,8 @@ they see the paths of both modes at the functional period. In ``func``, ``scan_e
 ``scan_shift`` the case analysis sets the SE pin of every scan flop to 1 rather than ``scan_en``, because OpenSTA
 passes no clock edge through an ICG whose SE is held at 1, and the gated registers would be left untimed. The top's
 ``scan_in`` and ``scan_out`` have budgets of 200 ps in every mode, because the chains are wired in ``func`` too, and
-``scan_en`` has 200 ps in ``scan_shift`` and ``flow``.
+``scan_en`` has 200 ps in ``scan_shift``, and in ``flow`` the 9.8 ns (9.5 ns at the slice) that the shift period
+leaves it.
 
 Technology set-up
 -----------------
@@ -1134,7 +1135,10 @@ to the estimate, and the floorplan is sized from the synthesized area instead.
 Sweep length
 ~~~~~~~~~~~~
 
-A window is 1,000,000 cycles. The sweep lengths below assume every prefix of the slice is tracked.
+A window is 1,000,000 cycles. The sweep lengths below assume every prefix of the slice is tracked. Each length, from the
+tick at the slice's port to the fall of ``status_busy``, is within 5% of its figure, except at line rate, whose figure
+is the worst case and lies above the lengths that occur. A slice with no prefix tracked keeps ``status_busy`` high for 3
+cycles, from the second cycle after the tick at its port.
 
 .. list-table::
    :header-rows: 1
