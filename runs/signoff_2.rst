@@ -7,6 +7,8 @@ margins of each level, the layer RC of each level fitted by each net's relative 
 the incremental ECO. No file was committed or pulled into the clone while it ran. The make ended ``17 passed, 0
 failed``: both sign-off runs end ``SIGNOFF PASS``, and flat timing, the measures, the latency, both correlation
 results at both levels, the scan flush of all 21 chains, the four-state reset simulation and every self-test pass.
+The measures check of that commit allowed the slice's utilization two points either side of 54%; the slice's 55.4%
+misses the one-point target of the specification, which the check now holds.
 ``make handoff`` then wrote and read back all 82 views in 105 s, and ``signoff run --release`` ran at both levels on
 the same build folder (below).
 

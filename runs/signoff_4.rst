@@ -281,6 +281,29 @@ tree stage, and 794 new hold cells there (1,398 in signoff-4). The same stage at
 tree repair and the ECO's leaf split share one procedure, gave those figures again. It
 has not been built past global route, and the registers' spread at global route stays above signoff-4's 96.7 ps. The leaves are the next cause to read; none of the trials is in the flow.
 
+Slice utilization at one point
+------------------------------
+
+``make measures`` holds the slice's routed utilization within one point of 54%. The slice of this build was rebuilt
+on another machine from a fresh clone of 3b702b6 (``make gds-slice NUM_THREADS=12 ROUTE_THREADS=12``, 13:17 to 14:52)
+and came out as recorded above: 33,624 standard cells, SLVT 21.11%. The check on its ``6_final.odb``:
+
+.. code-block:: text
+
+   utilization 53.69% of the core (16128.9 um2): standard cells 28.95%, taps 0.36%, macros 24.38%; fill and decap cells (41.23%) left out
+   check_measures anomaly_slice: PASS
+
+Its self-test removes standard cells until the slice reads 52.90%, 1.1 points under 54%:
+
+.. code-block:: text
+
+   self-test sparse: caught
+     slice utilization 52.90% is not within 1 point of 54%
+   check_measures self-test anomaly_slice: PASS, every change caught and the database passes
+
+The measures check of this build's commit allowed two points either way and passed any slice from 52.0% to 56.0%,
+release 1.0's 55.4% among them.
+
 Not done in this run
 --------------------
 

@@ -10,10 +10,10 @@ SLICE = "anomaly_slice"
 TOP = "anomaly_detector"
 COPIES = 4
 
-# the specification's slice utilization, read by the project as 54% within 2 points either way,
+# the specification's slice utilization, 54% and within one point of it routed, either way,
 # counting standard cells, taps and macros over the core, with fill and decap cells left out
 UTILIZATION = 54.0
-UTILIZATION_TOLERANCE = 2.0
+UTILIZATION_TOLERANCE = 1.0
 
 # the specification's channels between slices, in um, and SLVT share of each level's cells, in %
 CHANNEL_LIMIT = 12.0
@@ -80,11 +80,17 @@ class Check:
             return "fill"
         return "cell"
 
-    def utilization(self):
+    def used(self):
+        """Area of each kind of instance inside the core, in database units squared."""
         core = self.block.getCoreArea()
         used = {"cell": 0, "tap": 0, "macro": 0, "fill": 0}
         for inst in self.block.getInsts():
             used[self.kind(inst)] += clipped_area(inst.getBBox(), core)
+        return used
+
+    def utilization(self):
+        core = self.block.getCoreArea()
+        used = self.used()
         scale = 100.0 / area(core)
         percent = (used["cell"] + used["tap"] + used["macro"]) * scale
         print(f"utilization {percent:.2f}% of the core ({area(core) / self.dbu ** 2:.1f} um2): standard cells "
@@ -92,7 +98,8 @@ class Check:
               f"fill and decap cells ({used['fill'] * scale:.2f}%) left out"
               + ("" if self.level == SLICE else ", not judged at the top"))
         if self.level == SLICE and abs(percent - UTILIZATION) > UTILIZATION_TOLERANCE:
-            self.fail(f"slice utilization {percent:.2f}% is not within {UTILIZATION_TOLERANCE:.0f} points of "
+            unit = "point" if UTILIZATION_TOLERANCE == 1 else "points"
+            self.fail(f"slice utilization {percent:.2f}% is not within {UTILIZATION_TOLERANCE:g} {unit} of "
                       f"{UTILIZATION:.0f}%")
         return percent
 
@@ -202,14 +209,16 @@ def self_test(level, path):
         return block
 
     def sparse(block):
-        # fewer standard cells, six points of the core fewer
+        # standard cells removed until the slice lies just over one point under 54%, at 52.9%
         core = block.getCoreArea()
         checker = Check(block, level)
-        removed = 0
+        used = checker.used()
+        target = (UTILIZATION - UTILIZATION_TOLERANCE - 0.1) / 100 * area(core)
+        excess = used["cell"] + used["tap"] + used["macro"] - target
         for inst in [inst for inst in block.getInsts() if checker.kind(inst) == "cell"]:
-            if removed > 0.06 * area(core):
+            if excess <= 0:
                 break
-            removed += area(inst.getBBox())
+            excess -= clipped_area(inst.getBBox(), core)
             odb.dbInst.destroy(inst)
         return block
 

@@ -18,7 +18,8 @@ notes for chip integration are [doc/integration.rst](doc/integration.rst) and th
 **Release 1.0 is the build of commit 84f6603, recorded at commit 775bcb6, and the block is signed off at both
 levels.** From a fresh clone of that commit with an empty build folder, `make signoff NUM_THREADS=14 ROUTE_THREADS=14
 SIGNOFF_CORES=14` (run signoff-2) built both levels from synthesis to GDS and ended `17 passed, 0 failed`, with both
-levels `SIGNOFF PASS` (slice 29 checks, top 31) and every project check passing. `make handoff` then wrote and read
+levels `SIGNOFF PASS` (slice 29 checks, top 31) and every project check passing but one: the slice's routed
+utilization, 55.4%, misses the one-point target of `make measures`. `make handoff` then wrote and read
 back all 82 hand-off views, and `signoff run --release` ended `SIGNOFF PASS` at both levels. The record is
 [runs/signoff_2.rst](runs/signoff_2.rst).
 
@@ -54,7 +55,7 @@ views with a 10% derate, and every power and IR figure on 3 mW a macro, so these
 | descriptor latency | fixed, at most 12 cycles | 10 cycles, spread 0 | 10 cycles, spread 0 | sign-off goals, `make latency` |
 | slice cells | estimate 25,000 (limit 50,000) | 31,263 synthesized | 31,263 synthesized, 33,624 placed (35,673) | slice sign-off |
 | top cells, own logic | estimate 13,000 (limit 26,000) | 15,799 synthesized | 15,799 synthesized, 20,125 placed (22,242) | top sign-off |
-| slice utilization | 54%, and within one point of it routed | 55.4% routed | 53.69% routed | `make measures` |
+| slice utilization | 54%, and within one point of it routed | 55.4% routed (missed: 1.4 points over) | 53.69% routed | `make measures` |
 | hold cells routed | at most 2,500 a level | slice 4,309, top 4,428 | slice 2,264, top 2,251 | `make hold-census` |
 | hold cells shared by a scan input and functional logic | none unless the functional path needs it | slice 1,335, top 1,877 | none at either level | `make hold-census` |
 | ECO's own hold target | 10 ps after the ECO | slice +11.3 ps, top +6.4 ps (missed) | slice +10.0 ps, top +6.0 ps (missed) | ECO stage |
@@ -85,7 +86,7 @@ Closed:
   reference model and its vectors, the full-size RTL (frozen), and the self-checking testbench with 100% line and
   branch coverage and the mutant bars met at both levels. The testbench and its cases are locked as released.
 - Release 1.0: one clean `make signoff` at one commit (signoff-2, 84f6603) with both levels `SIGNOFF PASS` and every
-  project check passing, `make handoff` and the release runs on its build.
+  project check passing but the slice's utilization (below), `make handoff` and the release runs on its build.
 - Core clock skew across the hierarchy: 82.0 ps at worst in signoff-2 (106.9 ps in top-2)
   ([runs/clock_balance.rst](runs/clock_balance.rst)).
 - Stage margins of each level (slice 75, 45 and 40 ps, top 65, 35 and 35 ps), derived in the specification's
@@ -125,6 +126,7 @@ Open (the top's clock and electrical slew, flat timing, the top's correlation ch
   those two splits at the top's clock tree stage; on the same placed top that read no register clock pin over 60 ps
   at global route (worst 49.8 ps at SS), with the registers spread 110.7 ps. It has run to global route only. In
   signoff-3 the ECO's leaf split had broken the clock slew of three pins.
+- Release 1.0's routed slice utilization, 55.4%, lies 1.4 points from 54% and misses the one-point target.
 - The top's ECO hold target was missed in signoff-4 (+6.0 ps): the setup round's splits took hold to -35.9 ps, and
   the one hold round read +10.0 ps on estimates for its 65 new cells' nets. Commit 428c396 repeats the hold round on
   each new extraction while the target is missed (`ECO_HOLD_ROUNDS`); it ran in no stage. The worst path runs into a
