@@ -284,14 +284,17 @@ has not been built past global route, and the registers' spread at global route 
 Slice utilization at one point
 ------------------------------
 
-``make measures`` holds the slice's routed utilization within one point of 54%. The slice of this build was rebuilt
-on another machine from a fresh clone of 3b702b6 (``make gds-slice NUM_THREADS=12 ROUTE_THREADS=12``, 13:17 to 14:52)
-and came out as recorded above: 33,624 standard cells, SLVT 21.11%. The check on its ``6_final.odb``:
+``make measures`` holds the slice's routed utilization within one point of 54%. Both levels of this build were rebuilt
+from a fresh clone of 3b702b6 into an empty build folder (``make gds-slice``, ``abstract-slice`` and ``gds-top``, each
+with ``NUM_THREADS=12 ROUTE_THREADS=12``, 13:17 to 16:49) and came out as recorded above: 33,624 standard cells and
+SLVT 21.11% in the slice, 20,125 and 11.33% at the top. ``make measures`` on that build folder passed at both levels:
 
 .. code-block:: text
 
    utilization 53.69% of the core (16128.9 um2): standard cells 28.95%, taps 0.36%, macros 24.38%; fill and decap cells (41.23%) left out
    check_measures anomaly_slice: PASS
+   channel u_slice0 to u_slice1: 11.988 um
+   check_measures anomaly_detector: PASS
 
 Its self-test removes standard cells until the slice reads 52.90%, 1.1 points under 54%:
 
@@ -300,6 +303,8 @@ Its self-test removes standard cells until the slice reads 52.90%, 1.1 points un
    self-test sparse: caught
      slice utilization 52.90% is not within 1 point of 54%
    check_measures self-test anomaly_slice: PASS, every change caught and the database passes
+
+``make measures-self-test`` on the same build passed at both levels (the top's five changes caught as well).
 
 The measures check of this build's commit allowed two points either way and passed any slice from 52.0% to 56.0%,
 release 1.0's 55.4% among them.
