@@ -161,10 +161,8 @@ The test command is `bash .ci/run`, which installs what it uses and runs `make c
 tests, the four-state reset simulation and its self-test, the latency check's self-test, the bench, coverage and
 mutants at both levels, the flow through global placement of the slice, the floorplan and scan check with its
 self-test, and `signoff run --early` at both levels. It ends with a line `N passed, N failed`. The run on a fresh
-clone with an empty HOME at commit 84be712 passed all 13 steps in about 14 minutes at 8 threads (07ebd78, the build
-commit 3b702b6 with documents and the slice's record figures, e854e41 and d203300 passed them too); the later commits
-change the clock tree stage's order of two commands, the pending list and documents, none of which the CI steps
-run.
+clone with an empty HOME at commit aaa1790 passed all 13 steps in about 17 minutes at 8 threads (07ebd78, e854e41,
+d203300 and 84be712 passed them too); the later commits change documents only.
 
 | Command | Result |
 |---|---|
