@@ -92,6 +92,12 @@ reason = "held by the four-phase handshake until the other side's synchronizer h
 committed = "signoff/anomaly_detector.sources.toml"
 built = "build/anomaly_detector/power_sources.toml"
 
+# grant order of the event log
+[[extra_bench]]
+top = "log_order_tb"
+files = ["tb/anomaly_tb_pkg.sv", "tests/log_order_tb.sv"]
+plusargs = ["+pop_during_sweep=0", "+pop_during_sweep=1"]
+
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"
