@@ -85,6 +85,12 @@ Closed:
 - Specification, interface document and review table (R1 to R22), the two Murphi models (`make model`), the Python
   reference model and its vectors, the full-size RTL (frozen), and the self-checking testbench with 100% line and
   branch coverage and the mutant bars met at both levels. The testbench and its cases are locked as released.
+- A second bench of the top, `tests/log_order_tb.sv`, checks the event log's grant order: all four slices sweep the
+  same prefix indices in step, and while each still has records the log must take them in turn (specification,
+  section Event log), in two runs, one of which pops records during the sweep. The main bench checks the log per
+  slice only, so an arbiter that keeps its priority while it grants (`if (!(|grant))` for `if (|grant)` in
+  `top_log`) passed every run of it; the new bench fails on that change at the fourth record. Sign-off runs a second
+  bench under coverage and mutants, not under `bench`, and not at a release.
 - Release 1.0: one clean `make signoff` at one commit (signoff-2, 84f6603) with both levels `SIGNOFF PASS` and every
   project check passing but the slice's utilization (below), `make handoff` and the release runs on its build.
 - Core clock skew across the hierarchy: 82.0 ps at worst in signoff-2 (106.9 ps in top-2)
