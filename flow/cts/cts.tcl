@@ -69,8 +69,9 @@ macro_clock_leaves $macro_clocks $leaves
 
 set_propagated_clock [all_clocks]
 
-# slow upper nets and wide leaves of the tree, where the level asks for it
+# registers on repair buffers, slow upper nets and wide leaves of the tree, where the level asks for it
 if {[info exists ::env(CTS_NET_SLEW)]} {
+  rehome_repair_sinks $leaves $::env(CTS_CLUSTER_DIAMETER)
   split_slow_clock_nets $::env(CTS_NET_SLEW) $::env(CTS_GROUP_GAP)
   split_wide_leaves $::env(CTS_LEAF_SPAN)
 }

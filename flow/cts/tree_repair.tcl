@@ -25,6 +25,72 @@ proc clock_copy {master input sinks name net_name} {
   return $copy
 }
 
+# the tree builder's clock net repair can hang a register that lies far from its cluster on a buffer
+# of its own beside the leaf (signoff-4's top: wire4352 drove one flop 80 um away; a later build put
+# out_desc[4]'s flop 110 ps behind the port registers' mean this way); such a register moves onto the
+# nearest leaf of its clock port, and the repair buffers left without loads go
+proc rehome_repair_sinks {leaves reach} {
+  set block [ord::get_db_block]
+  set flops [concat $::scan_flops $::synthesis_flops]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![is_master $inst $flops]} continue
+    set clock [$inst findITerm CLK]
+    set net [$clock getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    if {[is_master $buffer [tree_buffers]] || ![string match BUF* [[$buffer getMaster] getName]]} continue
+    lassign [$clock getAvgXY] found x y
+    lassign [$driver getAvgXY] found x0 y0
+    if {abs($x - $x0) + abs($y - $y0) <= $reach * 1000} continue
+
+    # the clock port above the repair buffers
+    set upper $buffer
+    while {![is_master $upper [tree_buffers]] && [string match BUF* [[$upper getMaster] getName]]} {
+      set upper_driver [[[input_term $upper] getNet] getFirstOutput]
+      if {$upper_driver eq "NULL"} break
+      set upper [$upper_driver getInst]
+    }
+    if {![is_master $upper [tree_buffers]]} continue
+    set port [ungated $upper]
+    if {$port eq ""} continue
+
+    set best ""
+    foreach leaf $leaves {
+      lassign $leaf output leaf_port
+      if {$leaf_port ne $port} continue
+      lassign [$output getAvgXY] found lx ly
+      set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $output
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} continue
+    $clock disconnect
+    $clock connect [$best getNet]
+    incr moved
+    puts [format "register %s: from %s, %.1f um away, to %s, %.1f um away" [$inst getName] [$buffer getName] \
+      [expr {(abs($x - $x0) + abs($y - $y0)) / 1000.0}] [[$best getInst] getName] [expr {$best_distance / 1000.0}]]
+
+    # repair buffers left without loads
+    while {![is_master $buffer [tree_buffers]]} {
+      set output [[output_term $buffer] getNet]
+      if {[llength [lmap term [$output getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]]} break
+      set source [[input_term $buffer] getNet]
+      puts "  [$buffer getName] removed"
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      set next [$source getFirstOutput]
+      if {$next eq "NULL"} break
+      set buffer [$next getInst]
+    }
+  }
+  puts "$moved registers moved off repair buffers"
+}
+
 # the tree builder's upper nets can run far from their driver to their loads (signoff-4's top: 153 um of
 # wire and 333 ps of slew at SS on placement estimates into seven leaves and two SRAM leaves); on such a
 # net, the tree buffers beyond half its reach from the driver are cut into groups at gaps of more than
