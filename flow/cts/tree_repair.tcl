@@ -26,8 +26,7 @@ proc clock_copy {master input sinks name net_name} {
 }
 
 # the tree builder's clock net repair can hang a register that lies far from its cluster on a buffer
-# of its own beside the leaf (signoff-4's top: wire4352 drove one flop 80 um away; a later build put
-# out_desc[4]'s flop 110 ps behind the port registers' mean this way); such a register moves onto the
+# of its own beside the leaf, some 100 ps behind the other registers; such a register moves onto the
 # nearest leaf of its clock port, and the repair buffers left without loads go
 proc rehome_repair_sinks {leaves reach} {
   set block [ord::get_db_block]
