@@ -56,7 +56,7 @@ $(BUILD)/$(1)/5_route.odb: $(BUILD)/$(1)/5_1_groute.odb pnr-force
 
 # timing repair on the routed database, with its own extraction, and the new cells' nets routed again
 $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_route.odb pnr-force
-	$$(call pnr_stage,$$@,$(BUILD)/$(1)/5_route.odb flow/eco/eco.tcl flow/place/port_buffers.tcl flow/cts/tree_repair.tcl \
+	$$(call pnr_stage,$$@,$(BUILD)/$(1)/5_route.odb flow/eco/eco.tcl flow/eco/unrouted.tcl flow/place/port_buffers.tcl flow/cts/tree_repair.tcl \
 	  $$(call route_inputs,$(1)) flow/eco/$(1).cfg,set -a && . ./flow/eco/$(1).cfg && set +a && \
 	  $$(call route_stage,$(1),flow/eco/eco.tcl,5_route,5_3_eco,5_3_eco))
 

@@ -4,6 +4,7 @@ source [file dirname [info script]]/../report/stage_metrics.tcl
 source [file dirname [info script]]/../place/port_buffers.tcl
 source [file dirname [info script]]/../report/clock_spread.tcl
 source [file dirname [info script]]/../cts/tree_repair.tcl
+source [file dirname [info script]]/unrouted.tcl
 
 set ::clock_tree_built 1
 read_db $::env(INPUT)
@@ -109,13 +110,17 @@ proc route_edits {round} {
       dict set edited_cells $name 1
     }
   }
+  set unrouted [dict create]
+  foreach net [unrouted_nets] {
+    dict set unrouted [$net getName] 1
+  }
   set rerouted {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
       continue
     }
     set edited [expr {![dict exists $::routed_connections [$net getName]] || \
-      [dict get $::routed_connections [$net getName]] ne [net_terms $net]}]
+      [dict get $::routed_connections [$net getName]] ne [net_terms $net] || [dict exists $unrouted [$net getName]]}]
     foreach term [$net getITerms] {
       if {[dict exists $edited_cells [[$term getInst] getName]]} {
         set edited 1
@@ -134,6 +139,12 @@ proc route_edits {round} {
   # the incremental global route may also move a net that crosses an overflowed edge, and that
   # net is routed again too, so that every kept wire lies in its own guides
   set kept_rules {}
+  foreach net [unrouted_nets] {
+    if {[lsearch -exact $rerouted $net] < 0} {
+      puts "[$net getName] has no wire, routed again"
+      lappend rerouted $net
+    }
+  }
   foreach net [$block getNets] {
     if {[$net getWire] eq "NULL" || [$net isSpecial]} {
       continue
@@ -361,6 +372,12 @@ for {set round 2} {$round <= $::env(ECO_HOLD_ROUNDS)} {incr round} {
   global_route -start_incremental
   repair_hold $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_MARGIN) 0 hold_eco$round {} eco_parasitics
   route_edits hold$round
+}
+
+# a net left without its wire is an open in the layout
+set unrouted [unrouted_nets]
+if {[llength $unrouted]} {
+  error "[llength $unrouted] signal nets have no wire after the ECO: [lmap net [lrange $unrouted 0 9] {$net getName}]"
 }
 
 filler_placement $::fill_cells
