@@ -36,7 +36,7 @@ ci:
 # the whole build to GDS, sign-off at both levels and the project's own checks
 SIGNOFF_PROJECT_TARGETS ?= flat-timing flat-timing-self-test measures measures-self-test latency latency-self-test \
   correlate-rc-levels correlate-rc-self-test correlate-margins-levels correlate-margins-self-test \
-  hold-census hold-census-self-test
+  hold-census hold-census-self-test unrouted-self-test
 export SIGNOFF_PROJECT_TARGETS SIGNOFF_CORES
 signoff:
 	bash scripts/signoff.sh

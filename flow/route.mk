@@ -72,3 +72,14 @@ endef
 
 $(eval $(call route_level,$(PNR_SLICE),slice))
 $(eval $(call route_level,$(PNR_TOP),top))
+
+# the ECO's check for signal nets without a wire, on each level's routed database: none there, and the
+# one net whose wire the test destroys; it reads finished databases and builds none
+.PHONY: unrouted-self-test
+unrouted-self-test:
+	@mkdir -p $(BUILD)/self-test/unrouted
+	for level in $(PNR_SLICE) $(PNR_TOP); do \
+	  INPUT=$(BUILD)/$$level/6_final.odb openroad -exit -no_init -threads 1 \
+	    -log $(BUILD)/self-test/unrouted/$$level.log flow/eco/unrouted_self_test.tcl > /dev/null || exit 1; \
+	  grep "^unrouted-self-test: $$level has no signal net without a wire" $(BUILD)/self-test/unrouted/$$level.log || exit 1; \
+	done
