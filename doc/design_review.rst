@@ -100,7 +100,9 @@ is a run of the top-level testbench from the top's design description.
        so the split holds, and the core skew across both levels is 82.0 ps against 100 (106.9 ps on run top-2, before
        the tree's balancing); flat timing of signoff-4 fails (hold -13.1 ps from slice to top registers, core skew
        184.9 ps), where the top's own flops spread 131.6 ps under a tree with slow level-3 nets, and the slice views'
-       clock transition (58.8 ps at SS) lies above the 46.2 ps that the top delivers
+       clock transition (58.8 ps at SS) lies above the 46.2 ps that the top delivers; flat timing of signoff-5 passes
+       setup (+27.6 ps) and hold (+9.8 ps at FF) in every mode and corner and fails on the core skew (136.6 ps), the
+       top's flops arriving 652.0 to 728.8 ps late at SS against the slices' 592.2 to 675.7 ps (open)
    * - R11
      - With no sweep, every update of a flood takes the slot, so the write of one op and the read of a later op meet at
        one counter address in one cycle.
@@ -176,7 +178,8 @@ is a run of the top-level testbench from the top's design description.
      - signoff-3's slice ECO split no leaf, and its link census at ``6_final`` counts 330 links between leaves; the
        split was run on signoff-2's routed top (run eco-2), where it kept seven and five scan runs whole. In
        signoff-4 the top's ECO split three leaves across 3, 6 and 13 scan links, which its hold round repaired (the
-       routed top's worst scan input, ``u_dispatch.desc_length[3]_reg/SI``, reads +10.4 ps at FF); two of the copies broke the slew limit at their inputs (open)
+       routed top's worst scan input, ``u_dispatch.desc_length[3]_reg/SI``, reads +10.4 ps at FF); two of the copies broke the slew limit at their inputs.
+       In signoff-5 the top's ECO split no leaf, and sign-off passes its clock and electrical slew
    * - R20
      - The ECO sizes cells for setup after its hold repair, and a faster launching flop shortens its scan link, so
        the routed database ends under the ECO's own hold target (+6.4 ps against 10 at the top in signoff-2).
@@ -187,8 +190,9 @@ is a run of the top-level testbench from the top's design description.
      - the slice's ECO in signoff-3 took hold from +5.5 to +10.0 ps and met its target; on signoff-2's top (run
        eco-2) the setup round left +7.7 ps and the hold round +10.8 ps, against +6.4 ps in release 1.0. In
        signoff-4 the slice met it (+8.5 to +10.0 ps) and the top missed it: +8.3 before, -35.9 ps after the setup
-       round's splits, +6.0 ps after the hold round, which had read +10.0 ps on its estimates; repeating the round on
-       each new extraction (commit 428c396) ran in no build
+       round's splits, +6.0 ps after the hold round, which had read +10.0 ps on its estimates. In signoff-5 both
+       met it: the top's setup round left +5.6 ps and its one hold round +10.3 ps, on the stage's extraction of its
+       result
    * - R21
      - A new hold allowance in the floorplan settings would size the core again and move the frozen outline.
      - minor
@@ -208,7 +212,7 @@ is a run of the top-level testbench from the top's design description.
        can run only at the top, since a slice has no synchronizer
 
 R9, R10 and R13 rest on the clean build signoff-2 of *Runs*, R18 to R22 on signoff-3 and the trials of *Hold cell
-recovery trials*, with signoff-4's results added to R10, R19 and R20, and R1 to R8, R11, R12 and R14 to R17 on the runs at commit 688f592 below. The sign-off command's bench check ran the twelve bench runs of
+recovery trials*, with signoff-4's and signoff-5's results added to R10, R19 and R20, and R1 to R8, R11, R12 and R14 to R17 on the runs at commit 688f592 below. The sign-off command's bench check ran the twelve bench runs of
 the top's design description on the RTL (Verilator), and all passed. Both protocol models (``make model``) ended with
 no error, the handshake model after 15,048 states and the counter store model after 1,121,876. The floorplan check
 passed on the globally placed slice, and the global route of the placed slice reported no overflow (28.5% of M2 and

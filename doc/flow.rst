@@ -174,11 +174,14 @@ Clock tree
 
 The clock tree stage takes the SRAM clock pins off the clock net, builds the register tree, and gives each SRAM
 clock pin a leaf buffer of its own fed from above the nearest free leaf of its clock. At the top, the leaves are
-bounded to 12 sinks within 30 um, and ``tree_repair.tcl`` then splits each upper net whose loads see more than 120
+bounded to 12 sinks within 30 um. ``tree_repair.tcl`` then moves each register that the tree builder's clock net
+repair left on a buffer of its own more than 30 um away onto the nearest ungated leaf of its clock port, and removes
+the repair buffers left without loads; it then splits each upper net whose loads see more than 120
 ps at SS on placement estimates (its far tree buffers, in groups by place, move onto new buffers at their centroids)
 and each leaf wider than 50 um; signoff-4's top had 182 ps of slew routed at the leaves of one upper net and a leaf
 of 19 sinks over 116 um, and a trial on its placed top read no register clock pin over 60 ps at global route (17
-before). No build has run these past global route. ``balance_sinks.tcl`` then
+before). In the clean build signoff-5 the top's sign-off passes clock slew, electrical slew and port skew with these
+steps. ``balance_sinks.tcl`` then
 brings the registers behind each clock gate, each SRAM clock pin and, at the top, each slice clock pin (less the
 slice's insertion delay from its Liberty view) to the registers' mean arrival, with delay buffers ahead of an early
 group; a late gate's clock pin moves one level up the tree, and a late SRAM leaf or slice pin only loses delay buffers
@@ -238,7 +241,10 @@ wires before the detailed router runs; every other wire stays. ``extract_parasit
 which broke the kept wires in the first incremental trials (``checkConnectivity break`` on 4,039 nets, then signal
 11), so the stage copies each signal wire before the extraction and puts it back after. The clock root nets lose
 their double-spacing rule while the router runs, which otherwise flagged about 200 spacing markers on the kept roots.
-Should the incremental route leave a violation, every signal net is routed again, and the log says so. On the routed
+A signal net of two pins or more that has no wire, as a resizer's undone trial can leave one, is routed again in
+every round, and the stage stops if one is still left before fill (``make unrouted-self-test`` runs the check on
+each level's routed database, and on a copy in memory with one net's wire destroyed). Should the incremental route
+leave a violation, every signal net is routed again, and the log says so. On the routed
 databases of route-3 and top-2 the incremental stage took 871 and 980 s against 2,042 and 5,176 s for the whole
 reroute, with 61 and 59 nets routed again and no violation. The stage extracts its own result at the end and prints
 its slack and the clock groups' spread.
@@ -687,6 +693,14 @@ Traps met on this block
        tree's legalizer is the likely cause, which was not confirmed.
      - the ECO splits such a leaf
      - *Second route of the top*
+   * - The tree builder's clock net repair hung a top port register on a buffer of its own 78 um away, 109.5 ps
+       after the port registers' mean at SS, past the port skew limit.
+     - the tree stage moves such a register onto its nearest leaf
+     - *Clean build signoff-5*
+   * - The ECO's hold round left a net with its pins and no wire after the resizer undid its trials, which sign-off
+       read as an open without parasitics and a hold miss.
+     - each ECO round routes such nets again, and the stage stops if one is left
+     - *Clean build signoff-5*
    * - The tree builder's delay buffers, stacked at one point, failed legalization at the top (DPL-0036), and its
        dummy loads stopped it (CTS-0118).
      - a wider legalizer window at the top, and no dummy loads

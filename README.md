@@ -25,13 +25,13 @@ back all 82 hand-off views, and `signoff run --release` ended `SIGNOFF PASS` at 
 
 **Release 1.1, the hold-fix area recovery, is not recorded yet.** Its flow orders the scan chains again on the built
 clock tree, gives scan inputs delay cells of their own, sizes every hold cell to its need, takes each stage's hold
-margins from a fit to the routed result, and makes hold the ECO's last edit. Its latest clean build, signoff-4 at
-commit 3b702b6 ([runs/signoff_4.rst](runs/signoff_4.rst)), signs off the slice (2,264 hold cells against 4,309) and
-meets the hold cell, sharing and power targets at the top, but the top fails sign-off on slew at the inputs of two
-clock buffers that the ECO added (329 ps against 320) and on the clock slew of one pin at TT (60.9 ps against 60),
-and flat timing fails on hold (-13.1 ps) and on the core skew across the hierarchy (184.9 ps). All of it comes from
-the top's clock tree in that build (*What the top's clock tree shows* in the record). The earlier build signoff-3 is
-in [runs/signoff_3.rst](runs/signoff_3.rst), the trials behind the flow in
+margins from a fit to the routed result, and makes hold the ECO's last edit. Its latest clean build, signoff-5 at
+commit 86e14ee with the default thread counts ([runs/signoff_5.rst](runs/signoff_5.rst)), ends `SIGNOFF PASS` at
+both levels, with no pending row of sign-off's own items. The make of it fails on two project checks, whose rows
+stand in `signoff/pending`: the core clock skew across the hierarchy (136.6 ps against 100 in `make flat-timing`) and
+the top's layer RC correlation (89.4% against 95%). The top's power, 295.27 mW, lies 0.87 mW above release 1.0's,
+against the target of no rise. `make handoff` and the release runs have not run on it. The earlier builds are in
+[runs/signoff_4.rst](runs/signoff_4.rst) and [runs/signoff_3.rst](runs/signoff_3.rst), the trials behind the flow in
 [runs/hold_recovery.rst](runs/hold_recovery.rst), and the census of the hold cells in
 [runs/hold_census_1_0.rst](runs/hold_census_1_0.rst) and
 [runs/hold_census_signoff_3.rst](runs/hold_census_signoff_3.rst).
@@ -39,38 +39,38 @@ in [runs/signoff_3.rst](runs/signoff_3.rst), the trials behind the flow in
 ## Targets and measured results
 
 Figures are from the clean build signoff-2 at commit 84f6603 ([runs/signoff_2.rst](runs/signoff_2.rst)), release 1.0,
-and from the clean build signoff-4 at commit 3b702b6 ([runs/signoff_4.rst](runs/signoff_4.rst)), whose sign-off runs
+and from the clean build signoff-5 at commit 86e14ee ([runs/signoff_5.rst](runs/signoff_5.rst)), whose sign-off runs
 read the same build folder. Timing is at SS (0.63 V, 100 C) with 5% OCV, hold also at FF, with parasitics that
 sign-off extracts from the routed layout. Every figure on a path that touches an SRAM rests on the typical-only macro
 views with a 10% derate, and every power and IR figure on 3 mW a macro, so these are estimates.
 
-| Target | Specification | Release 1.0 (signoff-2) | Signoff-4 | Run |
+| Target | Specification | Release 1.0 (signoff-2) | Signoff-5 | Run |
 |---|---|---|---|---|
-| core clock, slice | 1.0 GHz, setup uncertainty 30 ps, hold 10 ps | setup +37.3 ps, hold +11.3 ps; `SIGNOFF PASS` | setup +33.6 ps, hold +10.0 ps; `SIGNOFF PASS` (28 checks and the record) | slice sign-off |
-| core clock, top | 1.0 GHz | setup +19.9 ps, hold +6.4 ps; `SIGNOFF PASS` | setup +52.4 ps, hold +6.0 ps; `SIGNOFF FAIL`: slew at two ECO clock buffers' inputs (329 ps against 320), clock slew of one pin at TT (60.9 ps against 60) | top sign-off |
+| core clock, slice | 1.0 GHz, setup uncertainty 30 ps, hold 10 ps | setup +37.3 ps, hold +11.3 ps; `SIGNOFF PASS` | setup +33.6 ps, hold +10.0 ps; `SIGNOFF PASS` (28 checks) | slice sign-off |
+| core clock, top | 1.0 GHz | setup +19.9 ps, hold +6.4 ps; `SIGNOFF PASS` | setup +27.6 ps, hold +10.3 ps; `SIGNOFF PASS` | top sign-off |
 | fabric clock | 400 MHz, asynchronous, 75 ps uncertainty | crossings bounded and passing | passing | top sign-off |
-| flat timing across the hierarchy | no negative slack in any mode or corner | setup +19.7 ps (SS), hold +6.4 ps (FF), every driver annotated | setup +36.8 ps; hold -13.1 ps at SS, -8.7 ps at FF (missed) | `make flat-timing` |
-| core skew across the hierarchy | at most 100 ps | 82.0 ps at worst (SS, late) over all 22,018 flops | 184.9 ps (missed) | `make flat-timing` |
+| flat timing across the hierarchy | no negative slack in any mode or corner | setup +19.7 ps (SS), hold +6.4 ps (FF), every driver annotated | setup +27.6 ps (SS), hold +9.8 ps (FF), every driver annotated | `make flat-timing` |
+| core skew across the hierarchy | at most 100 ps | 82.0 ps at worst (SS, late) over all 22,018 flops | 136.6 ps late, 121.1 ps early at SS (missed) | `make flat-timing` |
 | throughput | one descriptor per cycle | 1.0 descriptors a cycle over a 50,515-cycle window | 1.0 | bench `+test=workload` |
 | descriptor latency | fixed, at most 12 cycles | 10 cycles, spread 0 | 10 cycles, spread 0 | sign-off goals, `make latency` |
-| slice cells | estimate 25,000 (limit 50,000) | 31,263 synthesized | 31,263 synthesized, 33,624 placed (35,673) | slice sign-off |
-| top cells, own logic | estimate 13,000 (limit 26,000) | 15,799 synthesized | 15,799 synthesized, 20,125 placed (22,242) | top sign-off |
+| slice cells | estimate 25,000 (limit 50,000) | 31,263 synthesized | 31,263 synthesized, 33,624 placed | slice sign-off, `make measures` |
+| top cells, own logic | estimate 13,000 (limit 26,000) | 15,799 synthesized | 15,799 synthesized, 19,523 placed | top sign-off, `make measures` |
 | slice utilization | 54%, and within one point of it routed | 55.4% routed (missed: 1.4 points over) | 53.69% routed | `make measures` |
-| hold cells routed | at most 2,500 a level | slice 4,309, top 4,428 | slice 2,264, top 2,251 | `make hold-census` |
+| hold cells routed | at most 2,500 a level | slice 4,309, top 4,428 | slice 2,264, top 1,599 | `make hold-census` |
 | hold cells shared by a scan input and functional logic | none unless the functional path needs it | slice 1,335, top 1,877 | none at either level | `make hold-census` |
-| ECO's own hold target | 10 ps after the ECO | slice +11.3 ps, top +6.4 ps (missed) | slice +10.0 ps, top +6.0 ps (missed) | ECO stage |
-| power | not above release 1.0 | slice 64.1 mW, top 294.4 mW | slice 64.05 mW, top 294.395 mW | sign-off |
-| SLVT share | at most 35% of cells | 19.89% (slice), 10.31% (top) | slice 21.11%, top 11.33% | `make measures` |
+| ECO's own hold target | 10 ps after the ECO | slice +11.3 ps, top +6.4 ps (missed) | slice +10.0 ps, top +10.3 ps | ECO stage |
+| power | not above release 1.0 | slice 64.1 mW, top 294.4 mW | slice 64.05 mW, top 295.27 mW (missed by 0.87 mW) | sign-off |
+| SLVT share | at most 35% of cells | 19.89% (slice), 10.31% (top) | slice 21.11%, top 11.50% | `make measures` |
 | channels between slices | at most 12 um | 11.988 um | 11.988 um | `make measures` |
 | outline | frozen at RTL freeze | top 384.912 x 240.57 um; slice 86.076 x 188.19 um | unchanged, goals pass | sign-off goals |
 | routing layers | slice M1-M6, top M1-M7, M8-M9 power | sign-off's routing check passes at both | passes | sign-off |
 | static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.38%, top 1.58% | slice 0.38%, top 1.58% | sign-off |
 | layer RC correlation | within 5% on 95% of the worst 1,000 paths | slice 99.5%, top 98.6% | slice 98.3%, top 89.4% (missed) | `make correlate-rc-levels` |
-| stage margin correlation | no more optimistic than routed, at most 50 ps pessimistic | slice 36.5 to 39.3 ps, top 18.8 to 23.2 ps pessimistic | slice 31.7 to 35.7 ps, top 39.9 to 67.3 ps (tree stage missed) | `make correlate-margins-levels` |
+| stage margin correlation | no more optimistic than routed, at most 50 ps pessimistic | slice 36.5 to 39.3 ps, top 18.8 to 23.2 ps pessimistic | slice 31.7 to 35.7 ps, top 22.6 to 27.5 ps pessimistic | `make correlate-margins-levels` |
 | coverage | 90% of lines and branches | 100% at both levels | 100% at both levels | sign-off |
 | mutants | 85% of 30 and 70% of 20 in control logic | slice 28 of 30 and 18 of 20, top 27 of 30 and 19 of 20 | slice 28 of 30 and 18 of 20, top 27 of 30 and 19 of 20 | sign-off |
 
-In signoff-2 and signoff-4 the scan flush of both routed levels passes for all 21 chains and the four-state reset
+In signoff-2 and signoff-5 the scan flush of both routed levels passes for all 21 chains and the four-state reset
 simulation passes.
 
 ## RTL freeze
@@ -105,53 +105,49 @@ Closed:
   input and functional logic; the chain rules (balanced lengths, no chain ending on a synchronizer's first stage) in
   the scan flush and in the placement check; a self-test for each, and for the layer RC check's allowance of pins
   without a global route; `make stage-wns` for a layer RC under trial.
-- The hold-fix flow of release 1.1, on the slice: 2,264 hold cells routed against 4,309, none shared, 53.69%
-  utilization against 55.4%, 64.05 mW, and the ECO's own target met (signoff-4; signoff-3 gave 2,280 cells).
-- The top's power target: clock balancing's delay buffers are BUFx2 (BUFx4 ahead of a slice's clock pin), which took
-  them from 0.60 mW (245 BUFx4, signoff-3) to 0.28 mW (150 BUFx2 and 8 BUFx4) and the top to 294.395 mW against
-  release 1.0's 294.4 (signoff-4).
+- The hold-fix flow of release 1.1 in signoff-5: both levels `SIGNOFF PASS`, 2,264 hold cells routed in the slice
+  and 1,599 in the top against 4,309 and 4,428, none shared, 53.69% slice utilization against 55.4%, and the ECO's
+  own hold target met at both levels (+10.0 and +10.3 ps).
+- The top's clock tree in signoff-5: sign-off passes clock slew, electrical slew and port skew (32.8 ps), and the top's
+  registers spread 71.2 ps at SS routed. A register that the tree builder's clock net repair hangs on a buffer of its
+  own more than 30 um away moves onto the nearest leaf of its clock port at the tree stage.
+- The ECO routes again, in every round, each signal net of two pins or more that has no wire, and stops if one is
+  left; `make unrouted-self-test` runs the check on both routed levels and on a copy in memory with one net's wire
+  destroyed.
 - `make handoff` writes the hand-off views of both levels and reads them back; its self-test fails on a cut SPEF and a
   missing Liberty view.
 
-Open (the top's clock and electrical slew, flat timing, the top's correlation checks and its ECO hold target stand in
-`signoff/pending`):
-- Release 1.1 is not recorded; release 1.0 stays the signed-off release. In signoff-4 the top's clock tree gave
-  level-3 nets that run 40 to 70 um from their driver to their leaves, with 182 ps of slew at SS routed (333 ps on the
-  tree stage's estimates) at `clknet_3_7_0_core_clk_regs`, and one leaf of 19 sinks over 116 um. The ECO split three
-  leaves, but a copy takes its input from the leaf's own input net, so the two copies on that slow net broke the 320
-  ps slew limit at their own inputs; one clock pin over 60 ps at TT hangs on a repair buffer (`wire4352`) that the
-  tree builder's clock net repair placed 80 um from its flop, which the ECO's clock slew step does not size. The
-  top's own flops then spread 131.6 ps late at SS (69.7 in signoff-3), so flat timing fails on the core skew (184.9
-  ps) and on hold from slice registers to late top registers (-13.1 ps at SS), and the top's layer RC (89.4%) and
-  tree-stage margin (67.3 ps) checks fail. None of this is fixed in a build. A lower slew limit for the tree builder's
-  characterization changed nothing; moving a slow net's far tree buffers, in groups by place, onto new buffers took the
-  worst leaf input slew at global route from 170 to 46 ps and the SRAM and slice pin spreads to 3 and 5 ps, but left
-  17 register clock pins over 60 ps at SS behind wide or heavy leaves and spread the registers 112 ps against 97;
-  splitting the five leaves wider than 50 um as well left 9 pins over 60 ps, the worst (95.5 ps at TT) on a leaf of
-  24 sinks within 43 um (trials; runs/signoff_4.rst). Commit 90332c6 adds leaves bounded to 12 sinks within 30 um to
-  those two splits at the top's clock tree stage; on the same placed top that read no register clock pin over 60 ps
-  at global route (worst 49.8 ps at SS), with the registers spread 110.7 ps. It has run to global route only. In
-  signoff-3 the ECO's leaf split had broken the clock slew of three pins.
+Open (the core skew across the hierarchy and the top's layer RC correlation stand in `signoff/pending`):
+- Release 1.1 is not recorded; release 1.0 stays the signed-off release. `make handoff` and the release runs have not
+  run on signoff-5.
+- The make of signoff-5 ended with two project checks failing: `flat-timing` on the core skew across the hierarchy and
+  `correlate-rc-levels` on the top (figures in [runs/signoff_5.rst](runs/signoff_5.rst)).
+- Core skew across the hierarchy: 136.6 ps late and 121.1 ps early at SS against 100 (signoff-5). The top's own flops
+  arrive 652.0 to 728.8 ps late at SS, after every slice flop (592.2 to 675.7 ps), and `u_slice2`'s flops come about
+  25 ps before those of the other three slices. Why the top's flops come that late against the slices was not
+  analysed.
+- The top's layer RC correlation: 89.4% of its worst 1,000 paths within 5% against 95% (signoff-5); the worst path,
+  `u_log.staging_slice[1]_reg/D`, reads +59.3% on the routed wires, and `u_log.u_staging_gate/ENA` -39.0% on global
+  routes. Not analysed.
+- The top's power, 295.27 mW in signoff-5, lies 0.87 mW above release 1.0's 294.4 mW (294.395 mW in signoff-4), against
+  the target of no rise. Its cause was not analysed.
 - Release 1.0's routed slice utilization, 55.4%, lies 1.4 points from 54% and misses the one-point target.
-- The top's ECO hold target was missed in signoff-4 (+6.0 ps): the setup round's splits took hold to -35.9 ps, and
-  the one hold round read +10.0 ps on estimates for its 65 new cells' nets. Commit 428c396 repeats the hold round on
-  each new extraction while the target is missed (`ECO_HOLD_ROUNDS`); it ran in no stage. The worst path runs into a
-  log SRAM whose leaf hangs on the slow net above (137.8 ps at FF), 140 ps after the log's staging registers.
-- The slice's timing views now take the clock transition of the slice's driving cell (58.8 ps at SS, 38.7 at TT,
-  28.1 at FF), where the top delivers 46.2, 31.8 and 24.5 ps at the slices' pins (signoff-4), so the views put the
-  slices' registers a few picoseconds late; with no transition they had read the top's hold into the slice 9.4 ps
-  better than flat timing did (signoff-3).
-- The make of signoff-4 ended `14 passed, 5 failed` (top-signoff, flat-timing, flat-timing-self-test, whose good
-  input is this build, correlate-rc-levels and correlate-margins-levels, each by the top). `make handoff` and the
-  release runs did not run on it.
-- Most of the slice's hold cells serve functional paths (1,962 of 2,264 in signoff-4, against 957 in release 1.0),
+- The second bench of the top checks the grant order only while all four slices offer records in step: uneven offers,
+  the tail of a sweep, dropped records and the log's second window are not checked; it does not predict which slice
+  the arbiter grants first after reset, which the specification leaves open; it pops records during a sweep in one
+  of its two runs, and only a few; the mean field of its records is always 0; its expected values come from the
+  locked bench package's fold and base functions; and none of the drawn mutants is caught by it alone, since the main
+  bench catches each of them first. `signoff run --only bench` does not run it.
+- The slice's timing views take the clock transition of the slice's driving cell (58.8 ps at SS, 38.7 at TT, 28.1 at
+  FF), where the top delivered 46.2, 31.8 and 24.5 ps at the slices' pins in signoff-4, so the views put the slices'
+  registers a few picoseconds late; with no transition they had read the top's hold into the slice 9.4 ps better than
+  flat timing did (signoff-3).
+- Most of the slice's hold cells serve functional paths (1,962 of 2,264 in signoff-5, against 957 in release 1.0),
   since the cells that had served a scan input and its flop's functional loads at once are split. Why so many
   functional paths need hold cells was not analysed.
-- The top's hold cells rose to 2,251 in signoff-4 (1,691 in signoff-3), within the limit of 2,500; the change of the
-  tree above and of the slices' views come with it, and the share of each was not separated.
 - The fitted layer RC reads the total C of all nets 6.6% (slice) and 7.7% (top) under the extraction, since it fits
   each net's relative error; long nets read optimistic by about that much.
-- The M7 layer RC keeps the rules' values, since the top routes only 1,464 um on it.
+- The M7 layer RC keeps the rules' values, since the top routes only 1,649 um on it (signoff-5).
 - In `sweep_record`, the reserved-count term of `record_active` is implied by `fold_active` and changes nothing; it
   stays under RTL freeze.
 
@@ -184,6 +180,7 @@ d203300 and 84be712 passed them too); the later commits change documents only.
 | `make handoff` | the hand-off views of both levels with their read-back (`handoff-self-test` shows it failing) |
 | `make hold-census` | hold cells by the endpoints that they serve, scan links by clock leaf, repaired endpoints' slack, at any stage (`CENSUS_STAGE`); fails over 2,500 cells a level or on a shared cell |
 | `make fit-hold-margins`, `make stage-wns` | the hold margin fit of each stage from a build, and each stage's setup WNS with a layer RC under trial |
+| `make unrouted-self-test` | the ECO's check for signal nets without a wire on both routed levels, and on a copy with one net's wire destroyed |
 | `make scan-flush` | the scan shift simulation of both levels (`SCAN_FLUSH_STAGE=6_final` for the routed ones) |
 | `make reset-x` | the four-state reset simulation |
 | `make function` | `signoff run --only lock,design,bench,mutants,coverage` at both levels |
