@@ -330,6 +330,29 @@ parasitics with ideal clocks.
        slew at TT (1 pin, 60.9 ps); flat timing fails (hold -13.1 ps, skew 184.9 ps)
      - 2,251 hold cells, 294.395 mW
      - :doc:`signoff_4`
+   * - signoff-5
+     - f32b60b
+     - slice
+     - clean ``make signoff`` at the default threads (4, routing 8); ECO added 10 hold cells; sign-off on its build
+     - +33.6 routed and extracted (+33.6 in sign-off); +41.9 at global route, +1.9 after its margin
+     - 0
+     - +10.0
+     - 0
+     - 0 router markers; sign-off DRC and LVS pass
+     - 53.69% utilization, 2,264 hold cells
+     - :doc:`signoff_5`
+   * - signoff-5
+     - f32b60b
+     - top
+     - the same build; the tree stage moved 1 register off a repair buffer; the ECO split no leaf, added 27 buffers,
+       3 scan input delay cells and 2 hold cells, and routed again 14 nets left without a wire
+     - +27.6 routed and extracted (+27.6 in sign-off); +37.4 at global route, +2.4 after its margin
+     - 0
+     - +10.3
+     - 0
+     - 0 router markers; sign-off passes; flat timing fails on core skew (136.6 ps), layer RC correlation 89.4%
+     - 1,599 hold cells, 295.27 mW
+     - :doc:`signoff_5`
 
 Trials on the databases of route-3 and top-2 ahead of signoff-1, in scratch folders: the clock sink balancing
 (:doc:`clock_balance`), the incremental ECO route (:doc:`eco_incremental`) and the top's placement endpoints against

@@ -7,7 +7,7 @@ prefix and class. At each window tick every slice folds its counters into expone
 counts whose squared deviation exceeds k-squared times the variance, and logs every change of alarm state for the
 host, which reads it over AHB-Lite on its own clock.
 
-<img src="runs/anomaly_detector_6_final.png" width="480" alt="Routed top level (run signoff-2): cell and macro outlines with M2, the four slices in a row on the north side, the spine with its placed cells and the key and log macros on the south side">
+<img src="runs/anomaly_detector_signoff_5.png" width="480" alt="Routed top level (run signoff-5): cell and macro outlines with M2, the four slices in a row on the north side, the spine with its placed cells and the key and log macros on the south side">
 
 The design has two levels: the top `anomaly_detector` with its own logic and four copies of the hardened
 `anomaly_slice`. The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
@@ -26,10 +26,11 @@ back all 82 hand-off views, and `signoff run --release` ended `SIGNOFF PASS` at 
 **Release 1.1, the hold-fix area recovery, is not recorded yet.** Its flow orders the scan chains again on the built
 clock tree, gives scan inputs delay cells of their own, sizes every hold cell to its need, takes each stage's hold
 margins from a fit to the routed result, and makes hold the ECO's last edit. Its latest clean build, signoff-5 at
-commit 86e14ee with the default thread counts ([runs/signoff_5.rst](runs/signoff_5.rst)), ends `SIGNOFF PASS` at
-both levels, with no pending row of sign-off's own items. The make of it fails on two project checks, whose rows
-stand in `signoff/pending`: the core clock skew across the hierarchy (136.6 ps against 100 in `make flat-timing`) and
-the top's layer RC correlation (89.4% against 95%). The top's power, 295.27 mW, lies 0.87 mW above release 1.0's,
+commit f32b60b (the flow of 86e14ee) with the default thread counts ([runs/signoff_5.rst](runs/signoff_5.rst)), ends
+`SIGNOFF PASS` at both levels, with no pending row of sign-off's own items. The make of it fails on three project
+checks, on the two misses whose rows stand in `signoff/pending`: the core clock skew across the hierarchy (136.6 ps
+against 100, which fails `make flat-timing` and the good input of `make flat-timing-self-test`) and the top's layer
+RC correlation (89.4% against 95%, `make correlate-rc-levels`). The top's power, 295.27 mW, lies 0.87 mW above release 1.0's,
 against the target of no rise. `make handoff` and the release runs have not run on it. The earlier builds are in
 [runs/signoff_4.rst](runs/signoff_4.rst) and [runs/signoff_3.rst](runs/signoff_3.rst), the trials behind the flow in
 [runs/hold_recovery.rst](runs/hold_recovery.rst), and the census of the hold cells in
@@ -39,7 +40,7 @@ against the target of no rise. `make handoff` and the release runs have not run 
 ## Targets and measured results
 
 Figures are from the clean build signoff-2 at commit 84f6603 ([runs/signoff_2.rst](runs/signoff_2.rst)), release 1.0,
-and from the clean build signoff-5 at commit 86e14ee ([runs/signoff_5.rst](runs/signoff_5.rst)), whose sign-off runs
+and from the clean build signoff-5 at commit f32b60b ([runs/signoff_5.rst](runs/signoff_5.rst)), whose sign-off runs
 read the same build folder. Timing is at SS (0.63 V, 100 C) with 5% OCV, hold also at FF, with parasitics that
 sign-off extracts from the routed layout. Every figure on a path that touches an SRAM rests on the typical-only macro
 views with a 10% derate, and every power and IR figure on 3 mW a macro, so these are estimates.
@@ -112,15 +113,17 @@ Closed:
   registers spread 71.2 ps at SS routed. A register that the tree builder's clock net repair hangs on a buffer of its
   own more than 30 um away moves onto the nearest leaf of its clock port at the tree stage.
 - The ECO routes again, in every round, each signal net of two pins or more that has no wire, and stops if one is
-  left; `make unrouted-self-test` runs the check on both routed levels and on a copy in memory with one net's wire
-  destroyed.
+  left; in signoff-5 the top's hold round left 14 such nets, two clock nets among them, which it routed again, and
+  sign-off read no open net and no net without parasitics. `make unrouted-self-test` runs the check on both routed
+  levels and on a copy in memory with one net's wire destroyed.
 - `make handoff` writes the hand-off views of both levels and reads them back; its self-test fails on a cut SPEF and a
   missing Liberty view.
 
 Open (the core skew across the hierarchy and the top's layer RC correlation stand in `signoff/pending`):
 - Release 1.1 is not recorded; release 1.0 stays the signed-off release. `make handoff` and the release runs have not
   run on signoff-5.
-- The make of signoff-5 ended with two project checks failing: `flat-timing` on the core skew across the hierarchy and
+- The make of signoff-5 ended with three project checks failing: `flat-timing` on the core skew across the hierarchy,
+  `flat-timing-self-test`, which catches its four bad inputs but fails its good input on that skew, and
   `correlate-rc-levels` on the top (figures in [runs/signoff_5.rst](runs/signoff_5.rst)).
 - Core skew across the hierarchy: 136.6 ps late and 121.1 ps early at SS against 100 (signoff-5). The top's own flops
   arrive 652.0 to 728.8 ps late at SS, after every slice flop (592.2 to 675.7 ps), and `u_slice2`'s flops come about
@@ -163,8 +166,8 @@ The test command is `bash .ci/run`, which installs what it uses and runs `make c
 tests, the four-state reset simulation and its self-test, the latency check's self-test, the bench, coverage and
 mutants at both levels, the flow through global placement of the slice, the floorplan and scan check with its
 self-test, and `signoff run --early` at both levels. It ends with a line `N passed, N failed`. The run on a fresh
-clone with an empty HOME at commit aaa1790 passed all 13 steps in about 17 minutes at 8 threads (07ebd78, e854e41,
-d203300 and 84be712 passed them too); the later commits change documents only.
+clone with an empty HOME at commit f32b60b passed all 13 steps in about 14 minutes at 8 threads; the later commits
+change documents and the pending list's text only.
 
 | Command | Result |
 |---|---|
