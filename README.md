@@ -28,10 +28,11 @@ clock tree, gives scan inputs delay cells of their own, sizes every hold cell to
 margins from a fit to the routed result, and makes hold the ECO's last edit. Its latest clean build, signoff-5 at
 commit f32b60b (the flow of 86e14ee) with the default thread counts ([runs/signoff_5.rst](runs/signoff_5.rst)), ends
 `SIGNOFF PASS` at both levels, with no pending row of sign-off's own items. The make of it fails on three project
-checks, on the two misses whose rows stand in `signoff/pending`: the core clock skew across the hierarchy (136.6 ps
+checks, on two misses whose rows stand in `signoff/pending`: the core clock skew across the hierarchy (136.6 ps
 against 100, which fails `make flat-timing` and the good input of `make flat-timing-self-test`) and the top's layer
-RC correlation (89.4% against 95%, `make correlate-rc-levels`). The top's power, 295.27 mW, lies 0.87 mW above release 1.0's,
-against the target of no rise. `make handoff` and the release runs have not run on it. The earlier builds are in
+RC correlation (89.4% against 95%, `make correlate-rc-levels`). The top's power, 295.27 mW, lies 0.87 mW above
+release 1.0's, against the target of no rise, a third row there. `make handoff` and the release runs have not run
+on it. The earlier builds are in
 [runs/signoff_4.rst](runs/signoff_4.rst) and [runs/signoff_3.rst](runs/signoff_3.rst), the trials behind the flow in
 [runs/hold_recovery.rst](runs/hold_recovery.rst), and the census of the hold cells in
 [runs/hold_census_1_0.rst](runs/hold_census_1_0.rst) and
@@ -119,7 +120,8 @@ Closed:
 - `make handoff` writes the hand-off views of both levels and reads them back; its self-test fails on a cut SPEF and a
   missing Liberty view.
 
-Open (the core skew across the hierarchy and the top's layer RC correlation stand in `signoff/pending`):
+Open (the core skew across the hierarchy, the top's layer RC correlation and the top's power stand in
+`signoff/pending`):
 - Release 1.1 is not recorded; release 1.0 stays the signed-off release. `make handoff` and the release runs have not
   run on signoff-5.
 - The make of signoff-5 ended with three project checks failing: `flat-timing` on the core skew across the hierarchy,
